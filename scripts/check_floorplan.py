@@ -17,6 +17,7 @@ UTILIZATION_TOLERANCE = 0.02
 EDGE_RATIO_TOLERANCE = 0.05
 CHANNEL_TOLERANCE_UM = 1.0
 CENTRING_TOLERANCE_UM = 1.0
+PIN_STEP_UM = 0.5
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -156,6 +157,19 @@ def run_checks(settings, floorplan, placed):
             middle = (box[0] + box[2]) / 2
             checks.expect(f"column/{name}", (middle < (core[0] + core[2]) / 2) == (side == "west"),
                           f"centre at x {middle:.2f} um, in the {side} column")
+
+    # the two columns' pin stacks meet the channel at different heights: the length of the column, in 0.5 um steps,
+    # where both macros of a row have a pin
+    limit = float(settings["CHECK_PIN_STACK_OVERLAP_UM"])
+    for west_name, east_name in zip(columns["west"], columns["east"]):
+        if west_name not in macros or east_name not in macros:
+            continue
+        steps = [{int((pin[1] + pin[3]) / 2 / PIN_STEP_UM) for pin in macros[name]["pins"]}
+                 for name in (west_name, east_name)]
+        overlap = PIN_STEP_UM * len(steps[0] & steps[1])
+        checks.expect(f"stagger/{west_name}", overlap <= limit,
+                      f"{west_name} and {east_name} both have pins along {overlap:.1f} um of the channel,"
+                      f" at most {limit}")
 
     west = [macros[name]["box"] for name in columns["west"] if name in macros]
     east = [macros[name]["box"] for name in columns["east"] if name in macros]

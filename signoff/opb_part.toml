@@ -3,8 +3,8 @@ design = "designs/opb_part.json"
 
 [files]
 synth = "build/part/synth/opb_part.v"
-odb = "build/part/final/opb_part.odb"
-gds = "build/part/final/opb_part.gds"
+odb = "build/part/finish/opb_part.odb"
+gds = "build/part/finish/opb_part.gds"
 
 [[mode]]
 name = "func"
@@ -63,11 +63,11 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 
-# static in shift and bounded to 0.9 ns at the top
+# static in shift and bounded to 0.9 ns at the top, with 1 ns inside
 [[timing.port]]
 name = ["test_mbist"]
 modes = ["shift"]
-input_ns = [0.0, 9.5]
+input_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = ["*"]

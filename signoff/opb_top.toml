@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/synth/opb_top.v"
-odb = "build/top/final/opb_top.odb"
-gds = "build/top/final/opb_top.gds"
+odb = "build/top/finish/opb_top.odb"
+gds = "build/top/finish/opb_top.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +34,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 # the hardened partition; its views are written by the partition's flow
 [[macro]]
 name = "opb_part"
+lef = "build/part/views/opb_part.lef"
+gds = "build/part/finish/opb_part.gds"
+lib = { slow = "build/part/views/opb_part_SS.lib", typical = "build/part/views/opb_part_TT.lib", fast = "build/part/views/opb_part_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,16 +1,10 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
+source $::env(FLOW_ROOT)/flow/common/corners.tcl
 
-# setup at the slow corner, hold at both; the macros have one view for every corner
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners {*}$::env(CTS_CORNERS)
-foreach lib $::env(LIBERTY_FILES) {
-  foreach corner $::env(CTS_CORNERS) {
-    set name [string map [list _$::env(LIB_CORNER)_ _${corner}_] [file tail $lib]]
-    read_liberty -corner $corner [lindex [glob -nocomplain [file dirname $lib]/$name $::env(PLATFORM_DIR)/lib/NLDM/$name*] 0]
-  }
-}
+# setup at the slow corner, hold at both
+read_corner_libraries
 read_db $::env(UPSTREAM)
 set ::clock_tree_built 1
 read_constraints

@@ -48,8 +48,10 @@ set core [list $margin $margin [expr { $margin + $width }] [expr { $margin + $he
 initialize_floorplan -die_area $die -core_area $core -site $site_name
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# macro columns
-set columns [list west MY $::env(FLOORPLAN_WEST_COLUMN) east R0 $::env(FLOORPLAN_EAST_COLUMN)]
+# macro columns; each macro's pins are a stack of about 25 um on one edge, so the columns' orientations set where
+# the stacks meet the channel
+set columns [list west $::env(FLOORPLAN_WEST_ORIENTATION) $::env(FLOORPLAN_WEST_COLUMN) \
+  east $::env(FLOORPLAN_EAST_ORIENTATION) $::env(FLOORPLAN_EAST_COLUMN)]
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $::env(MACROS) } {

@@ -1,15 +1,9 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
+source $::env(FLOW_ROOT)/flow/common/corners.tcl
 
-# setup at the slow corner, hold at both; the macros have one view for every corner
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners {*}$::env(CTS_CORNERS)
-foreach lib $::env(LIBERTY_FILES) {
-  foreach corner $::env(CTS_CORNERS) {
-    set name [string map [list _$::env(LIB_CORNER)_ _${corner}_] [file tail $lib]]
-    read_liberty -corner $corner [lindex [glob -nocomplain [file dirname $lib]/$name $::env(PLATFORM_DIR)/lib/NLDM/$name*] 0]
-  }
-}
+# setup at the slow corner, hold at both
+read_corner_libraries
 read_db $::env(UPSTREAM)
 set ::clock_tree_built 1
 read_constraints
@@ -48,6 +42,9 @@ estimate_parasitics -global_routing
 # ASAP7's technology LEF gives no antenna rules and the kit has no diode, so the check stands alone
 check_antennas -report_file $reports/antenna_global.rpt
 
+# the globally routed and repaired database, from which detailed routing can be tried again
+write_db [file rootname $::env(STAGE_OUTPUT)].global.odb
+
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
@@ -56,6 +53,7 @@ if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 if { $violations > 0 } {
+  write_db [file rootname $::env(STAGE_OUTPUT)].violations.odb
   error "detailed route ends with $violations violations, see $reports/route_drc.rpt"
 }
 

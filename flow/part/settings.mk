@@ -12,6 +12,13 @@ export FLOORPLAN_EDGE_RATIO = 1.4
 export FLOORPLAN_CORE_MARGIN_UM = 1.08
 export FLOORPLAN_WEST_COLUMN = u_bank_p_hi u_bank_q_hi u_stage_hi
 export FLOORPLAN_EAST_COLUMN = u_bank_p_lo u_bank_q_lo u_stage_lo
+# Both columns face the channel. A macro has its read and write data pins on every M4 track of two 12.3 um stacks,
+# 7.2 um apart. Mirrored in y, the east column's stacks meet the west column's along about 10 um of each row, so the
+# channel mostly takes pins from one side (with both unmirrored the detailed router stalled in its first iteration).
+export FLOORPLAN_WEST_ORIENTATION = MY
+export FLOORPLAN_EAST_ORIENTATION = MX
+# most length along a row where both columns have pins, for the floorplan check
+export CHECK_PIN_STACK_OVERLAP_UM = 14
 export FLOORPLAN_CHANNEL_UM = 25
 export FLOORPLAN_EAST_STRIP_UM = 5
 export FLOORPLAN_MIN_WEST_BAND_UM = 35
