@@ -161,10 +161,14 @@ The partition's planning figures are 3,600 um2 of standard cells (26,000 cells) 
 26,950 um2; with the west and east edges 1.4 times the north and south edges this gives about 139 um by 195 um. The
 figures are recomputed from synthesis in runs/cell_counts.rst, and the flow sizes the core from the synthesized area.
 
-The partition runs west to east: a 40 um band with the input register, the permute stages and the write-back output
-register; a column of the three high macros (banks P and Q and staging) mirrored so their pins face east; a channel of
-about 25 um with the bank write data register, bank read and select, BIST muxes and comparators, feed and result
-registers; a column of the three low macros with pins facing west; and a strip of about 5 um for the east port buffers.
+The partition runs west to east: a band of about 30 um with the input register, the permute stages and the
+write-back output register; a column of the three high macros (banks P and Q and staging) mirrored so their pins face
+east; a channel of 35 um with the bank write data register, bank read and select, BIST muxes and comparators, feed and
+result registers; a column of the three low macros with pins facing west, mirrored north to south; and a strip of
+about 5 um for the east port buffers. Each macro has its read data and its write data pins in two stacks of 12.3 um
+on every M4 track, so the low column is mirrored to set its stacks against the high column's gaps, and the channel
+is wide enough for the vertical wires that leave both columns' stacks. A channel of 25 um, as first planned, could
+not be routed (runs/part_route.rst).
 The macro columns are centred, leaving about 22 um at the north and south ends for routing around them. Buses cross the
 columns on M6, since the macros block M4 and M5 runs north to south.
 

@@ -54,7 +54,20 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 synth -flatten -top $top -noabc
 opt -purge
 
-# clock gates
+# Clock gates. A gate's enable is due well before its flops' data, because the gate sits high in the clock tree, so
+# registers whose enable comes from a late input keep an enable mux.
+set ungated {}
+foreach port $::env(SYNTH_UNGATED_FROM) {
+  lappend ungated i:$port {%co*:-[Q]}
+  if { [llength $ungated] > 2 } {
+    lappend ungated %u
+  }
+}
+if { [llength $ungated] > 0 } {
+  select -set ungated {*}$ungated {t:$_*DFFE*} {t:$*dffe*} %u %i
+  tee -o $stage_dir/ungated.txt select -list @ungated
+  dffunmap -ce-only @ungated
+}
 clockgate -pos $::env(SYNTH_CLOCK_GATE)$suffix ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 
 # flops keep the names of their registers

@@ -5,6 +5,9 @@ export SDC = sdc/opb_part/flow.sdc
 # synthesis
 export SYNTH_FILES = rtl/common/opb_pkg.sv rtl/common/*.sv rtl/part/*.sv
 export SYNTH_BLACKBOXES =
+# The write-back grant and the feed ready arrive late in the cycle. Behind a clock gate their registers' enables
+# missed setup by 59 ps after the clock tree (runs/part_cts.rst), so those registers keep enable muxes.
+export SYNTH_UNGATED_FROM = simd_wb_grant mc_feed_ready
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.48
@@ -19,9 +22,11 @@ export FLOORPLAN_WEST_ORIENTATION = MY
 export FLOORPLAN_EAST_ORIENTATION = MX
 # most length along a row where both columns have pins, for the floorplan check
 export CHECK_PIN_STACK_OVERLAP_UM = 14
-export FLOORPLAN_CHANNEL_UM = 25
+# With a 25 um channel the global router needed 12 extra passes and left setup at -438 ps before repair, with the
+# vertical tracks along the high column's pins full; at 35 um, 9 passes and -41 ps (runs/part_route.rst)
+export FLOORPLAN_CHANNEL_UM = 35
 export FLOORPLAN_EAST_STRIP_UM = 5
-export FLOORPLAN_MIN_WEST_BAND_UM = 35
+export FLOORPLAN_MIN_WEST_BAND_UM = 28
 export FLOORPLAN_MACRO_HALO_UM = 2
 export FLOORPLAN_TAP_DISTANCE_UM = 25
 export FLOORPLAN_EDGE_PIN_LAYERS = M4 M6
