@@ -52,7 +52,7 @@ STAGES = {
         Stage("cts", "openroad", "flow/part/cts.tcl", upstream="scan",
               reads=("CTS_", "SDC", "SYNTH_DONT_USE"), output="cts/opb_part.odb"),
         Stage("route", "openroad", "flow/part/route.tcl", upstream="cts",
-              reads=("ROUTE_", "CTS_", "SDC", "SYNTH_DONT_USE"), output="route/opb_part.odb", timeout=7200),
+              reads=("ROUTE_", "CTS_", "SDC", "SYNTH_DONT_USE"), output="route/opb_part.odb", timeout=10800),
         Stage("finish", "openroad", "flow/part/finish.tcl", upstream="route",
               reads=("FINAL_", "CTS_", "SCAN_", "SDC"), output="finish/opb_part.odb"),
         Stage("views", "openroad", "flow/part/views.tcl", upstream="finish",

@@ -1,5 +1,8 @@
 # design
 export DESIGN = opb_part
+# The partition's runs (detailed routing above all) take eight of the machine's fifteen cores, leaving the rest for
+# the top's runs beside them; results repeat only at a fixed count.
+export THREADS = 8
 export SDC = sdc/opb_part/flow.sdc
 
 # synthesis
