@@ -103,5 +103,47 @@ and east data inputs, whose minimum input delay is 0.
 Not checked here: the port registers' spread against the sign-off's 47 ps (the latest register is 44 ps after the
 mean at SS), clock slew at the typical corner, and timing with extracted wires.
 
+Late enables and the second tree
+--------------------------------
+
+The run above was made before ``test_mbist`` got its own budget in ``flow.sdc`` (input delay 0 and a 1 ns maximum
+delay to the partition's registers, as shift mode gives it). With that budget the worst endpoints became the enables of
+the write-back clock gates, which come from ``simd_wb_grant`` and ``mc_feed_ready`` late in the cycle while the gate is
+clocked a subtree ahead of its registers. Synthesis now leaves every register whose enable lies in the forward cone of
+those two inputs with an enable mux (``SYNTH_UNGATED_FROM``; the list is ``build/part/synth/ungated.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock gates on every enable
+     - ungated behind the late inputs
+   * - registers with an enable mux
+     - 0
+     - 1,305
+   * - cells at synthesis
+     - 20,776
+     - 22,900
+   * - clock gates
+     - 21
+     - 17
+   * - setup WNS at SS after repair (ps)
+     - -58.7
+     - +5.0
+   * - hold buffers
+     - 4,270
+     - 2,724
+
+Both runs in this table had the 25 um channel. The same netlist on the floorplan with the 35 um channel
+(:doc:`part_route`), built at eight threads on commit ``a958e73``, gave::
+
+    cts: SS setup 0.9 ps (total 0.0 ps), hold 18.6 ps (total 0.0 ps), registers clocked 255.0 to 395.4 ps, mean 300.8 ps
+    cts: FF setup 144.0 ps (total 0.0 ps), hold 9.9 ps (total 0.0 ps), registers clocked 142.2 to 277.8 ps, mean 180.4 ps
+    [INFO RSZ-0032] Inserted 3603 hold buffers.
+
+The registers now spread over 140 ps at SS, against 80 ps in the first tree: the ungated registers hang on the free
+branch of the tree, which the builder balances only coarsely against the gated ones. Skew at the port registers is
+judged by the sign-off's clocks check on the routed database.
+
 .. image:: opb_part_cts.png
    :width: 400

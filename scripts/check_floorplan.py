@@ -18,6 +18,7 @@ EDGE_RATIO_TOLERANCE = 0.05
 CHANNEL_TOLERANCE_UM = 1.0
 CENTRING_TOLERANCE_UM = 1.0
 PIN_STEP_UM = 0.5
+TRACK_TOLERANCE_UM = 0.001
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -73,8 +74,14 @@ def dump(odb_path, out_path):
                 elif code == odb.dbWireDecoder.TECH_VIA:
                     wire_layers.add(decoder.getTechVia().getTopLayer().getName())
 
+    tracks = {}
+    for grid in block.getTrackGrids():
+        if grid.getNumGridPatternsY() > 0:
+            origin, count, step = grid.getGridPatternY(0)
+            tracks[grid.getTechLayer().getName()] = [origin / unit, step / unit]
+
     figures = {"die": box(block.getDieArea()), "core": box(block.getCoreArea()), "insts": insts, "bterms": bterms,
-               "wire_layers": sorted(wire_layers)}
+               "wire_layers": sorted(wire_layers), "tracks": tracks}
     Path(out_path).write_text(json.dumps(figures))
 
 
@@ -170,6 +177,19 @@ def run_checks(settings, floorplan, placed):
         checks.expect(f"stagger/{west_name}", overlap <= limit,
                       f"{west_name} and {east_name} both have pins along {overlap:.1f} um of the channel,"
                       f" at most {limit}")
+
+    # every macro pin on a routing track, or the detailed router cannot reach the stacks cleanly
+    layer = settings["CHECK_PIN_TRACK_LAYER"]
+    if layer not in placed["tracks"]:
+        checks.expect("tracks", False, f"no horizontal tracks on {layer}")
+    else:
+        first, pitch = placed["tracks"][layer]
+        for name, inst in sorted(macros.items()):
+            centres = [(pin[1] + pin[3]) / 2 for pin in inst["pins"]]
+            off = [centre for centre in centres
+                   if min((centre - first) % pitch, pitch - (centre - first) % pitch) > TRACK_TOLERANCE_UM]
+            checks.expect(f"tracks/{name}", not off,
+                          f"{len(off)} of {len(centres)} pins off the {layer} tracks ({pitch} um pitch)")
 
     west = [macros[name]["box"] for name in columns["west"] if name in macros]
     east = [macros[name]["box"] for name in columns["east"] if name in macros]

@@ -280,15 +280,17 @@ def run_stage(stage, settings, build, files, force):
     if stage.upstream:
         environment["UPSTREAM"] = str(output_of(stage.upstream, build, settings))
     started = time.monotonic()
-    try:
-        result = subprocess.run(command_for(stage, settings, log), cwd=ROOT, env=environment,
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=stage.timeout)
-        console = result.stdout.decode(errors="replace")
-        returncode = result.returncode
-    except subprocess.TimeoutExpired as expired:
-        console = (expired.stdout or b"").decode(errors="replace")
-        returncode = f"a time-out after {stage.timeout} s"
-    (folder / f"{stage.name}.out").write_text(console)
+    # The tool's log file is written in blocks, so the console goes to a file of its own as it comes, to follow a
+    # long stage such as detailed routing.
+    console_file = folder / f"{stage.name}.out"
+    with console_file.open("wb") as handle:
+        try:
+            result = subprocess.run(command_for(stage, settings, log), cwd=ROOT, env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=stage.timeout)
+            returncode = result.returncode
+        except subprocess.TimeoutExpired:
+            returncode = f"a time-out after {stage.timeout} s"
+    console = console_file.read_text(errors="replace")
     text = log.read_text(errors="replace") if log.exists() else console
     reasons = []
     if returncode != 0:

@@ -66,8 +66,12 @@ if { $west_band < $::env(FLOORPLAN_MIN_WEST_BAND_UM) } {
   error "the west band is $west_band um wide, under $::env(FLOORPLAN_MIN_WEST_BAND_UM)"
 }
 
-# macro pins sit on M4 tracks only if the macro's origin is a whole number of M4 pitches up
-set m4_pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+# The macros' pins lie on every M4 track of their edge. Placed at a whole number of pitches, a macro mirrored in y
+# has them half a pitch off the tracks, where the detailed router cannot reach them cleanly, so each macro is moved
+# up onto the next track, clear of the macro below it.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_pitch [microns [$m4 getPitch]]
+set m4_first_track [microns [lindex [[$block findTrackGrid $m4] getGridY] 0]]
 set column_height [expr { 3 * $macro_height }]
 set bottom [expr { round(($margin + ($height - $column_height) / 2) / $m4_pitch) * $m4_pitch }]
 set x(west) [expr { $margin + round($west_band / $site_width) * $site_width }]
@@ -79,6 +83,21 @@ foreach {side orientation names} $columns {
       error "macro $name.u_macro not found"
     }
     place_macro -macro_name $name.u_macro -location [list $x($side) $y] -orientation $orientation -exact
+    foreach iterm [[dict get $macros $name.u_macro] getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+        set box [$iterm getBBox]
+        break
+      }
+    }
+    set miss [expr { fmod([microns [expr { ([$box yMin] + [$box yMax]) / 2 }]] - $m4_first_track, $m4_pitch) }]
+    if { $miss > 0.001 } {
+      set miss [expr { $miss - $m4_pitch }]
+    }
+    set inst [dict get $macros $name.u_macro]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [lindex [$inst getLocation] 0] [expr { [lindex [$inst getLocation] 1] - round($miss / [microns 1]) }]
+    $inst setPlacementStatus $status
     set y [expr { $y - $macro_height }]
   }
 }

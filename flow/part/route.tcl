@@ -46,7 +46,9 @@ check_antennas -report_file $reports/antenna_global.rpt
 write_db [file rootname $::env(STAGE_OUTPUT)].global.odb
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# a report after every iteration shows where a slow run is stuck
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $reports/maze.log \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
   error "antenna violations, see $reports/antenna.rpt"
 }

@@ -25,6 +25,8 @@ export FLOORPLAN_WEST_ORIENTATION = MY
 export FLOORPLAN_EAST_ORIENTATION = MX
 # most length along a row where both columns have pins, for the floorplan check
 export CHECK_PIN_STACK_OVERLAP_UM = 14
+# the layer whose tracks the macro pins must lie on, for the floorplan check
+export CHECK_PIN_TRACK_LAYER = M4
 # With a 25 um channel the global router needed 12 extra passes and left setup at -438 ps before repair, with the
 # vertical tracks along the high column's pins full; at 35 um, 9 passes and -41 ps (runs/part_route.rst)
 export FLOORPLAN_CHANNEL_UM = 35
