@@ -75,3 +75,40 @@ in :doc:`part_cts`). This was not confirmed; the router's worker progress was no
 Not run: routing to the end, fill, GDS, extraction, final timing and the views, all of which need a routed database.
 The final and views stages were exercised on the clock tree database instead (fill, checks, chain trace, netlists, DEF,
 KLayout stream and one timing view per corner), which showed that their scripts run.
+
+Wider channel, mirrored column and the macros off their tracks
+--------------------------------------------------------------
+
+The floorplan was then changed in three ways, each judged at global route: the east column mirrored in y so that the
+two columns' pin stacks meet the channel at different heights, the channel widened from 25 to 35 um, and the
+registers behind the late write-back grant and feed ready left without clock gates (:doc:`part_cts`). Global route
+then needed 9 extra iterations instead of 12, and setup before repair went from -438.2 to -41.4 ps.
+
+Detailed routing still did not converge. Run at eight threads from commit ``a958e73``, with its console now written
+as it comes, the first iteration took 18 minutes and the router 15 GB, and the next two made almost no progress::
+
+    [INFO DRT-0199]   Number of violations = 43077.
+    [INFO DRT-0199]   Number of violations = 31521.
+    [INFO DRT-0199]   Number of violations = 31725.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     54      0   2082      0    375      0
+    Metal Spacing       19     31      0    321      0   1511      0    837      0      2
+    Rect Only            0      0      0      0      0   2280      0      0      0      0
+    Short                0     80      1    114      1   2145   1772   2387     56     86
+    eolKeepOut           0    534      0    176      0   3046      0  13314      0    168
+
+Nearly all of them are on M4, V4 and M5, the layers by which a macro pin is left. The macros have a pin on every M4
+track of their channel edge (0.036 by 0.024 um, 48 nm apart), and the floorplan put each macro's origin a whole
+number of M4 pitches up. That puts the pins on the tracks for the unmirrored and the x-mirrored column, but a macro
+mirrored in y has them 24 nm, half a pitch, off::
+
+    u_bank_p_hi.u_macro MY  rd_out[0] at y 120.684, 0.000 off the M4 tracks
+    u_bank_p_lo.u_macro MX  rd_out[0] at y 167.364, 0.024 off the M4 tracks
+
+A second run with the M5 straps at 10.8 um instead of 5.4 um, to rule out the grid's via stacks, ended its first
+iteration at 42,287 violations, with the same split over the layers, so the grid was not the cause.
+
+The floorplan now moves each macro up onto the next track after placing it (``flow/part/floorplan.tcl``), and the
+floorplan check holds every macro pin on an M4 track (``tracks/<macro>``, with ``tests/cases/floorplan/pins_off_track.mk``
+as its failing case).

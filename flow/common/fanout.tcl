@@ -62,8 +62,9 @@ proc build_fanout_tree { port buffer fanout } {
     foreach group [split_by_location $loads $fanout] {
       set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
       set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+      # A net named like its buffer reads in SPEF as that buffer's pin, and loses its parasitics.
       insert_buffer -buffer_cell $buffer -load_pins [lmap load $group { lindex $load 0 }] \
-        -location [list [microns $x] [microns $y]] -buffer_name ${port}_tree -net_name ${port}_tree
+        -location [list [microns $x] [microns $y]] -buffer_name ${port}_tree -net_name ${port}_tree_net
       incr inserted
     }
     incr levels
