@@ -2,6 +2,7 @@
 """Four-state reset check of opb_top in Icarus: no control output is unknown after the resets.
 
     python3 scripts/four_state.py                                   the RTL
+    python3 scripts/four_state.py --netlist                         the final netlists of both levels
     python3 scripts/four_state.py --netlist TOP.v PART.v            netlists, the RTL for any module they leave out
     python3 scripts/four_state.py --selftest                        a run without the core reset must fail
 """
@@ -20,6 +21,7 @@ CELL_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 CLOCK_TO_Q_NS = 0.02
 COMPILE_TIMEOUT = 900
 RUN_TIMEOUT = 3600
+FINAL_NETLISTS = [Path("build/top/finish/opb_top.v"), Path("build/part/finish/opb_part.v")]
 
 
 class SetupError(Exception):
@@ -161,18 +163,22 @@ def check(args, build, netlists):
 
     passed, _ = simulate(netlists, build / target, [])
     if not passed:
-        sys.exit(1)
+        fail(f"log {build / target / 'run.log'}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--netlist", nargs="+", type=Path, default=[], help="netlists of opb_top and opb_part")
+    parser.add_argument("--netlist", nargs="*", type=Path, help="netlists of opb_top and opb_part (none given: the "
+                        "final netlists)")
     parser.add_argument("--selftest", action="store_true", help="run without the core reset and expect a failure")
     parser.add_argument("--build", type=Path, default=Path("build/checks/four_state"), help="scratch folder")
     args = parser.parse_args()
 
     build = args.build if args.build.is_absolute() else ROOT / args.build
-    netlists = [path if path.is_absolute() else ROOT / path for path in args.netlist]
+    if args.netlist is None:
+        netlists = []
+    else:
+        netlists = [path if path.is_absolute() else ROOT / path for path in args.netlist or FINAL_NETLISTS]
     try:
         check(args, build, netlists)
     except SetupError as error:

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
-"""Scan shift simulation in Icarus: a random pattern through every stitched chain, checked for length and content.
+"""Scan shift simulation: a random pattern through every stitched chain, checked for length and content, with the
+pipelined scan enable. At the top, the partitions' chains shift through the top's scan ports beside the top's own,
+and the top's chains are traced to their shift phases in the netlist.
 
+    python3 scripts/scan_shift.py                          both levels, final netlists, chains as stitched
+    python3 scripts/scan_shift.py top                      the top with the partition's netlist in each copy
     python3 scripts/scan_shift.py part --netlist PART.v --report PART.chains
     python3 scripts/scan_shift.py top --netlist TOP.v PART.v --report TOP.chains --part-report PART.chains
     python3 scripts/scan_shift.py --selftest
@@ -17,25 +21,49 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from four_state import CLOCK_TO_Q_NS, SetupError, kit_models, modules_in, run
+from gatesim import cell_models, verilate
 
 BENCH_TOP = "opb_scan_shift_tb"
+CASES = ROOT / "tests/cases/scan_shift"
 DESIGN = {"part": "opb_part", "top": "opb_top"}
 PARTITIONS = 4
 PARTITION_PORT_STRIDE = 8
-EXTRA_ROUNDS = 32
+EXTRA_ROUNDS = 64
 MINIMUM_OVERLAP = 32
 SEED = 20260
 CLOCK_BUFFERS = 10
 COMPILE_TIMEOUT = 1800
 RUN_TIMEOUT = 4 * 3600
+SCAN_FLOP_CELL = r"SDF\w+_ASAP7_75t_\w+"
+LATCH_CELL = r"DLLx\w+_ASAP7_75t_\w+"
+PART_CHAINS = 8
+TOP_CHAINS = 4
+TOP_FIRST_PORT = 32
+APB_GROUP = 3
+CLOCK_PATH_CELL = r"(BUF|INV|CKINV|HB)\w*_ASAP7_75t_\w+"
+OUTPUT_PINS = ("Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L")
+# Icarus shows unknown values, but at the top with four partitions from netlists it took 15 minutes against 4 in
+# Verilator, compilation included
+SIMULATORS = ("icarus", "verilator")
+SIMULATOR_NAMES = {"icarus": "Icarus", "verilator": "Verilator"}
+DEFAULT_SIMULATOR = {"part": "icarus", "top": "verilator"}
+FINAL = {"part": (["build/part/finish/opb_part.v"], "build/part/scan/chains.txt", None),
+         "top": (["build/top/finish/opb_top.v", "build/part/finish/opb_part.v"], "build/top/scan/chains.txt",
+                 "build/part/scan/chains.txt")}
 
 
 @dataclass
 class Chain:
     name: str
+    group: str
     scan_in: str
     scan_out: str
     flops: int
+    module: str
+    report: Path
+    cells: list
+    latches: list
+    sequence: list
 
 
 def port_bit(text):
@@ -52,14 +80,20 @@ def shifted(port, offset):
     return f"{name}[{index + offset}]"
 
 
-def read_report(path, label="chain", offset=0):
+def read_report(path, module, group="", offset=0):
     # a line a chain: chain <index> <scan_in port> <scan_out port> <flop count>
-    # the flow's report follows each such line with the chain's flops, one a line, which must match the count
+    # then the chain's flops, one a line, with the top's lockup latches in place as "# lockup latch <name>"
     if not path.exists():
         raise SetupError(f"chain report {path} does not exist")
     chains = []
-    listed = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
+        latch = re.fullmatch(r"\s*#\s*lockup latch\s+(\S+)\s*", line)
+        if latch:
+            if not chains:
+                raise SetupError(f"{path}:{number}: a lockup latch before the first chain")
+            chains[-1].latches.append(latch[1])
+            chains[-1].sequence.append((latch[1], True))
+            continue
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
@@ -67,20 +101,172 @@ def read_report(path, label="chain", offset=0):
         if fields[0] != "chain":
             if not chains or len(fields) != 1:
                 raise SetupError(f"{path}:{number}: expected 'chain <index> <scan_in port> <scan_out port> <flop count>'")
-            listed[-1] += 1
+            chains[-1].cells.append(fields[0])
+            chains[-1].sequence.append((fields[0], False))
             continue
         if len(fields) != 5 or not fields[1].isdigit() or not fields[4].isdigit():
             raise SetupError(f"{path}:{number}: expected 'chain <index> <scan_in port> <scan_out port> <flop count>'")
         scan_in = shifted(fields[2], offset) if offset else fields[2]
         scan_out = shifted(fields[3], offset) if offset else fields[3]
-        chains.append(Chain(f"{label} {fields[1]}", scan_in, scan_out, int(fields[4])))
-        listed.append(0)
+        name = f"{group} chain {fields[1]}".strip()
+        chains.append(Chain(name, group, scan_in, scan_out, int(fields[4]), module, path, [], [], []))
     if not chains:
         raise SetupError(f"chain report {path} lists no chain")
-    for chain, count in zip(chains, listed):
-        if count and count != chain.flops:
-            raise SetupError(f"chain report {path}: {chain.name} lists {count} flops but gives a count of {chain.flops}")
+    for chain in chains:
+        if chain.cells and len(chain.cells) != chain.flops:
+            raise SetupError(f"chain report {path}: {chain.name} lists {len(chain.cells)} flops but gives a count of "
+                             f"{chain.flops}")
     return chains
+
+
+def check_listed_cells(chains, bodies):
+    """Every flop and latch that a report lists must be a scan flop or a latch of its module's netlist."""
+    cells_by_module = {module: cells_of(bodies[module]) for module in {chain.module for chain in chains}
+                       if module in bodies}
+    for chain in chains:
+        if chain.module not in cells_by_module:
+            raise SetupError(f"no netlist defines {chain.module}, which holds {chain.name}")
+        cells = cells_by_module[chain.module]
+        for names, pattern, kind in ((chain.cells, SCAN_FLOP_CELL, "scan flop"), (chain.latches, LATCH_CELL, "latch")):
+            missing = [name for name in names if name not in cells]
+            if missing:
+                raise SetupError(f"chain report {chain.report}: {chain.name} names {len(missing)} cells that the "
+                                 f"netlist does not have, first {missing[0]}")
+            wrong = [name for name in names if not re.fullmatch(pattern, cells[name])]
+            if wrong:
+                raise SetupError(f"chain report {chain.report}: {chain.name} lists {wrong[0]} as a {kind}, but it is a "
+                                 f"{cells[wrong[0]]}")
+
+
+def structure_problems(chains, part_chains):
+    """Chain counts, and the balance of each partition's chains."""
+    problems = []
+    sets = {}
+    for chain in chains:
+        sets.setdefault((chain.module, chain.group), []).append(chain)
+    for (module, group), members in sorted(sets.items()):
+        where = f"{group} of {module}".strip() if group else module
+        lengths = [chain.flops for chain in members]
+        if module == "opb_part":
+            if len(members) != part_chains:
+                problems.append(("chain count", f"{where} has {len(members)} chains, not {part_chains}"))
+            if max(lengths) - min(lengths) > 1:
+                problems.append(("chain balance", f"the chains of {where} are {min(lengths)} to {max(lengths)} flops "
+                                 "long, not balanced within one flop"))
+        else:
+            if len(members) != TOP_CHAINS:
+                problems.append(("chain count", f"{where} has {len(members)} chains of its own, not {TOP_CHAINS}"))
+            ports = sorted(port_bit(chain.scan_in)[1] or 0 for chain in members)
+            if ports != list(range(TOP_FIRST_PORT, TOP_FIRST_PORT + len(members))):
+                problems.append(("chain count", f"the chains of {where} start at scan_in bits {ports}, not "
+                                 f"{TOP_FIRST_PORT} on"))
+    return problems
+
+
+def connections_of(body):
+    """Each instance's cell and pin connections, and the instance that drives each net."""
+    instances = {}
+    drivers = {}
+    pattern = r"^\s*([\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);"
+    for match in re.finditer(pattern, body, flags=re.MULTILINE | re.DOTALL):
+        cell, name, text = match[1], match[2].lstrip("\\"), match[3]
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", text):
+            pins[pin[1]] = pin[2].strip()
+        instances[name] = (cell, pins)
+        for pin in OUTPUT_PINS:
+            if pin in pins and pins[pin]:
+                drivers[pins[pin]] = name
+    return instances, drivers
+
+
+def mux_groups():
+    """The register group of each clock mux instance of the top's RTL. The APB registers shift in group 3."""
+    muxes = {f"u_clocking.u_clock_mux_group{group}.u_mux": group for group in range(TOP_CHAINS)}
+    muxes["u_clocking.u_clock_mux_apb.u_mux"] = APB_GROUP
+    return muxes
+
+
+def clock_group(instance, instances, drivers, muxes):
+    """The group whose clock mux reaches an instance's clock pin through buffers, inverters and clock gates, and
+    whether that clock arrives inverted."""
+    net = instances[instance][1].get("CLK")
+    inverted = False
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None:
+            return None, inverted
+        if driver in muxes:
+            return muxes[driver], inverted
+        cell, pins = instances[driver]
+        if re.fullmatch(r"ICG\w+", cell):
+            net = pins.get("CLK")
+        elif re.fullmatch(CLOCK_PATH_CELL, cell):
+            net = pins.get("A")
+            inverted ^= cell.startswith(("INV", "CKINV"))
+        else:
+            return None, inverted
+    return None, inverted
+
+
+def phase_problems(chains, bodies):
+    """Each top chain starts in its own group and crosses only to the next group, through a lockup latch on the
+    launching group's clock."""
+    own = [chain for chain in chains if chain.module == "opb_top"]
+    if not own:
+        return []
+    unlisted = [chain.name for chain in own if not chain.sequence]
+    if unlisted:
+        raise SetupError(f"the top's chain report lists no flops for {', '.join(unlisted)}, so its phases cannot be "
+                         "traced")
+    muxes = mux_groups()
+    instances, drivers = connections_of(bodies["opb_top"])
+    problems = []
+    for chain in own:
+        groups = []
+        for name, latch in chain.sequence:
+            group, inverted = clock_group(name, instances, drivers, muxes)
+            if group is None:
+                problems.append((chain.name, f"{chain.name}: the clock of {name} comes from no group clock mux"))
+                break
+            if inverted:
+                problems.append((chain.name, f"{chain.name}: the clock of {name} is inverted"))
+            groups.append((name, latch, group))
+        else:
+            first = port_bit(chain.scan_in)[1] - TOP_FIRST_PORT
+            problems += [(chain.name, f"{chain.name}: {problem}") for problem in crossing_problems(first, groups)]
+    return problems
+
+
+def crossing_problems(first, groups):
+    problems = []
+    flops = [(name, group) for name, latch, group in groups if not latch]
+    if flops and flops[0][1] != first:
+        problems.append(f"starts in group {flops[0][1]}, not in group {first}")
+    previous = None
+    pending_latch = None
+    for name, latch, group in groups:
+        if latch:
+            if pending_latch:
+                problems.append(f"lockup latches {pending_latch[0]} and {name} follow one another")
+            pending_latch = (name, group)
+            continue
+        if previous is not None and group != previous[1]:
+            if group != previous[1] + 1:
+                problems.append(f"crosses from group {previous[1]} to group {group} at {name}; only a crossing to the "
+                                "next group is allowed")
+            if pending_latch is None:
+                problems.append(f"crosses from group {previous[1]} to group {group} at {name} without a lockup latch")
+            elif pending_latch[1] != previous[1]:
+                problems.append(f"lockup latch {pending_latch[0]} is on group {pending_latch[1]}, not on the launching "
+                                f"group {previous[1]}")
+        elif pending_latch is not None:
+            problems.append(f"lockup latch {pending_latch[0]} stands where the chain stays in group {group}")
+        pending_latch = None
+        previous = (name, group)
+    if pending_latch is not None:
+        problems.append(f"lockup latch {pending_latch[0]} ends the chain")
+    return problems
 
 
 def module_bodies(netlists):
@@ -109,12 +295,18 @@ def instances_of(body):
     return re.findall(r"^\s*(\\?[\w$]+)\s+(?:#\s*\(.*?\)\s*)?(?:\\\S+|[\w$]+)\s*\(", body, flags=re.MULTILINE | re.DOTALL)
 
 
+def cells_of(body):
+    """Cell type of each instance, by its name without the netlist's escape."""
+    found = re.findall(r"^\s*([\w$]+)\s+(\\\S+|[\w$]+)\s*\(", body, flags=re.MULTILINE)
+    return {name.lstrip("\\"): cell for cell, name in found}
+
+
 def scan_flops(bodies, module, seen=()):
     if module in seen:
         raise SetupError(f"module {module} instantiates itself")
     count = 0
     for cell in instances_of(bodies[module]):
-        if re.fullmatch(r"SDF\w+_ASAP7_75t_\w+", cell):
+        if re.fullmatch(SCAN_FLOP_CELL, cell):
             count += 1
         elif cell in bodies:
             count += scan_flops(bodies, cell, seen + (module,))
@@ -170,7 +362,7 @@ def bench_text(level, design, ports, chains, rounds, pattern, samples):
             msb, lsb = ports[name][1:]
             if (index is None) != (msb is None) or (index is not None and not min(msb, lsb) <= index <= max(msb, lsb)):
                 raise SetupError(f"{chain.name}: {design} has no port bit {port}")
-    held = {"part": {"rst_n": 1, "scan_en": 1},
+    held = {"part": {"rst_n": 1},
             "top": {"clk_core": 1, "clk_apb": 1, "rst_core_n": 1, "rst_apb_n": 1}}[level]
     needed = {"part": ["clk", "scan_en"], "top": ["clk_core", "clk_apb", "clk_scan", "test_mode", "scan_en", "scan_phase"]}
     for name in needed[level]:
@@ -208,7 +400,12 @@ def bench_text(level, design, ports, chains, rounds, pattern, samples):
     lines.append("")
 
     if level == "part":
-        lines += ["  always #(ROUND_NS / 2.0) clk = !clk;", ""]
+        lines += ["  always #(ROUND_NS / 2.0) clk = !clk;",
+                  "",
+                  "  // the top's per-phase register between the scan_en pin and the partition",
+                  "  logic scan_en_pin = 1'b0;",
+                  "  always @(posedge clk) scan_en <= scan_en_pin;",
+                  ""]
     else:
         lines += ["  initial begin",
                   "    wait (scan_running);",
@@ -228,7 +425,12 @@ def bench_text(level, design, ports, chains, rounds, pattern, samples):
         if name not in held and ports[name][0] == "input":
             lines.append(f"    {name} = 1'b0;")
     if level == "part":
-        lines += ["", "    // round 0 is the first rising edge of clk", "    @(posedge clk);"]
+        lines += ["",
+                  "    #(1.0);",
+                  "    scan_en_pin = 1'b1;",
+                  "",
+                  "    // the enable register takes the pin in round 0, so the chains shift from round 1 on",
+                  "    @(posedge clk);"]
     else:
         lines += ["",
                   "    // test mode with every clock stopped, the divider in its first state",
@@ -291,19 +493,49 @@ def judge(chain, driven, seen):
             f"{flops + first} it is {got[first]}, expected {expected[first]}")
 
 
-def simulate(level, netlists, chains, build, seed):
+def run_icarus(sources, build):
+    sources = sources + kit_models(sources, build.parent, CLOCK_TO_Q_NS)
+    image = build / "scan_shift.vvp"
+    if image.exists():
+        image.unlink()
+    command = ["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(image)] + [str(path) for path in sources]
+    returncode, text = run(command, build / "compile.log", COMPILE_TIMEOUT)
+    errors = [line for line in text.splitlines() if re.search(r"\berror\b|syntax error", line, flags=re.IGNORECASE)]
+    if returncode != 0 or errors or not image.exists():
+        print("\n".join((errors or text.splitlines())[:20]))
+        raise SetupError(f"the bench did not compile, log {build / 'compile.log'}")
+    returncode, text = run(["vvp", "-n", str(image)], build / "run.log", RUN_TIMEOUT)
+    if returncode != 0:
+        raise SetupError(f"vvp ended with exit code {returncode}, log {build / 'run.log'}")
+    return text
+
+
+def run_verilator(sources, build, seed):
+    cells = set()
+    for path in sources:
+        cells |= set(re.findall(r"\b(\w+_ASAP7_75t_(?:R|L|SL))\b", Path(path).read_text(errors="replace")))
+    binary = verilate(sources + cell_models(cells, build.parent), BENCH_TOP, build)
+    returncode, text = run([str(binary), f"+verilator+seed+{seed}", "+verilator+rand+reset+2"], build / "run.log",
+                           RUN_TIMEOUT)
+    if returncode != 0:
+        raise SetupError(f"the simulation ended with exit code {returncode}, log {build / 'run.log'}")
+    return text
+
+
+def simulate(level, netlists, chains, build, seed, part_chains=PART_CHAINS, simulator="icarus"):
     design = DESIGN[level]
     build.mkdir(parents=True, exist_ok=True)
     bodies, sources = sources_for(netlists, design)
     ports = ports_of(bodies[design])
+    check_listed_cells(chains, bodies)
 
-    failures = []
+    failures = structure_problems(chains, part_chains) + phase_problems(chains, bodies)
     in_netlist = scan_flops(bodies, design)
     in_report = sum(chain.flops for chain in chains)
     if in_netlist != in_report:
         failures.append(("scan flop count", f"the netlist has {in_netlist} scan flops and the chains count {in_report}"))
 
-    rounds = 2 * max(chain.flops for chain in chains) + EXTRA_ROUNDS
+    rounds = max(chain.flops for chain in chains) + EXTRA_ROUNDS
     generator = random.Random(seed)
     driven = [[generator.randint(0, 1) for _ in range(rounds)] for _ in chains]
     pattern = build / "pattern.mem"
@@ -315,22 +547,14 @@ def simulate(level, netlists, chains, build, seed):
     bench.write_text(bench_text(level, design, ports, chains, rounds, pattern, samples))
 
     sources = [bench] + sources
-    sources += kit_models(sources, build.parent, CLOCK_TO_Q_NS)
-    image = build / "scan_shift.vvp"
-    if image.exists():
-        image.unlink()
-    command = ["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(image)] + [str(path) for path in sources]
-    returncode, text = run(command, build / "compile.log", COMPILE_TIMEOUT)
-    errors = [line for line in text.splitlines() if re.search(r"\berror\b|syntax error", line, flags=re.IGNORECASE)]
-    if returncode != 0 or errors or not image.exists():
-        print("\n".join((errors or text.splitlines())[:20]))
-        raise SetupError(f"the bench did not compile, log {build / 'compile.log'}")
-
     if samples.exists():
         samples.unlink()
-    returncode, text = run(["vvp", "-n", str(image)], build / "run.log", RUN_TIMEOUT)
+    if simulator == "icarus":
+        text = run_icarus(sources, build)
+    else:
+        text = run_verilator(sources, build, seed)
     lines = [line for line in text.splitlines() if line.startswith("scan-shift:")]
-    if returncode != 0 or any("FAIL" in line for line in lines) or not samples.exists():
+    if any("FAIL" in line for line in lines) or not samples.exists():
         print("\n".join(lines))
         raise SetupError(f"the simulation did not finish, log {build / 'run.log'}")
     rows = samples.read_text().split()
@@ -345,22 +569,35 @@ def simulate(level, netlists, chains, build, seed):
     return failures, rounds
 
 
-def check(level, netlists, chains, build, seed):
-    failures, rounds = simulate(level, netlists, chains, build, seed)
+def check(level, netlists, chains, build, seed, simulator):
+    print(f"scan-shift: {', '.join(shown(path) for path in netlists)} in {SIMULATOR_NAMES[simulator]}")
+    failures, rounds = simulate(level, netlists, chains, build, seed, simulator=simulator)
     for _, message in failures:
         print(f"scan-shift: {message}")
     if failures:
-        print("scan-shift: FAIL")
+        print(f"scan-shift: {level}: FAIL")
         return False
-    lengths = sorted(chain.flops for chain in chains)
-    print(f"scan-shift: {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops each passed {rounds} random bits, "
-          f"in order and polarity, after as many shift edges as they have flops")
-    print("scan-shift: PASS")
+    sets = {}
+    for chain in chains:
+        sets.setdefault(chain.group or DESIGN[level], []).append(chain)
+    for where, members in sets.items():
+        lengths = sorted(chain.flops for chain in members)
+        latches = sum(len(chain.latches) for chain in members)
+        line = (f"scan-shift: {where}: {len(members)} chains of {lengths[0]} to {lengths[-1]} flops, "
+                f"{members[0].scan_in} to {members[-1].scan_in}")
+        if latches:
+            line += f", {latches} lockup latch{'es' if latches > 1 else ''}"
+        print(line)
+    compared = rounds + 1 - max(chain.flops for chain in chains)
+    print(f"scan-shift: {rounds} shift edges; every chain's output followed its random pattern after exactly as many "
+          f"edges as it has flops, in order and polarity, for at least {compared} bits")
+    print(f"scan-shift: {level}: PASS")
     return True
 
 
-def small_partition(lengths):
-    """A partition with a few chains on clk, one behind a clock gate and one behind a deeper clock buffer chain."""
+def small_partition(lengths, cut=None):
+    """A partition with a few chains on clk, one behind a clock gate and one behind a deeper clock buffer chain. A cut
+    (chain, flop) ties that flop's scan input low."""
     lines = ["module opb_part (clk, rst_n, test_mbist, scan_en, scan_in, scan_out);",
              "  input clk;", "  input rst_n;", "  input test_mbist;", "  input scan_en;",
              "  input [7:0] scan_in;", "  output [7:0] scan_out;",
@@ -374,9 +611,10 @@ def small_partition(lengths):
         for flop in range(length):
             name = f"c{chain}_f{flop}"
             clock = "gated_clk" if chain == 1 else (f"clock_stage[{CLOCK_BUFFERS}]" if chain == 0 and flop % 2 else "clk")
+            scan_input = "1'b0" if cut == (chain, flop) else previous
             lines += [f"  wire {name}_d;", f"  wire {name}_qn;"]
             cells.append(f"  NAND2x1_ASAP7_75t_R {name}_logic (.A({previous}), .B(rst_n), .Y({name}_d));")
-            cells.append(f"  SDFHx1_ASAP7_75t_R {name} (.CLK({clock}), .D({name}_d), .SE(scan_en), .SI({previous}), "
+            cells.append(f"  SDFHx1_ASAP7_75t_R {name} (.CLK({clock}), .D({name}_d), .SE(scan_en), .SI({scan_input}), "
                          f".QN({name}_qn));")
             previous = f"{name}_qn"
         cells.append(f"  assign scan_out[{chain}] = {previous};")
@@ -385,114 +623,194 @@ def small_partition(lengths):
 
 
 def small_top(chains, lockup=True):
-    """A top with the real clocking, four small partitions and its own chains, each a list of (group, flops)."""
+    """A top with the real clocking, four small partitions and its own chains, each a list of (group, flops). Each
+    group clock passes one more mux cell, named as the flattened netlist names the clocking's own, so that the chains'
+    phases can be traced."""
     lines = ["module opb_top (clk_core, clk_apb, clk_scan, rst_core_n, rst_apb_n, test_mode, test_mbist, scan_en, scan_in,",
              "  scan_out, scan_phase);",
              "  input clk_core;", "  input clk_apb;", "  input clk_scan;", "  input rst_core_n;", "  input rst_apb_n;",
              "  input test_mode;", "  input test_mbist;", "  input scan_en;", "  input [35:0] scan_in;",
              "  output [35:0] scan_out;", "  output scan_phase;",
              "  wire [3:0] clk_part;", "  wire [3:0] clk_group;", "  wire clk_apb_group;", "  wire rst_core_sync_n;",
-             "  wire rst_apb_sync_n;", "  wire [3:0] scan_en_phase;"]
+             "  wire rst_apb_sync_n;", "  wire [3:0] scan_en_phase;", "  wire [3:0] group_clock;"]
     cells = ["  opb_clocking u_clocking (.clk_core(clk_core), .clk_apb(clk_apb), .clk_scan(clk_scan), "
              ".rst_core_n(rst_core_n), .rst_apb_n(rst_apb_n), .test_mode(test_mode), .scan_en(scan_en), "
              ".clk_part(clk_part), .clk_group(clk_group), .clk_apb_group(clk_apb_group), "
              ".rst_core_sync_n(rst_core_sync_n), .rst_apb_sync_n(rst_apb_sync_n), .scan_en_phase(scan_en_phase), "
              ".scan_phase(scan_phase));"]
+    muxes = {group: name for name, group in mux_groups().items() if "apb" not in name}
+    for group in range(TOP_CHAINS):
+        cells.append(f"  AO22x2_ASAP7_75t_R \\{muxes[group]} (.A1(clk_group[{group}]), .A2(1'b1), .B1(1'b0), "
+                     f".B2(1'b0), .Y(group_clock[{group}]));")
     for k in range(PARTITIONS):
         cells.append(f"  opb_part u_part{k} (.clk(clk_part[{k}]), .rst_n(rst_core_sync_n), .test_mbist(test_mbist), "
                      f".scan_en(scan_en_phase[{k}]), .scan_in(scan_in[{8 * k + 7}:{8 * k}]), "
                      f".scan_out(scan_out[{8 * k + 7}:{8 * k}]));")
     for chain, segments in enumerate(chains):
-        previous = f"scan_in[{32 + chain}]"
+        previous = f"scan_in[{TOP_FIRST_PORT + chain}]"
         for segment, (group, flops) in enumerate(segments):
             if segment and lockup:
                 name = f"t{chain}_lockup{segment}"
                 lines.append(f"  wire {name}_q;")
-                cells.append(f"  DLLx1_ASAP7_75t_R {name} (.CLK(clk_group[{segments[segment - 1][0]}]), .D({previous}), "
-                             f".Q({name}_q));")
+                cells.append(f"  DLLx1_ASAP7_75t_R {name} (.CLK(group_clock[{segments[segment - 1][0]}]), "
+                             f".D({previous}), .Q({name}_q));")
                 previous = f"{name}_q"
             for flop in range(flops):
                 name = f"t{chain}_g{group}_f{flop}"
                 lines.append(f"  wire {name}_qn;")
-                cells.append(f"  SDFHx1_ASAP7_75t_R {name} (.CLK(clk_group[{group}]), .D(rst_core_sync_n), "
+                cells.append(f"  SDFHx1_ASAP7_75t_R {name} (.CLK(group_clock[{group}]), .D(rst_core_sync_n), "
                              f".SE(scan_en_phase[{group}]), .SI({previous}), .QN({name}_qn));")
                 previous = f"{name}_qn"
-        cells.append(f"  assign scan_out[{32 + chain}] = {previous};")
+        cells.append(f"  assign scan_out[{TOP_FIRST_PORT + chain}] = {previous};")
     return "\n".join(lines + cells + ["endmodule", ""])
 
 
-def report_text(lengths, first=0):
-    return "".join(f"chain {index} scan_in[{first + index}] scan_out[{first + index}] {length}\n"
-                   for index, length in enumerate(lengths))
+def part_cells(lengths):
+    return [[(f"c{chain}_f{flop}", False) for flop in range(length)] for chain, length in enumerate(lengths)]
+
+
+def top_cells(chains, lockup=True):
+    cells = []
+    for chain, segments in enumerate(chains):
+        listed = []
+        for segment, (group, flops) in enumerate(segments):
+            if segment and lockup:
+                listed.append((f"t{chain}_lockup{segment}", True))
+            listed += [(f"t{chain}_g{group}_f{flop}", False) for flop in range(flops)]
+        cells.append(listed)
+    return cells
+
+
+def report_text(chains, first=0):
+    """A chain report in the flow's format from lists of (name, is latch)."""
+    text = ""
+    for index, cells in enumerate(chains):
+        count = sum(1 for _, latch in cells if not latch)
+        text += f"chain {index} scan_in[{first + index}] scan_out[{first + index}] {count}\n"
+        text += "".join(f"# lockup latch {name}\n" if latch else f"{name}\n" for name, latch in cells)
+    return text
+
+
+def read_case(path):
+    """A self-test case: the partition's chain lengths in the netlist and in its report, an optional cut, the top's
+    chains as group:flops segments, whether they get lockup latches, and the failures expected."""
+    keys = ("title", "partition", "report", "cut", "top", "lockup", "expect")
+    case = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        key, _, value = line.partition(" ")
+        if key not in keys or not value.strip():
+            raise SetupError(f"{path}:{number}: expected a key ({', '.join(keys)}) and a value")
+        case[key] = value.strip()
+    for key in ("title", "partition", "expect"):
+        if key not in case:
+            raise SetupError(f"{path} gives no {key}")
+    try:
+        lengths = [int(value) for value in case["partition"].split()]
+        report = [int(value) for value in case.get("report", case["partition"]).split()]
+        cut = tuple(int(value) for value in case["cut"].split()) if "cut" in case else None
+        top = None
+        if "top" in case:
+            top = [[tuple(int(value) for value in segment.split(":")) for segment in chain.split()]
+                   for chain in case["top"].split(",")]
+    except ValueError:
+        raise SetupError(f"{path}: a chain length, cut or segment is not a number")
+    if cut is not None and len(cut) != 2:
+        raise SetupError(f"{path}: a cut is a chain and a flop")
+    if top is not None and any(len(segment) != 2 for chain in top for segment in chain):
+        raise SetupError(f"{path}: a segment of the top's chains is group:flops")
+    expected = [] if case["expect"] == "none" else [item.strip() for item in case["expect"].split(",")]
+    return case["title"], lengths, report, cut, top, case.get("lockup", "yes") == "yes", expected
 
 
 def self_test(build, seed):
-    """Small netlists at both levels: good ones must pass, each bad one must fail on its own chain only."""
-    part_lengths = [5, 5, 4]
-    top_chains = [[(0, 2), (1, 2), (2, 1), (3, 1)], [(1, 3), (2, 2)], [(2, 2), (3, 3)], [(3, 5)]]
-    top_lengths = [sum(flops for _, flops in segments) for segments in top_chains]
-    crossing_back = top_chains[:3] + [[(3, 2), (0, 3)]]
-    cases = [
-        ("part", "partition", small_partition(part_lengths), None, []),
-        ("part_long_chain", "partition, chain 2 one flop longer than its report",
-         small_partition([5, 5, 5]), None, ["chain 2", "scan flop count"]),
-        ("top", "top", small_partition(part_lengths), small_top(top_chains), []),
-        ("top_phase_3_to_0", "top, chain 3 crossing from phase 3 to phase 0",
-         small_partition(part_lengths), small_top(crossing_back), ["chain 3"]),
-        ("top_no_lockup", "top, no lockup latch where chains cross phases",
-         small_partition(part_lengths), small_top(top_chains, lockup=False), ["chain 0", "chain 1", "chain 2"]),
-    ]
+    """The cases in tests/cases/scan_shift as small netlists: good ones must pass, each bad one must fail on exactly
+    the chains or checks that it names."""
+    paths = sorted(CASES.glob("*.txt"))
+    if not paths:
+        raise SetupError(f"no self-test case in {CASES}")
     passed = True
-    for name, title, partition, top, expected in cases:
-        folder = build / name
+    for path in paths:
+        title, lengths, report, cut, top, lockup, expected = read_case(path)
+        folder = build / path.stem
         folder.mkdir(parents=True, exist_ok=True)
         part_netlist = folder / "opb_part.v"
-        part_netlist.write_text(partition)
+        part_netlist.write_text(small_partition(lengths, cut))
         part_report = folder / "opb_part.chains"
-        part_report.write_text(report_text(part_lengths))
+        part_report.write_text(report_text(part_cells(report)))
         if top is None:
             level = "part"
             netlists = [part_netlist]
-            chains = read_report(part_report)
+            chains = read_report(part_report, "opb_part")
         else:
             level = "top"
             top_netlist = folder / "opb_top.v"
-            top_netlist.write_text(top)
+            top_netlist.write_text(small_top(top, lockup))
             top_report = folder / "opb_top.chains"
-            top_report.write_text(report_text(top_lengths, 32))
+            top_report.write_text(report_text(top_cells(top, lockup), TOP_FIRST_PORT))
             netlists = [top_netlist, part_netlist]
             chains = top_chain_list(top_report, part_report)
-        print(f"scan-shift: self-test case {name}: {title}")
-        failures, _ = simulate(level, netlists, chains, folder / "run", seed)
-        for _, message in failures:
-            print(f"scan-shift:   {message}")
-        failed_chains = sorted({name for name, _ in failures})
-        if failed_chains == sorted(expected):
-            print(f"scan-shift:   {'failed' if expected else 'passed'} as it must, {len(chains)} chains")
-        else:
-            print(f"scan-shift:   expected failures on {', '.join(expected) or 'no chain'}, "
-                  f"got {', '.join(failed_chains) or 'none'}")
-            passed = False
-    print(f"scan-shift: self-test {'PASS' if passed else 'FAIL'}")
+        for simulator in SIMULATORS:
+            print(f"scan-shift: self-test case {path.stem} in {SIMULATOR_NAMES[simulator]}: {title}")
+            failures, _ = simulate(level, netlists, chains, folder / simulator, seed, part_chains=len(report),
+                                   simulator=simulator)
+            for _, message in failures:
+                print(f"scan-shift:   {message}")
+            failed = sorted({name for name, _ in failures})
+            if failed == sorted(expected):
+                print(f"scan-shift:   {'failed' if expected else 'passed'} as it must, {len(chains)} chains")
+            else:
+                print(f"scan-shift:   expected failures on {', '.join(expected) or 'nothing'}, "
+                      f"got {', '.join(failed) or 'none'}")
+                passed = False
     return passed
 
 
 def top_chain_list(top_report, part_report):
-    chains = read_report(top_report)
-    if part_report:
-        for k in range(PARTITIONS):
-            chains += read_report(part_report, f"partition {k} chain", PARTITION_PORT_STRIDE * k)
+    chains = read_report(top_report, "opb_top")
+    for k in range(PARTITIONS):
+        chains += read_report(part_report, "opb_part", f"partition {k}", PARTITION_PORT_STRIDE * k)
     return chains
+
+
+def shown(path):
+    return str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path)
+
+
+def in_root(path):
+    path = Path(path)
+    return path if path.is_absolute() else ROOT / path
+
+
+def check_level(level, args, build):
+    final_netlists, final_report, final_part_report = FINAL[level]
+    try:
+        netlists = [in_root(path) for path in args.netlist or final_netlists]
+        report = in_root(args.report or final_report)
+        if level == "top":
+            chains = top_chain_list(report, in_root(args.part_report or final_part_report))
+        else:
+            chains = read_report(report, "opb_part")
+        return check(level, netlists, chains, build / level, args.seed, args.simulator or DEFAULT_SIMULATOR[level])
+    except SetupError as error:
+        print(f"scan-shift: {level}: FAIL, {error}")
+        return False
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", nargs="?", choices=sorted(DESIGN))
-    parser.add_argument("--netlist", nargs="+", type=Path, default=[], help="the level's netlist, and the partition's at the top")
-    parser.add_argument("--report", type=Path, help="the level's chain report")
-    parser.add_argument("--part-report", type=Path, help="at the top: the partition's chain report, for each partition")
+    parser.add_argument("level", nargs="?", choices=sorted(DESIGN), help="default: both, the partition first")
+    parser.add_argument("--netlist", nargs="+", type=Path, help="the level's netlist, and the partition's at the top "
+                        "(default: the final netlists)")
+    parser.add_argument("--report", type=Path, help="the level's chain report (default: its scan stage's)")
+    parser.add_argument("--part-report", type=Path, help="at the top: the partition's chain report, for each partition "
+                        "(default: its scan stage's)")
+    parser.add_argument("--simulator", choices=SIMULATORS, help="default: Icarus for the partition, Verilator for the "
+                        "top")
     parser.add_argument("--seed", type=int, default=SEED)
-    parser.add_argument("--selftest", action="store_true", help="good and bad chains in small netlists")
+    parser.add_argument("--selftest", action="store_true", help="the cases in tests/cases/scan_shift, as small netlists")
     parser.add_argument("--build", type=Path, default=Path("build/checks/scan_shift"), help="scratch folder")
     args = parser.parse_args()
     build = args.build if args.build.is_absolute() else ROOT / args.build
@@ -501,17 +819,18 @@ def main():
         if args.selftest:
             passed = self_test(build / "self_test", args.seed)
         else:
-            if not args.level or not args.netlist or not args.report:
-                parser.error("a level, --netlist and --report are needed")
-            netlists = [path if path.is_absolute() else ROOT / path for path in args.netlist]
-            if args.level == "top":
-                chains = top_chain_list(args.report, args.part_report)
-            else:
-                chains = read_report(args.report)
-            passed = check(args.level, netlists, chains, build / args.level, args.seed)
+            if not args.level and (args.netlist or args.report or args.part_report):
+                parser.error("netlists and reports are given for one level")
+            passed = True
+            for level in [args.level] if args.level else ["part", "top"]:
+                passed &= check_level(level, args, build)
     except SetupError as error:
-        print(f"scan-shift: FAIL, {error}")
+        print(f"scan-shift: {error}")
         passed = False
+    if args.selftest:
+        print(f"scan-shift: self-test {'PASS' if passed else 'FAIL'}")
+    else:
+        print(f"scan-shift: {'PASS' if passed else 'FAIL'}")
     sys.exit(0 if passed else 1)
 
 
