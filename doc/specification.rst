@@ -153,6 +153,39 @@ registers. The scan enable of each group comes from a register on its own phase,
 only four registers between phase 3's edge and phase 0's edge (1.5 ns budget), and each group's enable tree has a whole
 shift cycle.
 
+The top has four chains, from ``scan_in[32 + k]`` to ``scan_out[32 + k]``. Chain k starts in register group k and
+may run on only into group k + 1, through a ``DLLx1_ASAP7_75t_R`` lockup latch on the clock of the last flop before
+it. Group 0 can therefore share no flop with another chain, and its size sets the longest chain. The APB registers,
+which are in group 3 but placed in the top strip, are the only flops that move between chains, so that a chain that
+leaves its own group still ends near its ``scan_out`` pin on the north edge. Within a group a chain runs back and forth
+across bands of 4 um from the north. No chain ends on the first stage of a synchronizer. The flow writes the chains
+(``chain <k> <scan_in> <scan_out> <flops>``, then one cell a line, a lockup latch as ``# lockup latch <name>``) at the
+scan stage and traces them again from the final netlist. In the current netlist they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - groups
+     - flops
+     - lockup latches
+   * - 0
+     - 0
+     - 1,463
+     - 0
+   * - 1
+     - 1
+     - 319
+     - 0
+   * - 2
+     - 2, then APB registers of group 3
+     - 327
+     - 1
+   * - 3
+     - 3
+     - 326
+     - 0
+
 Floorplan
 ---------
 
@@ -168,7 +201,8 @@ result registers; a column of the three low macros with pins facing west, mirror
 about 5 um for the east port buffers. Each macro has its read data and its write data pins in two stacks of 12.3 um
 on every M4 track, so the low column is mirrored to set its stacks against the high column's gaps, and the channel
 is wide enough for the vertical wires that leave both columns' stacks. A channel of 25 um, as first planned, could
-not be routed (runs/part_route.rst).
+not be routed (runs/part_route.rst). Every macro pin must lie on an M4 track, so a macro mirrored north to south is
+placed half a track pitch (24 nm) higher than its unmirrored neighbours.
 The macro columns are centred, leaving about 22 um at the north and south ends for routing around them. Buses cross the
 columns on M6, since the macros block M4 and M5 runs north to south.
 
@@ -182,6 +216,22 @@ A 40 um strip north of partition 0 holds the APB slave, sequencer, pattern table
 4 um on the west and east of each partition hold the top's port buffers. The die is about 147 um by 850 um. Spine
 registers and clock buffers sit in the channels. The core clock runs down a trunk on M7 in the centre of the die, tapped
 in each channel.
+
+The trunk has one ``BUFx12f`` in each channel on the die's centre line. Each drives the next channel's buffer and the
+two clock muxes of its channel, partition k's and register group k's, which sit above the partition's clock pin. A
+wire between channels crosses a partition and is routed on M7. Each shift phase runs beside the trunk from the divider
+in the top strip to its channel, with a buffer in each channel that it passes. Below each group's mux and each clock
+gate a buffered tree reaches the registers, and each group's registers are placed in its own channel (group 0 and the
+APB registers in the top strip), so that the tree spans one channel. In each channel the partition's clock pin, plus
+the insertion delay of its timing view (midway between the earliest and the latest register), is brought level with
+the mean arrival at the group's registers by delay buffers on the earlier side. The channels are then brought level
+with each other by delay buffers on each mux's ``clk_core`` input, because the trunk reaches the northern channels
+first. ``clk_apb`` and ``clk_scan`` enter through a port buffer and a buffered tree. The pattern table macros are
+clocked 40 ps ahead of the registers that drive them, as the partition's macros are.
+
+The top routes signals on M2 to M7 and its clock nets on M4 to M7. The partitions block M1 to M6, so only M7 crosses
+them. In global routing M7 keeps all of its tracks, and so do M4 and M6, on which each link port's wire runs along
+its partition pin's track through the side strip. M2, M3 and M5 keep three quarters.
 
 Power
 -----

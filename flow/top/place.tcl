@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
+source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
 source $::env(FLOW_ROOT)/flow/top/common.tcl
 
 open_top_checkpoint
@@ -28,6 +29,38 @@ foreach tie_cell $::env(PLACE_TIE_CELLS) {
 # nets aborted in the resizer's slack estimate (an index out of range in the timer) or the placement diverged, and the
 # nets are repaired after legalisation in any case
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+
+# Each register group's registers belong between its partition and the one to the north, group 0's and the APB
+# registers in the top strip, so that each group's clock tree spans one channel. Global placement drew the upward
+# spine's capture registers down the side strips after their data, up to 250 um from their channel, and spread their
+# groups' trees by 150 to 260 ps, so each register found outside its channel is moved into it at the same x before
+# legalisation. Placed in regions instead, global placement aborted in the resizer's slack estimate, or legalisation
+# had not ended after ten minutes. Registers that the floorplan fixed stay where they are.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set bands {}
+foreach mux $::env(SCAN_GROUP_MUXES) k {0 1 2 3} {
+  set low [[[$block findInst u_part$k] getBBox] yMax]
+  set high [expr { $k == 0 ? [$die yMax] : [[[$block findInst u_part[expr { $k - 1 }]] getBBox] yMin] }]
+  dict set bands $mux [list $low $high]
+}
+dict set bands $::env(SCAN_APB_MUX) [dict get $bands [lindex $::env(SCAN_GROUP_MUXES) 0]]
+set moved 0
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if { $clock eq "NULL" || [$inst getPlacementStatus] eq "FIRM" || [string match ICG* [[$inst getMaster] getName]]
+       || [catch { clock_mux $clock } mux] } {
+    continue
+  }
+  lassign [dict get $bands $mux] low high
+  set high [expr { $high - [[$inst getMaster] getHeight] }]
+  lassign [$inst getLocation] x y
+  if { $y < $low || $y > $high } {
+    $inst setLocation $x [expr { min(max($y, $low), $high) }]
+    incr moved
+  }
+}
+puts "place: $moved registers moved into their groups' channels"
 
 # the spine registers and the reset synchronizers, fixed in their channels and strips for global placement, may move
 # again in legalisation

@@ -1,6 +1,8 @@
 # design
 export DESIGN = opb_top
 export SDC = sdc/opb_top/func.sdc
+# the forwarded scan phase passes a gate that test_mode closes in the functional constraints
+export SDC_STOPPED_CLOCKS = clk_shift0_out
 export MACROS = fakeram7_128x64 fakeram7_64x256
 
 # synthesis
@@ -14,8 +16,12 @@ export VIEWS_PART_SDC = sdc/opb_part/func.sdc
 export VIEWS_SUPPLY_PIECE_UM = 5.4
 export VIEWS_PART_CLOCK = clk
 export VIEWS_TREE_ROOT_LOADS = 16
-export PART_LEF = build/top/views/opb_part.lef
-export PART_LIB = build/top/views/opb_part.lib
+export VIEWS_CORNERS = SS FF
+# The views that the top reads, a LEF and one timing model a corner, are the routed partition's. A build ahead of the
+# partition's routing gives PARTITION_VIEWS=BUILD/views, and its views stage writes them from VIEWS_PART_CHECKPOINT.
+export PARTITION_VIEWS = build/part/views
+export PART_LEF = $(PARTITION_VIEWS)/opb_part.lef
+export PART_LIB = $(PARTITION_VIEWS)/opb_part_$(LIB_CORNER).lib
 
 # floorplan
 export FLOORPLAN_PART_MASTER = opb_part
@@ -69,3 +75,51 @@ export IR_TABLE_MW = 3
 export IR_LIMIT_PCT = 1.9
 export IR_SOURCES = build/top/bumps/opb_top.sources.csv
 export IR_PICTURE_HEIGHT_UM = 160
+
+# scan chains
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 32
+export SCAN_FLOP = SDFHx1
+export SCAN_GROUP_MUXES = u_clocking.u_clock_mux_group0.u_mux u_clocking.u_clock_mux_group1.u_mux u_clocking.u_clock_mux_group2.u_mux u_clocking.u_clock_mux_group3.u_mux
+export SCAN_APB_MUX = u_clocking.u_clock_mux_apb.u_mux
+export SCAN_APB_GROUP = 3
+export SCAN_SYNC_FIRST_STAGES = *sync*stage1_q*
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export SCAN_BAND_UM = 4
+
+# clock tree: setup at the first corner, hold at each
+export CTS_CORNERS = SS FF
+export CTS_CORE_CLOCK = clk_core
+export CTS_BUFFERED_CLOCKS = clk_apb clk_scan
+export CTS_PART_MUX = u_clocking.u_clock_mux_part@.u_mux
+export CTS_PART_CLOCK_PIN = clk
+export CTS_PHASE_CELL = u_clocking.u_phase@
+export CTS_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_TRUNK_OFFSET_SITES = 4
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFER_DISTANCE_UM = 40
+export CTS_WIRE_LAYERS = M6 M7
+export CTS_MACRO_CLOCK_PIN = clk
+export CTS_MACRO_LEAD_PS = 40
+export CTS_MACRO_BUFFER = BUFx4f_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CTS_BALANCE_STEP_PS = 20
+export CTS_BALANCE_MAX_BUFFERS = 40
+export CTS_SETUP_MARGIN_PS = 10
+export CTS_HOLD_MARGIN_PS = 10
+# hold at the partitions' inputs is repaired; a build on unrouted partition views gives 0 and only reports it
+export CTS_PARTITION_HOLD = 1
+
+# routing: the partitions block M1 to M6, so only M7 crosses them and keeps all its tracks. The side strips take
+# each link port's wire to its partition pin on the pin's own M4 or M6 track, so those layers keep all theirs too.
+export ROUTE_LAYERS = M2-M7
+export ROUTE_CLOCK_LAYERS = M4-M7
+export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0 M5 0.25 M6 0 M7 0
+export ROUTE_ITERATIONS = 64
+
+# final layout
+export FINISH_FILL_CELLS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FINISH_PART_GDS = build/part/finish/opb_part.gds
+export FINISH_GDS_ALLOW_EMPTY = fakeram.*

@@ -1,18 +1,31 @@
 TOP_STAGES = python3 flow/top/stages.py
 
-.PHONY: synth-top floorplan-top place-top ir-top
+.PHONY: synth-top floorplan-top place-top ir-top scan-top cts-top route-top finish-top
 
 synth-top:
 	$(TOP_STAGES) synth
 
-# the partition's views come from its database with stitched scan chains
-floorplan-top: scan-part
+# The top reads the routed partition's views (PARTITION_VIEWS), and the runner stops if they are missing. The
+# partition's own flow is left to make them.
+floorplan-top:
 	$(TOP_STAGES) floorplan
 
-place-top: scan-part
+place-top:
 	$(TOP_STAGES) place
 
 # the bump map and its feed points follow the grid, and the sign-off reads the same points
 ir-top: place-top
 	python3 scripts/bumps.py build/top/pdn/opb_top.def
 	$(TOP_STAGES) ir
+
+scan-top:
+	$(TOP_STAGES) scan $(FLOW_ARGS)
+
+cts-top:
+	$(TOP_STAGES) cts $(FLOW_ARGS)
+
+route-top:
+	$(TOP_STAGES) route $(FLOW_ARGS)
+
+finish-top:
+	$(TOP_STAGES) finish $(FLOW_ARGS)

@@ -1,0 +1,116 @@
+source $::env(FLOW_ROOT)/flow/common/kit.tcl
+source $::env(FLOW_ROOT)/flow/common/checks.tcl
+source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
+source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
+source $::env(FLOW_ROOT)/flow/top/common.tcl
+
+open_top_corners
+set ::clock_tree_built 1
+read_top_constraints
+set reports $::env(STAGE_DIR)
+set stem [file rootname $::env(STAGE_OUTPUT)]
+
+# fill every row, each flavour's gaps with its own cells
+set fillers {}
+foreach vt $::env(VT_LIST) {
+  foreach cell $::env(FINISH_FILL_CELLS) {
+    lappend fillers ${cell}_ASAP7_75t_[string map {VT {}} $vt]
+  }
+}
+filler_placement $fillers
+global_connect
+
+# checks
+check_placement -verbose
+check_macros
+check_supplies {VDD VSS}
+if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
+  error "antenna violations, see $reports/antenna.rpt"
+}
+
+# the chains as the final netlist holds them, which must match the stitched order
+trace_top_chains $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT) [file dirname $stem]/chains.txt
+set stitched [file dirname [file dirname $::env(UPSTREAM)]]/scan/chains.txt
+if { [catch { exec cmp $stitched [file dirname $stem]/chains.txt }] } {
+  error "the final chains differ from the stitched order in $stitched"
+}
+
+# database, DEF and netlists, written before extraction, which drops the router's patches
+write_db $::env(STAGE_OUTPUT)
+write_def $stem.def
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set signals [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] { $mterm getSigType }] {POWER|GROUND}]
+  if { [llength $signals] == 0 } {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $stem.v
+write_verilog -include_pwr_gnd -remove_cells [dict keys $physical] $stem.supplies.v
+
+# GDS: the DEF streamed with the kit's layer map, and each cell taken from its own GDS, the partition's among them.
+# The kit's fakeram macros have no layout, so their cells stay empty as in the partition.
+set handle [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
+set technology [read $handle]
+close $handle
+set lefs [concat $::env(LEF_FILES) [list $::env(FLOW_ROOT)/$::env(PART_LEF)]]
+regsub {<lef-files>[^<]*</lef-files>} $technology [join [lmap lef $lefs { string cat <lef-files> $lef </lef-files> }] ""] \
+  technology
+set handle [open $reports/asap7.lyt w]
+puts -nonewline $handle $technology
+close $handle
+set cells {}
+foreach vt $::env(VT_LIST) {
+  lappend cells $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_[string map {VT {}} $vt]_220121a.gds
+}
+# A build ahead of the partition's layout may give FINISH_PART_GDS empty and the partition's name among the cells
+# allowed to stay empty; the GDS is then for checking the top alone.
+set part_gds [string trim $::env(FINISH_PART_GDS)]
+if { $part_gds eq "" } {
+  puts "finish: no partition GDS given, the partition's cell stays empty"
+} elseif { ![file exists $::env(FLOW_ROOT)/$part_gds] } {
+  error "no partition GDS at $part_gds"
+} else {
+  lappend cells $::env(FLOW_ROOT)/$part_gds
+}
+set stream [join [list \
+  "import sys" \
+  "import klayout.db" \
+  "sys.path.insert(0, '$::env(FLOW_HOME)/util')" \
+  "import def2stream" \
+  "sys.exit(def2stream.merge_gds(klayout.db, '$reports/asap7.lyt', '', '$stem.def', '$::env(DESIGN)', '[join $cells]', '',\
+     '$stem.gds', '$::env(FINISH_GDS_ALLOW_EMPTY)'))"] \n]
+if { [catch { exec $::env(PYTHON_EXE) -c $stream >& $reports/stream.log }] } {
+  error "streaming the GDS failed, see $reports/stream.log"
+}
+
+# every cell of the layout from a GDS, and the partition's own cells under it
+set check [join [list \
+  "import klayout.db" \
+  "layout = klayout.db.Layout()" \
+  "layout.read('$stem.gds')" \
+  "top = layout.cell('$::env(DESIGN)')" \
+  "print(len(list(top.each_inst())), layout.cell('$::env(FLOORPLAN_PART_MASTER)').child_cells())"] \n]
+lassign [exec $::env(PYTHON_EXE) -c $check] instances part_children
+puts "finish: $stem.gds with $instances instances at the top, $part_children cells under the partition"
+if { $part_gds ne "" && $part_children == 0 } {
+  error "the partition's cell in $stem.gds is empty"
+}
+
+# timing on the extracted wires, one SPEF a corner. The kit has one set of extraction rules, so the corners' files
+# differ only in name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $::env(CTS_CORNERS) {
+  write_spef $stem.$corner.spef
+}
+foreach corner $::env(CTS_CORNERS) {
+  read_spef -corner $corner $stem.$corner.spef
+}
+report_corners $reports 10
+top_summary finish
+
+# layout picture without the grid
+save_image -resolution 0.5 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/Fill cell} false} $stem.png

@@ -1,0 +1,110 @@
+source $::env(FLOW_ROOT)/flow/common/kit.tcl
+source $::env(FLOW_ROOT)/flow/common/checks.tcl
+source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
+source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
+source $::env(FLOW_ROOT)/flow/top/common.tcl
+
+open_top_corners
+read_top_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS)
+set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
+set block [ord::get_db_block]
+set reports $::env(STAGE_DIR)
+
+# scan flops, each on the enable of its group, which is the enable of the partition on the same phase
+set enables [lmap k {0 1 2 3} { source_net [[[$block findInst u_part$k] findITerm scan_en] getNet] }]
+set groups [make_top_scan_ready $::env(SYNTH_FLOP) $::env(SCAN_FLOP) $enables]
+
+# registers left out of the chains, by the specification the synchronizers, the divider and the enable registers
+set handle [open $reports/unscanned.txt w]
+foreach cell [get_cells [all_registers -cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if { ![[$inst getMaster] isBlock] && ![dict exists $groups [$inst getName]] } {
+    puts $handle "[plain_name $inst] [[$inst getMaster] getName]"
+    if { [$inst findITerm SI] ne "NULL" || [string match $::env(SYNTH_FLOP)_* [[$inst getMaster] getName]] } {
+      error "flop [plain_name $inst] is in no chain"
+    }
+  }
+}
+close $handle
+
+# Each group in bands from the north, back and forth across each band. The APB registers, which are in the top strip,
+# follow the group's own in its channel. The chains even out only with these, so that every chain that leaves its own
+# group ends near its scan_out port: the functional budget of that port leaves no time for a wire from the channels
+# below partition 0.
+set orders {}
+set movable {}
+for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
+  set own {}
+  set apb {}
+  dict for {name group} $groups {
+    if { $group != $k } {
+      continue
+    }
+    set inst [$block findInst $name]
+    if { [clock_mux [$inst findITerm CLK]] eq $::env(SCAN_APB_MUX) } {
+      lappend apb [list {*}[instance_center $inst] $inst]
+      lappend movable $inst
+    } else {
+      lappend own [list {*}[instance_center $inst] $inst]
+    }
+  }
+  set order {}
+  foreach part [list $own $apb] {
+    if { [llength $part] > 0 } {
+      lappend order {*}[lmap flop [serpentine $part $::env(SCAN_BAND_UM) 1] { lindex $flop 2 }]
+    }
+  }
+  lappend orders [keep_synchronizers_whole $order]
+  puts "scan: group $k has [llength $order] flops, [llength $apb] of them behind the APB clock mux"
+}
+
+# chains
+set plan [plan_top_chains $orders $movable]
+stitch_top_chains $plan $::env(SCAN_FIRST_PORT) $::env(SCAN_LOCKUP_CELL) $::env(SCAN_PORT_BUFFER) $reports/chains.txt
+set chain 0
+foreach segments $plan {
+  set lengths [lmap segment $segments { llength [lindex $segment 1] }]
+  set phases [lmap segment $segments { lindex $segment 0 }]
+  puts [format "scan: chain %d (scan_in\[%d\]) %d flops, phases %s with %s flops, %d lockup latches" $chain \
+    [expr { $::env(SCAN_FIRST_PORT) + $chain }] [tcl::mathop::+ {*}$lengths] [join $phases " to "] [join $lengths " and "] \
+    [expr { [llength $segments] - 1 }]]
+  incr chain
+}
+
+# the swapped flops and the latches take their legal places, then the enable trees, the long chain links and the new
+# port paths are repaired on legal positions twice, as in placement, with the test pins' case analysis lifted
+detailed_placement
+set test_ports [get_ports $::env(PLACE_TEST_PORTS)]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
+detailed_placement
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
+detailed_placement
+set_case_analysis 0 $test_ports
+
+# the scan flops are slower than the plain ones
+estimate_parasitics -placement
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(PLACE_SETUP_MARGIN_PS)
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies {VDD VSS}
+
+# the chains as placed, which must match the stitched order
+trace_top_chains $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT) $reports/traced.txt
+if { [catch { exec cmp $reports/chains.txt $reports/traced.txt }] } {
+  error "the traced chains differ from the stitched order"
+}
+
+# placed timing with the chains, ideal clocks
+estimate_parasitics -placement
+report_corners $reports 10
+top_summary scan
+
+write_db $::env(STAGE_OUTPUT)
