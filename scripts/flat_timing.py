@@ -342,6 +342,23 @@ def run(args, folder):
     return failures
 
 
+def case_problems(name, expected, failed, baseline, reference="does the design"):
+    """What is wrong with a self-test case, if anything: it must fail the expected figure, which the design without
+    it passes."""
+    if expected not in failed:
+        return [f"{name} did not fail {expected}"]
+    if expected in baseline:
+        return [f"{name} fails {expected}, but so {reference} without it"]
+    return []
+
+
+def selftest_verdict(tool, problems):
+    for problem in problems:
+        print(f"{tool}: {problem}")
+    print(f"{tool} selftest: {'FAIL' if problems else 'PASS'}")
+    return not problems
+
+
 def selftest(argv, folder):
     """The synthesized design in shift mode at SS, then each case, which must fail as its first line says and in a
     way that the design alone does not."""
@@ -364,15 +381,9 @@ def selftest(argv, folder):
         failures = run(parse(base + shlex.split(arguments[1])), folder / case.stem)
         for kind, reason in failures:
             print(f"   {kind}: {reason}")
-        kinds = {kind for kind, reason in failures}
-        if expected[1] not in kinds:
-            problems.append(f"{case.name} did not fail {expected[1]}")
-        elif expected[1] in {kind for kind, reason in baseline}:
-            problems.append(f"{case.name} fails {expected[1]}, but so does the design without it")
-    for problem in problems:
-        print(f"flat_timing: {problem}")
-    print(f"flat_timing selftest: {'FAIL' if problems else 'PASS'}")
-    return not problems
+        problems += case_problems(case.name, expected[1], {kind for kind, reason in failures},
+                                  {kind for kind, reason in baseline})
+    return selftest_verdict("flat_timing", problems)
 
 
 def main():

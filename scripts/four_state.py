@@ -8,34 +8,22 @@
 """
 
 import argparse
-import os
-import re
-import subprocess
 import sys
 from pathlib import Path
+
+from netlist_sim import CLOCK_TO_Q_NS, SetupError, icarus, kit_models, modules_in, run
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/four_state/opb_four_state_tb.sv"
 BENCH_TOP = "opb_four_state_tb"
-CELL_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
-CLOCK_TO_Q_NS = 0.02
 COMPILE_TIMEOUT = 900
 RUN_TIMEOUT = 3600
 FINAL_NETLISTS = [Path("build/top/finish/opb_top.v"), Path("build/part/finish/opb_part.v")]
 
 
-class SetupError(Exception):
-    pass
-
-
 def fail(message):
     print(f"four-state: FAIL, {message}")
     sys.exit(1)
-
-
-def modules_in(path):
-    text = Path(path).read_text(errors="replace")
-    return re.findall(r"^\s*module\s+(\w+)", text, flags=re.MULTILINE)
 
 
 def rtl_sources():
@@ -46,45 +34,6 @@ def rtl_sources():
     for folder in ("rtl/models", "rtl/part", "rtl/top"):
         files += sorted((ROOT / folder).glob("*.sv"))
     return files
-
-
-def kit_models(sources, build, clock_to_q_ns):
-    """The kit's behavioural models of every cell that the sources name, as run-time copies under build."""
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        raise SetupError("FLOW_HOME is not set, so the kit's cell models cannot be found")
-    folder = Path(flow_home) / "platforms/asap7/verilog/stdcell"
-    model_of = {}
-    for group in CELL_GROUPS:
-        found = sorted(folder.glob(f"asap7sc7p5t_{group}_RVT_*.v"))
-        if not found:
-            raise SetupError(f"no {group} cell models in {folder}")
-        for name in modules_in(found[0]):
-            model_of[name] = found[0]
-
-    needed = set()
-    for path in sources:
-        needed |= set(re.findall(r"\b(\w+_ASAP7_75t_(?:R|L|SL))\b", Path(path).read_text(errors="replace")))
-    missing = sorted(cell for cell in needed if cell.rsplit("_", 1)[0] + "_R" not in model_of)
-    if missing:
-        raise SetupError(f"no kit model for {', '.join(missing[:8])}")
-
-    # the kit has models of the RVT cells only, and the other flavours behave alike
-    # flops and latches get a clock-to-output delay, because in a zero-delay netlist a flop behind a deeper
-    # clock buffer chain would otherwise take its neighbour's new value
-    models = []
-    for flavour in sorted({cell.rsplit("_", 1)[1] for cell in needed}):
-        for model in sorted({model_of[cell.rsplit("_", 1)[0] + "_R"] for cell in needed if cell.endswith(f"_{flavour}")}):
-            copy = build / "cells" / model.name.replace("_RVT_", f"_{flavour}VT_")
-            text = model.read_text()
-            if flavour != "R":
-                text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
-            text = re.sub(r"^(\s*)buf \((QN?),", rf"\1buf #({clock_to_q_ns}) (\2,", text, flags=re.MULTILINE)
-            copy.parent.mkdir(parents=True, exist_ok=True)
-            if not copy.exists() or copy.read_text() != text:
-                copy.write_text(text)
-            models.append(copy)
-    return models
 
 
 def sources_for(netlists):
@@ -114,35 +63,13 @@ def sources_for(netlists):
     return rtl + list(netlists)
 
 
-def run(command, log, timeout):
-    try:
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=timeout)
-    except FileNotFoundError:
-        raise SetupError(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired as expired:
-        log.write_bytes(expired.stdout or b"")
-        raise SetupError(f"{command[0]} ran past {timeout} s, log {log}")
-    text = result.stdout.decode(errors="replace")
-    log.write_text(text)
-    return result.returncode, text
-
-
 def simulate(netlists, build, plusargs):
     build.mkdir(parents=True, exist_ok=True)
     sources = [BENCH] + sources_for(netlists)
     sources += kit_models(sources, build.parent, CLOCK_TO_Q_NS)
-    image = build / "four_state.vvp"
-    if image.exists():
-        image.unlink()
 
     # the bench comes first, so its timescale covers the RTL, which has none of its own
-    command = ["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(image)] + [str(path) for path in sources]
-    returncode, text = run(command, build / "compile.log", COMPILE_TIMEOUT)
-    errors = [line for line in text.splitlines() if re.search(r"\berror\b|syntax error", line, flags=re.IGNORECASE)]
-    if returncode != 0 or errors or not image.exists():
-        print("\n".join((errors or text.splitlines())[:20]))
-        raise SetupError(f"the bench did not compile, log {build / 'compile.log'}")
-
+    image = icarus(sources, BENCH_TOP, build / "four_state.vvp", COMPILE_TIMEOUT)
     returncode, text = run(["vvp", "-n", str(image)] + plusargs, build / "run.log", RUN_TIMEOUT)
     lines = [line for line in text.splitlines() if line.startswith("four-state:")]
     print("\n".join(lines))

@@ -10,11 +10,7 @@ Liberty without delay, so the runs check function and not timing.
 """
 
 import argparse
-import glob
-import gzip
-import os
 import re
-import shutil
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
@@ -23,7 +19,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from four_state import SetupError, modules_in, run
+from netlist_sim import (SetupError, case_values, cell_models, module_bodies, module_tree, rtl_library, run, shown,
+                         verilate)
 
 BENCH_TOP = "opb_tb"
 BENCH_PACKAGE = ROOT / "tb/opb_bench_pkg.sv"
@@ -34,7 +31,6 @@ RUN_LIST = ROOT / "tb/runs.txt"
 RUN_PREFIX = "mbist"
 CASES = ROOT / "tests/cases/gatesim"
 THREADS = 2
-CELL_GROUPS = ("AO", "OA", "SIMPLE", "INVBUF", "SEQ")
 COMPILE_TIMEOUT = 3600
 RUN_TIMEOUT = 1800
 
@@ -45,19 +41,6 @@ LEVELS = {
              "sdc": "sdc/opb_part/mbist.sdc", "clock": "clk"},
 }
 FINAL = {"top_netlist": "build/top/finish/opb_top.v", "part_netlist": "build/part/finish/opb_part.v"}
-
-# Liberty leaves the integrated clock gates without a function. The enable latch is open while the clock is low.
-CLOCK_GATE_MODEL = """module {name} (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enable;
-  always @*
-    if (!CLK)
-      enable = ENA | SE;
-  assign GCLK = CLK & enable;
-endmodule
-"""
-
 
 def note(message):
     print(f"gatesim: {message}", flush=True)
@@ -107,28 +90,6 @@ def bench_runs(names=None):
     return {name: known[name] for name in names}
 
 
-def module_bodies(paths):
-    bodies = {}
-    for path in paths:
-        text = path.read_text(errors="replace")
-        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, flags=re.MULTILINE | re.DOTALL):
-            bodies[match[1]] = match[2]
-    return bodies
-
-
-def instantiated(body):
-    return set(re.findall(r"^\s*([\w$]+)\s+(?:#\s*\(.*?\)\s*)?(?:\\\S+|[\w$]+)\s*\(", body, flags=re.MULTILINE | re.DOTALL))
-
-
-def rtl_library():
-    library = {}
-    for folder in ("rtl/common", "rtl/models", "rtl/part", "rtl/top"):
-        for path in sorted((ROOT / folder).glob("*.sv")):
-            for name in modules_in(path):
-                library[name] = path
-    return library
-
-
 def sources_for(netlists, defines):
     """Packages, the RTL of every module under the bench that no netlist defines, the netlists, then the bench."""
     for path in netlists + [BENCH, BENCH_PACKAGE, FAULT_PACKAGE, DESIGN_PACKAGE]:
@@ -138,26 +99,7 @@ def sources_for(netlists, defines):
     for name in defines:
         if name not in bodies:
             raise SetupError(f"none of {', '.join(str(path) for path in netlists)} defines {name}")
-    library = rtl_library()
-
-    rtl = []
-    cells = set()
-    visited = set()
-    pending = ["opb_top"]
-    while pending:
-        module = pending.pop()
-        if module in visited:
-            continue
-        visited.add(module)
-        if module in bodies:
-            body = bodies[module]
-        elif module in library:
-            rtl.append(library[module])
-            body = library[module].read_text()
-        else:
-            cells.add(module)
-            continue
-        pending += sorted(instantiated(body))
+    rtl, cells = module_tree("opb_top", bodies, rtl_library())
     packages = [FAULT_PACKAGE]
     if any(path.parent.name != "models" for path in rtl):
         packages.append(DESIGN_PACKAGE)
@@ -165,88 +107,11 @@ def sources_for(netlists, defines):
     return packages + sorted(set(rtl)) + list(netlists) + [BENCH_PACKAGE, BENCH], kit_cells
 
 
-def cell_models(cells, build):
-    """Verilog models of the kit cells, written by Yosys from the kit's RVT Liberty, with a copy for each other
-    flavour in use. Every flavour has the same functions."""
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        raise SetupError("FLOW_HOME is not set, so the kit's Liberty cannot be found")
-    folder = Path(flow_home) / "platforms/asap7/lib/NLDM"
-    libraries = []
-    for group in CELL_GROUPS:
-        found = sorted(glob.glob(str(folder / f"asap7sc7p5t_{group}_RVT_TT_nldm_2*.lib*")))
-        if not found:
-            raise SetupError(f"no {group} RVT Liberty in {folder}")
-        libraries.append(Path(found[0]))
-
-    models = build / "cells"
-    models.mkdir(parents=True, exist_ok=True)
-    plain = []
-    for library in libraries:
-        if library.suffix == ".gz":
-            copy = models / library.stem
-            if not copy.exists():
-                with gzip.open(library, "rb") as source, open(f"{copy}.part", "wb") as target:
-                    shutil.copyfileobj(source, target)
-                os.replace(f"{copy}.part", copy)
-            library = copy
-        plain.append(library)
-    rvt = models / "cells_R.v"
-    if not rvt.exists():
-        script = f"read_liberty -ignore_miss_func {' '.join(str(path) for path in plain)}; write_verilog -noattr {rvt}.part"
-        returncode, text = run(["yosys", "-q", "-p", script], models / "yosys.log", 600)
-        if returncode != 0 or not Path(f"{rvt}.part").exists():
-            raise SetupError(f"Yosys did not write the cell models, log {models / 'yosys.log'}")
-        gates = re.findall(r"cell\s*\(\s*(ICG\w+_ASAP7_75t_R)\s*\)", "".join(path.read_text() for path in plain
-                                                                          if "SEQ" in path.name))
-        text = Path(f"{rvt}.part").read_text() + "\n" + "\n".join(CLOCK_GATE_MODEL.format(name=name) for name in gates)
-        rvt.write_text(text)
-        Path(f"{rvt}.part").unlink()
-
-    text = rvt.read_text()
-    known = set(re.findall(r"^module\s+(\w+)_R\b", text, flags=re.MULTILINE))
-    missing = sorted(cell for cell in cells if cell.rsplit("_", 1)[0] not in known)
-    if missing:
-        raise SetupError(f"no Liberty function for {', '.join(missing[:8])}")
-    files = []
-    for flavour in sorted({cell.rsplit("_", 1)[1] for cell in cells}):
-        copy = models / f"cells_{flavour}.v"
-        if flavour != "R" and not copy.exists():
-            copy.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
-        files.append(copy)
-    return files
-
-
-def verilate(sources, top, build):
-    """A simulation binary of the sources under build, from Verilator."""
-    build.mkdir(parents=True, exist_ok=True)
-    objects = build / "obj"
-    binary = objects / top
-    if binary.exists():
-        binary.unlink()
-
-    # Random initial values, as the bench expects of a design that its reset must bring up. The C++ is compiled
-    # without optimization: with four partitions from netlists that took 190 s against 670 s at -Os, and the runs
-    # still end within a minute.
-    command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", top,
-               "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
-               "--MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "--Mdir", str(objects), "-o", top] + [str(path) for path in sources]
-    (build / "compile.cmd").write_text(" ".join(command) + "\n")
-    returncode, text = run(command, build / "compile.log", COMPILE_TIMEOUT)
-    errors = [line for line in text.splitlines() if line.startswith("%Error") or re.search(r"\berror:", line)]
-    if returncode != 0 or errors or not binary.exists():
-        print("\n".join((errors or text.splitlines())[:20]))
-        raise SetupError(f"the bench did not compile, log {build / 'compile.log'}")
-    return binary
-
-
 def compile_bench(netlists, defines, build):
     sources, cells = sources_for(netlists, defines)
     sources += cell_models(cells, build.parent)
     started = time.monotonic()
-    binary = verilate(sources, BENCH_TOP, build)
+    binary = verilate(sources, BENCH_TOP, build, THREADS, COMPILE_TIMEOUT)
     return binary, time.monotonic() - started
 
 
@@ -280,10 +145,6 @@ def simulate(binary, name, plusargs, period, seed, build):
     return problems, (cycles[-1] if cycles else "?"), elapsed, log
 
 
-def shown(path):
-    return str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path)
-
-
 def check_level(level, paths, runs, seed, build):
     setting = LEVELS[level]
     netlists = [paths[key] for key in setting["netlists"]]
@@ -311,15 +172,7 @@ def check_level(level, paths, runs, seed, build):
 
 def read_case(path):
     keys = ("instance", "pin", "bit", "run", "expect")
-    case = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        line = line.split("#", 1)[0].strip()
-        if not line:
-            continue
-        key, _, value = line.partition(" ")
-        if key not in keys or not value.strip():
-            raise SetupError(f"{path}:{number}: expected a key ({', '.join(keys)}) and a value")
-        case[key] = value.strip()
+    case = case_values(path, keys)
     missing = [key for key in keys if key not in case]
     if missing:
         raise SetupError(f"{path} gives no {', '.join(missing)}")

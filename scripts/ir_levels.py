@@ -13,14 +13,10 @@ the top at the feed points under its bumps.
 """
 
 import argparse
-import gzip
-import hashlib
 import json
 import math
 import os
 import re
-import shutil
-import subprocess
 import sys
 import tomllib
 from pathlib import Path
@@ -28,13 +24,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from flow import read_settings, settings_files  # noqa: E402
+from flow import digest, read_settings, settings_files  # noqa: E402
+from netlist_sim import SetupError as CheckError, kit_liberty, run  # noqa: E402
 
 CASES = ("workload", "shift")
 LEVELS = ("opb_part", "opb_top")
 CORNER = "TT"
 VT_FLAVOURS = ("RVT", "LVT", "SLVT")
-CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 
 # the specification's macro power for IR analysis, in mW: active, idle
 MACRO_MW = {"fakeram7_64x256": (6.0, 0.2), "fakeram7_128x64": (3.0, 0.2)}
@@ -64,10 +60,6 @@ SESSION_TIMEOUT = 5400
 MIN_ANNOTATED_PCT = 95.0
 
 
-class CheckError(Exception):
-    pass
-
-
 def path_option(text):
     return None if text == "none" else (Path(text) if Path(text).is_absolute() else ROOT / text)
 
@@ -83,14 +75,6 @@ def need(path, what):
     return Path(path)
 
 
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 22), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
-
-
 def fingerprint(files, values=()):
     inputs = {label(path): digest(path) for path in files}
     inputs.update({f"value {index}": str(value) for index, value in enumerate(values)})
@@ -103,41 +87,12 @@ def up_to_date(stamp, inputs, outputs):
     return json.loads(stamp.read_text()) == inputs
 
 
-def run(command, log, timeout, environment=None):
-    try:
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=timeout,
-                                env=environment)
-    except FileNotFoundError:
-        raise CheckError(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired as expired:
-        log.write_bytes(expired.stdout or b"")
-        raise CheckError(f"{Path(command[0]).name} ran past {timeout} s, log {label(log)}")
-    text = result.stdout.decode(errors="replace")
-    log.write_text(text)
-    return result.returncode, text
-
-
 # kit views and cell models
 
-def kit_liberty(platform, build):
+def kit_views(platform, build):
     """The kit's typical Liberty of every flavour, unzipped under build, and the macros' views."""
+    files = kit_liberty(platform, CORNER, VT_FLAVOURS, build / "lib")
     folder = platform / "lib/NLDM"
-    files = []
-    for vt in VT_FLAVOURS:
-        for group in CELL_GROUPS:
-            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{vt}_{CORNER}_nldm_2*.lib*"))
-            if not found:
-                raise CheckError(f"no {group} {vt} Liberty at {CORNER} in {folder}")
-            source = found[0]
-            if source.suffix == ".gz":
-                copy = build / "lib" / source.stem
-                if not copy.exists():
-                    copy.parent.mkdir(parents=True, exist_ok=True)
-                    with gzip.open(source, "rb") as packed, open(f"{copy}.part", "wb") as target:
-                        shutil.copyfileobj(packed, target)
-                    os.replace(f"{copy}.part", copy)
-                source = copy
-            files.append(source)
     macros = {name: without_power(need(folder / f"{name}.lib", "macro view"), build) for name in MACRO_MW}
     return files, macros
 
@@ -609,7 +564,7 @@ def check(args, build):
     top_spef = need(args.top_spef, "top SPEF") if args.top_spef else None
     part_lib = need(args.part_lib, "partition timing model")
     sources = need(args.sources, "bump feed points")
-    libraries, macro_views = kit_liberty(platform, build)
+    libraries, macro_views = kit_views(platform, build)
     partitions = partitions_in(top_netlist, part_master)
 
     # activity of both cases on the netlists
@@ -654,7 +609,8 @@ def check(args, build):
             "IR_MACRO_MW": " ".join(f"{name} {MACRO_MW[name][0]} {MACRO_MW[name][1]}" for name in PART_MACROS),
             "IR_SUPPLY_V": str(supply), "IR_OUTPUT_DIR": str(folder), "IR_REPORT": str(report),
         }
-        files = [ROOT / "flow/part/ir.tcl", ROOT / "flow/common/kit.tcl", part_odb, vcd[case]] + liberty
+        files = [ROOT / "flow/part/ir.tcl", ROOT / "flow/common/kit.tcl", ROOT / "flow/common/ir_drop.tcl", part_odb,
+                 vcd[case]] + liberty
         files += [ROOT / SDC["opb_part", case]] + ([part_spef] if part_spef else [])
         log = session(f"{case}_opb_part", "flow/part/ir.tcl", environment,
                       fingerprint(files, sorted(environment.items())), report, args.threads)
@@ -694,7 +650,8 @@ def check(args, build):
             "IR_SOURCES": str(sources), "IR_SUPPLY_V": str(supply),
             "IR_OUTPUT_DIR": str(folder), "IR_REPORT": str(report),
         }
-        files = [ROOT / "flow/top/ir_case.tcl", ROOT / "flow/common/kit.tcl", top_odb, vcd[case], part_lib, sources]
+        files = [ROOT / "flow/top/ir_case.tcl", ROOT / "flow/common/kit.tcl", ROOT / "flow/common/ir_drop.tcl", top_odb,
+                 vcd[case], part_lib, sources]
         files += liberty + [ROOT / SDC["opb_top", case]] + ([top_spef] if top_spef else [])
         log = session(f"{case}_opb_top", "flow/top/ir_case.tcl", environment,
                       fingerprint(files, sorted(environment.items())), report, args.threads)

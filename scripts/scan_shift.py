@@ -20,8 +20,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from four_state import CLOCK_TO_Q_NS, SetupError, kit_models, modules_in, run
-from gatesim import cell_models, verilate
+from netlist_sim import (CLOCK_TO_Q_NS, SetupError, case_values, cell_models, icarus, instances_of, kit_cells_in,
+                         kit_models, module_bodies, module_tree, rtl_library, run, shown, verilate)
 
 BENCH_TOP = "opb_scan_shift_tb"
 CASES = ROOT / "tests/cases/scan_shift"
@@ -269,15 +269,6 @@ def crossing_problems(first, groups):
     return problems
 
 
-def module_bodies(netlists):
-    bodies = {}
-    for path in netlists:
-        text = path.read_text(errors="replace")
-        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, flags=re.MULTILINE | re.DOTALL):
-            bodies[match[1]] = match[2]
-    return bodies
-
-
 def ports_of(body):
     """Direction and width of each port, from the declarations in a netlist's module."""
     ports = {}
@@ -289,10 +280,6 @@ def ports_of(body):
             if re.fullmatch(r"\w+", name):
                 ports[name] = (direction, int(msb) if msb else None, int(lsb) if lsb else None)
     return ports
-
-
-def instances_of(body):
-    return re.findall(r"^\s*(\\?[\w$]+)\s+(?:#\s*\(.*?\)\s*)?(?:\\\S+|[\w$]+)\s*\(", body, flags=re.MULTILINE | re.DOTALL)
 
 
 def cells_of(body):
@@ -313,15 +300,6 @@ def scan_flops(bodies, module, seen=()):
     return count
 
 
-def rtl_library():
-    library = {}
-    for folder in ("rtl/common", "rtl/models", "rtl/part", "rtl/top"):
-        for path in sorted((ROOT / folder).glob("*.sv")):
-            for name in modules_in(path):
-                library[name] = path
-    return library
-
-
 def sources_for(netlists, design):
     """The netlists, then the RTL of every module that they use and do not define."""
     for path in netlists:
@@ -330,21 +308,7 @@ def sources_for(netlists, design):
     bodies = module_bodies(netlists)
     if design not in bodies:
         raise SetupError(f"no netlist defines {design}")
-    library = rtl_library()
-    rtl = []
-    pending = [design]
-    visited = set()
-    while pending:
-        module = pending.pop()
-        if module in visited:
-            continue
-        visited.add(module)
-        if module in bodies:
-            body = bodies[module]
-        else:
-            rtl.append(library[module])
-            body = library[module].read_text()
-        pending += [cell for cell in instances_of(body) if cell in bodies or cell in library]
+    rtl, _ = module_tree(design, bodies, rtl_library())
     packages = []
     if any(path.parent.name == "models" for path in rtl):
         packages.append(ROOT / "tb/fakeram_faults_pkg.sv")
@@ -495,15 +459,7 @@ def judge(chain, driven, seen):
 
 def run_icarus(sources, build):
     sources = sources + kit_models(sources, build.parent, CLOCK_TO_Q_NS)
-    image = build / "scan_shift.vvp"
-    if image.exists():
-        image.unlink()
-    command = ["iverilog", "-g2012", "-s", BENCH_TOP, "-o", str(image)] + [str(path) for path in sources]
-    returncode, text = run(command, build / "compile.log", COMPILE_TIMEOUT)
-    errors = [line for line in text.splitlines() if re.search(r"\berror\b|syntax error", line, flags=re.IGNORECASE)]
-    if returncode != 0 or errors or not image.exists():
-        print("\n".join((errors or text.splitlines())[:20]))
-        raise SetupError(f"the bench did not compile, log {build / 'compile.log'}")
+    image = icarus(sources, BENCH_TOP, build / "scan_shift.vvp", COMPILE_TIMEOUT)
     returncode, text = run(["vvp", "-n", str(image)], build / "run.log", RUN_TIMEOUT)
     if returncode != 0:
         raise SetupError(f"vvp ended with exit code {returncode}, log {build / 'run.log'}")
@@ -511,10 +467,7 @@ def run_icarus(sources, build):
 
 
 def run_verilator(sources, build, seed):
-    cells = set()
-    for path in sources:
-        cells |= set(re.findall(r"\b(\w+_ASAP7_75t_(?:R|L|SL))\b", Path(path).read_text(errors="replace")))
-    binary = verilate(sources + cell_models(cells, build.parent), BENCH_TOP, build)
+    binary = verilate(sources + cell_models(kit_cells_in(sources), build.parent), BENCH_TOP, build)
     returncode, text = run([str(binary), f"+verilator+seed+{seed}", "+verilator+rand+reset+2"], build / "run.log",
                            RUN_TIMEOUT)
     if returncode != 0:
@@ -695,15 +648,7 @@ def read_case(path):
     """A self-test case: the partition's chain lengths in the netlist and in its report, an optional cut, the top's
     chains as group:flops segments, whether they get lockup latches, and the failures expected."""
     keys = ("title", "partition", "report", "cut", "top", "lockup", "expect")
-    case = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        line = line.split("#", 1)[0].strip()
-        if not line:
-            continue
-        key, _, value = line.partition(" ")
-        if key not in keys or not value.strip():
-            raise SetupError(f"{path}:{number}: expected a key ({', '.join(keys)}) and a value")
-        case[key] = value.strip()
+    case = case_values(path, keys)
     for key in ("title", "partition", "expect"):
         if key not in case:
             raise SetupError(f"{path} gives no {key}")
@@ -773,10 +718,6 @@ def top_chain_list(top_report, part_report):
     for k in range(PARTITIONS):
         chains += read_report(part_report, "opb_part", f"partition {k}", PARTITION_PORT_STRIDE * k)
     return chains
-
-
-def shown(path):
-    return str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path)
 
 
 def in_root(path):

@@ -25,7 +25,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from check_floorplan import EDGE_RATIO_TOLERANCE, UTILIZATION_TOLERANCE  # noqa: E402
-from flat_timing import INSTANCES, CheckError, Session, at_corner, label, liberty_files, kit_settings, run_session  # noqa: E402
+from flat_timing import (INSTANCES, CheckError, Session, at_corner, case_problems, label, liberty_files,  # noqa: E402
+                         kit_settings, run_session, selftest_verdict)
 from flow import read_settings, settings_files  # noqa: E402
 
 SLVT_LIMIT_PCT = 32.0
@@ -363,11 +364,7 @@ def selftest(args):
         if not expected:
             raise SystemExit(f"targets: {case.name} lacks a '# fails: FIGURE on part|top' line")
         print(f"-- {label(case)}")
-        found = failed({expected[2]: case})
-        if expected[1] not in found:
-            problems.append(f"{case.name} did not fail {expected[1]}")
-        elif expected[1] in baseline:
-            problems.append(f"{case.name} fails {expected[1]}, but so do the databases without it")
+        problems += case_problems(case.name, expected[1], failed({expected[2]: case}), baseline, "do the databases")
 
     # Tcl cases are read in the flat session of func mode at SS, after the constraints
     timing_cases = sorted(CASES.glob("*.tcl"))
@@ -387,14 +384,8 @@ def selftest(args):
             expected = re.search(r"^# fails: (\w+) on flat$", case.read_text(), re.M)
             if not expected:
                 raise SystemExit(f"targets: {case.name} lacks a '# fails: FIGURE on flat' line")
-            if expected[1] not in found[case]:
-                problems.append(f"{case.name} did not fail {expected[1]}")
-            elif expected[1] in found[None]:
-                problems.append(f"{case.name} fails {expected[1]}, but so does the design without it")
-    for problem in problems:
-        print(f"targets: {problem}")
-    print(f"targets selftest: {'FAIL' if problems else 'PASS'}")
-    return not problems
+            problems += case_problems(case.name, expected[1], found[case], found[None])
+    return selftest_verdict("targets", problems)
 
 
 def main():

@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 source $::env(FLOW_ROOT)/flow/top/common.tcl
+source $::env(FLOW_ROOT)/flow/common/ir_drop.tcl
 
 # the cells' Liberty stays unread, because the solver would add the power that timing gives each cell to the power
 # set here. The partition's timing model holds no power, and it sets the units for set_layer_rc
@@ -7,7 +8,6 @@ read_physical_views
 read_partition_views
 read_db $::env(UPSTREAM)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # wire resistance: M8 and M9 have none in the kit's files, so they get the value that the sign-off takes
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -44,38 +44,9 @@ foreach cell $cells {
 set planned_mw [expr { $planned_mw + $::env(IR_TOP_MW) }]
 puts [format "ir: %.1f mW planned, %d top cells share %.1f mW" $planned_mw [llength $cells] $::env(IR_TOP_MW)]
 
-# bumps: the grid's supply pins become plain wires, and the feed points under the bumps become the pins
-set handle [open $::env(FLOW_ROOT)/$::env(IR_SOURCES)]
-gets $handle
-set sources {}
-while { [gets $handle line] >= 0 } {
-  lassign [split $line ,] net layer x y width
-  dict lappend sources $net [list $layer $x $y $width]
-}
-close $handle
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  if { ![dict exists $sources $net_name] } {
-    error "no feed points for $net_name in $::env(IR_SOURCES)"
-  }
-  set wire [odb::dbSWire_create $net ROUTED]
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-      }
-      odb::dbBPin_destroy $bpin
-    }
-  }
-  set bpin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
-  foreach source [dict get $sources $net_name] {
-    lassign $source layer x y width
-    set half [expr { $width / 2 }]
-    odb::dbBox_create $bpin [$tech findLayer $layer] [dbu [expr { $x - $half }]] [dbu [expr { $y - $half }]] \
-      [dbu [expr { $x + $half }]] [dbu [expr { $y + $half }]]
-  }
-  $bpin setPlacementStatus FIRM
-  puts "ir: $net_name fed at [llength [dict get $sources $net_name]] points"
+# bumps
+dict for {net_name count} [feed_at_bumps $::env(FLOW_ROOT)/$::env(IR_SOURCES)] {
+  puts "ir: $net_name fed at $count points"
 }
 
 # static drop
@@ -84,24 +55,7 @@ set report [open $::env(STAGE_OUTPUT) w]
 puts $report [format "planned power %.1f mW at %.3f V, limit %.2f%% per rail" $planned_mw $supply $::env(IR_LIMIT_PCT)]
 set worst_pct 0
 foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -voltage_file $output_dir/$net_name.voltage.csv
-  set reference [expr { $net_name eq "VDD" ? $supply : 0 }]
-  set handle [open $output_dir/$net_name.voltage.csv]
-  set columns [split [string map {" " ""} [gets $handle]] ,]
-  set instance_column [lsearch $columns Instance]
-  set voltage_column [lsearch $columns Voltage]
-  set x_column [lsearch $columns Xlocation]
-  set y_column [lsearch $columns Ylocation]
-  set worst {0 "" 0 0}
-  while { [gets $handle line] >= 0 } {
-    set fields [split $line ,]
-    set drop [expr { abs([lindex $fields $voltage_column] - $reference) }]
-    if { $drop > [lindex $worst 0] } {
-      set worst [list $drop [lindex $fields $instance_column] [lindex $fields $x_column] [lindex $fields $y_column]]
-    }
-  }
-  close $handle
-  lassign $worst drop instance x y
+  lassign [worst_drop $net_name $supply $output_dir/$net_name.voltage.csv] drop instance x y
   set pct [expr { 100 * $drop / $supply }]
   set worst_pct [expr { max($worst_pct, $pct) }]
   set line [format "%s worst drop %.2f mV (%.2f%%) at %s (%s, %s)" $net_name [expr { $drop * 1e3 }] $pct $instance \
