@@ -36,6 +36,7 @@ picture-part: place-part
 include flow/part/backend.mk
 include flow/top/top.mk
 include verify.mk
+include signoff.mk
 
 check-floorplan: place-part
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_ARGS)

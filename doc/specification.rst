@@ -14,6 +14,9 @@ sequencer, a table of 128 swizzle patterns loaded over APB, the APB slave on its
 clocking for functional, scan and BIST modes. Ports, registers and the rules that verification needs are in
 :doc:`interface`. The design review is in :doc:`design_review`.
 
+The RTL is frozen at commit ``8b2fe9f``. A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and is named with that reason in its commit.
+
 Data flow
 ---------
 

@@ -116,3 +116,80 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - not reached
      -
      - :doc:`part_route`
+   * - part route, 35 um channel, east column off the M4 tracks
+     - a958e73
+     - opb_part
+     - detailed route, stopped in its third iteration
+     - -41.4 (before repair)
+     -
+     - -10.9 (after repair)
+     - 0
+     - 31,725
+     -
+     - :doc:`part_route`
+   * - part route, M5 straps at 10.8 um
+     - a958e73
+     - opb_part
+     - detailed route, stopped in its second iteration
+     - -65.1 (before repair)
+     -
+     -
+     - 0
+     - 42,287
+     -
+     - :doc:`part_route`
+   * - top scan and clock tree, partition views from its clock tree
+     - 821a4e7
+     - opb_top
+     - clock tree, global route stopped
+     - -67.3
+     - -3,860
+     - +10.0 (FF), -201.2 into the partitions (FF)
+     - not reached
+     -
+     -
+     - :doc:`top_cts`
+   * - own checks on the development databases
+     - 2522c7a
+     - both
+     - clock tree (partition), clock tree (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`own_checks_dev`
+   * - part route, macros on the M4 tracks
+     - 6727363
+     - opb_part
+     - detailed route, stopped in its seventh iteration
+     - -94.9 (before repair)
+     -
+     -
+     - 0
+     - 7
+     -
+     - :doc:`part_route`
+   * - part clock tree, macros on the M4 tracks
+     - 6727363
+     - opb_part
+     - clock tree
+     - +10.5
+     - 0
+     - +9.8 (FF), +17.4 (SS)
+     -
+     -
+     -
+     - :doc:`part_cts`
+   * - first whole sign-off runs, clock tree databases
+     - 6727363
+     - both
+     - clock tree
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - :doc:`signoff_first`

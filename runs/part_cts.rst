@@ -141,7 +141,12 @@ Both runs in this table had the 25 um channel. The same netlist on the floorplan
     cts: FF setup 144.0 ps (total 0.0 ps), hold 9.9 ps (total 0.0 ps), registers clocked 142.2 to 277.8 ps, mean 180.4 ps
     [INFO RSZ-0032] Inserted 3603 hold buffers.
 
-The registers now spread over 140 ps at SS, against 80 ps in the first tree: the ungated registers hang on the free
+With the east macros moved onto their M4 tracks (commit ``6727363``, :doc:`part_route`), the same stage gave::
+
+    cts: SS setup 10.5 ps (total 0.0 ps), hold 17.4 ps (total 0.0 ps), registers clocked 259.4 to 384.5 ps, mean 303.5 ps
+    cts: FF setup 141.9 ps (total 0.0 ps), hold 9.8 ps (total 0.0 ps), registers clocked 147.9 to 263.0 ps, mean 179.9 ps
+
+The registers now spread over 125 to 140 ps at SS, against 80 ps in the first tree: the ungated registers hang on the free
 branch of the tree, which the builder balances only coarsely against the gated ones. Skew at the port registers is
 judged by the sign-off's clocks check on the routed database.
 

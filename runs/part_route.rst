@@ -112,3 +112,59 @@ iteration at 42,287 violations, with the same split over the layers, so the grid
 The floorplan now moves each macro up onto the next track after placing it (``flow/part/floorplan.tcl``), and the
 floorplan check holds every macro pin on an M4 track (``tracks/<macro>``, with ``tests/cases/floorplan/pins_off_track.mk``
 as its failing case).
+
+On the tracks
+-------------
+
+With the east macros on their tracks (commit ``6727363``, eight threads), global routing again took 7 extra
+iterations without overflow, and repair added 986 hold buffers::
+
+    route: at global route before repair, setup -94.9 ps, hold -33.6 ps
+    [INFO RSZ-0032] Inserted 986 hold buffers.
+
+Detailed routing now converged nearly to the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - minutes
+   * - 0
+     - 12,691
+     - 17
+   * - 1
+     - 2,082
+     - 27
+   * - 2
+     - 1,622
+     - 19
+   * - 3
+     - 88
+     - 8
+   * - 4
+     - 14
+     - 8
+   * - 5 and 6
+     - 7
+     - 2 and 1
+
+The first iteration's violations were now mostly on M2 and M3, the ordinary kind; M4 and M5 had fallen from about
+27,000 to about 1,800. Seven violations stayed through two iterations, and four of them can never be repaired by the
+router::
+
+    violation type: Metal Spacing
+        srcs: inst:u_stage_hi.u_macro net:u_bank_q_hi.rdata\[0\]
+        bbox = (65.0200, 73.8240) - (65.0560, 73.8720) on Layer M4
+
+Each is the pin ``rd_out[0]`` of one macro, 48 nm above its lower edge (below its upper edge in the mirrored column),
+against the M4 obstruction of the macro that abuts it in the column; the obstruction is wide metal, whose spacing is
+larger than one track. The other three are two M3 spacings and one M4 short to the supply straps, which the router
+might still have cleared. The run was stopped in its seventh iteration, before the end of the 64 allowed, because the
+four could not go and the session's time was running out, so no routed database was written.
+
+The floorplan now puts 0.48 um (ten M4 tracks) between the macros of a column (``FLOORPLAN_MACRO_GAP_UM``). That
+change has been taken through placement and the floorplan check only; the next route run has to show the result.
+
+Not run: detailed routing to the end, fill, GDS, extraction, final timing and the views, so the partition has no
+routed database and the top still reads views from the partition's clock tree checkpoint.

@@ -1,10 +1,14 @@
 include = "signoff/opb_part.limits.toml"
 design = "designs/opb_part.json"
 
+# the final stage, which a run on an earlier database names with -D
+[vars]
+part_final = "finish"
+
 [files]
 synth = "build/part/synth/opb_part.v"
-odb = "build/part/finish/opb_part.odb"
-gds = "build/part/finish/opb_part.gds"
+odb = "build/part/$part_final/opb_part.odb"
+gds = "build/part/$part_final/opb_part.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,17 @@ include = ["signoff/opb_top.limits.toml", "signoff/opb_top.power.toml"]
 design = "design.json"
 patience = 4
 
+# the build folder, its final stage and the partition's views, which a run on earlier databases names with -D
+[vars]
+top_build = "build/top"
+top_final = "finish"
+part_views = "build/part/views"
+part_gds = "build/part/finish/opb_part.gds"
+
 [files]
-synth = "build/top/synth/opb_top.v"
-odb = "build/top/finish/opb_top.odb"
-gds = "build/top/finish/opb_top.gds"
+synth = "$top_build/synth/opb_top.v"
+odb = "$top_build/$top_final/opb_top.odb"
+gds = "$top_build/$top_final/opb_top.gds"
 
 [[mode]]
 name = "func"
@@ -34,9 +41,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 # the hardened partition; its views are written by the partition's flow
 [[macro]]
 name = "opb_part"
-lef = "build/part/views/opb_part.lef"
-gds = "build/part/finish/opb_part.gds"
-lib = { slow = "build/part/views/opb_part_SS.lib", typical = "build/part/views/opb_part_TT.lib", fast = "build/part/views/opb_part_FF.lib" }
+lef = "$part_views/opb_part.lef"
+gds = "$part_gds"
+lib = { slow = "$part_views/opb_part_SS.lib", typical = "$part_views/opb_part_TT.lib", fast = "$part_views/opb_part_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -72,7 +72,10 @@ if { $west_band < $::env(FLOORPLAN_MIN_WEST_BAND_UM) } {
 set m4 [[ord::get_db_tech] findLayer M4]
 set m4_pitch [microns [$m4 getPitch]]
 set m4_first_track [microns [lindex [[$block findTrackGrid $m4] getGridY] 0]]
-set column_height [expr { 3 * $macro_height }]
+# A macro's lowest and highest pins lie 48 nm from its edge, too close to the obstruction of a macro abutting it for
+# the router to leave them cleanly, so the macros of a column stand a few tracks apart.
+set macro_gap [expr { round($::env(FLOORPLAN_MACRO_GAP_UM) / $m4_pitch) * $m4_pitch }]
+set column_height [expr { 3 * $macro_height + 2 * $macro_gap }]
 set bottom [expr { round(($margin + ($height - $column_height) / 2) / $m4_pitch) * $m4_pitch }]
 set x(west) [expr { $margin + round($west_band / $site_width) * $site_width }]
 set x(east) [expr { $x(west) + round(($macro_width + $::env(FLOORPLAN_CHANNEL_UM)) / $site_width) * $site_width }]
@@ -98,7 +101,7 @@ foreach {side orientation names} $columns {
     $inst setPlacementStatus PLACED
     $inst setLocation [lindex [$inst getLocation] 0] [expr { [lindex [$inst getLocation] 1] - round($miss / [microns 1]) }]
     $inst setPlacementStatus $status
-    set y [expr { $y - $macro_height }]
+    set y [expr { $y - $macro_height - $macro_gap }]
   }
 }
 if { [dict size $macros] != 6 } {

@@ -33,6 +33,9 @@ export FLOORPLAN_CHANNEL_UM = 35
 export FLOORPLAN_EAST_STRIP_UM = 5
 export FLOORPLAN_MIN_WEST_BAND_UM = 28
 export FLOORPLAN_MACRO_HALO_UM = 2
+# between the macros of a column; abutted, their end pins kept 4 spacing violations through detailed routing
+# (runs/part_route.rst)
+export FLOORPLAN_MACRO_GAP_UM = 0.48
 export FLOORPLAN_TAP_DISTANCE_UM = 25
 export FLOORPLAN_EDGE_PIN_LAYERS = M4 M6
 export FLOORPLAN_PIN_CORNER_UM = 2

@@ -1,0 +1,19 @@
+name,figure,value
+opb_part,bench_cycles,4219
+opb_part,bench_feed_rate_pct,100
+opb_part,bench_result_rate_pct,100
+opb_part,bench_tile_latency_cycles,7
+opb_part,cell_area_um2,4024.79
+opb_part,core_area_um2,26378
+opb_part,die_area_um2,27094.3
+opb_part,synth_cells,22894
+opb_part,wire_length_um,0
+opb_top,bench_cycles,4219
+opb_top,bench_feed_rate_pct,100
+opb_top,bench_result_rate_pct,100
+opb_top,bench_tile_latency_cycles,7
+opb_top,cell_area_um2,2498.28
+opb_top,core_area_um2,122211
+opb_top,die_area_um2,122211
+opb_top,synth_cells,6271
+opb_top,wire_length_um,0

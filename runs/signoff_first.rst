@@ -1,0 +1,56 @@
+First whole sign-off runs
+=========================
+
+Neither level had a routed database when these runs were made, so each was run whole, in every mode, on its latest
+database: the partition's clock tree database (commit ``6727363``, macros on the M4 tracks, no macro gap) and the top's
+clock tree database of the development build in :doc:`top_cts`, with the partition's views written from that
+partition checkpoint (``build/flow/topviews``, SS, TT and FF, each in its own session)::
+
+    signoff run signoff/opb_part.toml -D part_final=cts -j 4 --record
+    signoff run signoff/opb_top.toml -D top_build=build/flow/topdev -D top_final=cts \
+        -D part_views=build/flow/topviews/views -j 3 --record
+
+Every check that needs routed wires or a GDS could not run and is open. The runs were made twice: the first with the
+pending list of the placed design, whose rows for checks that now pass made those checks fail, and the second with
+the list brought up to date.
+
+Verdicts
+--------
+
+First runs, with the old pending list::
+
+    SIGNOFF FAIL opb_part (not signed off): 6 passed; failed: equiv, rtl, crossings, placement, macros, grid,
+      antenna, record; open: gatesim, structure, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+      electrical, sdc, constrained, exceptions; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF FAIL opb_top (not signed off): 7 passed; failed: placement, macros, grid, antenna, record; open: gatesim,
+      equiv, rtl, structure, crossings, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+      electrical, sdc, constrained, exceptions, levels; not applicable: frozen, rebuilt, faults
+
+Each failed check in those lines failed only on its pending row: nothing else in it failed. The second runs' verdicts
+are in the section below.
+
+SECOND_RUNS
+
+What the runs found
+-------------------
+
+- Partition ``equiv``, ``rtl``, ``crossings``, ``placement``, ``macros``, ``grid`` and ``antenna`` pass on the clock tree
+  database (equivalence and the RTL comparison with ``scan_en`` at 0; ASAP7 has no antenna rules).
+- Partition ``gatesim``: the bench's ``shift`` run fails on the clock tree netlist from every start (three random
+  seeds and all ones), the other runs pass::
+
+      BENCH FAIL: cycle 2337 time 2203000: simd0_rd_ready high while the partition can hold no op with rows left,
+        after: run shift
+
+  The synthesized netlist, which has no scan chains, passed this run. The cause is not yet known.
+- Partition ``structure``: three unread inputs, ``bist_program[5]`` to ``bist_program[7]``.
+- Top ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``power`` and ``ir`` could not read the
+  development build's netlist, in which a delay buffer of the clock tree and its net share a name
+  (``channel0_delay15259``). The clock tree stage names them apart since commit ``821a4e7``; the development build
+  was made before that.
+- ``bench``, ``coverage`` and ``mutants`` pass at both levels; the survivors noted are the three listed in the
+  README's known weaknesses.
+- Figures recorded in ``runs/signoff.csv``: partition 22,894 cells at synthesis, cell area 4,024.8 um2 over a core of
+  26,378 um2; top's own 6,271 cells, die 122,211 um2; tile latency 7 cycles, feed and result rates 100%.
+
+Not run: every layout, parasitic and timing check on routed databases, which neither level has.

@@ -8,59 +8,69 @@ order, staged, and written back whenever the register file grants a write port. 
 copies of the hardened partition `opb_part` (one per SIMD, six `fakeram7_64x256` each), the wave-op sequencer, a
 128-entry pattern table in two `fakeram7_128x64` loaded over APB, memory BIST at speed, and staggered-clock scan.
 
-![Placed top level](runs/top_placed.png)
+<img src="runs/top_cts.png" alt="Top level after its clock tree" width="120">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Figures below are from the runs that each row names, on commit `4e7abf6` or earlier as the run records say. The design is **not signed off**: no level
-has been routed or run whole through the sign-off yet, so every layout and timing check of `signoff run` is open and
-listed in `signoff/pending` with its reason.
+Figures below are from the runs that each row names, with the commit given in the run table (`runs/index.rst`). The
+design is **not signed off**. This is the first pass through layout at both levels; its misses are listed in
+`signoff/pending` with their figures, and they are the next work.
+
+RTL freeze is declared at commit `8b2fe9f`, the last commit that changed `rtl/`. Later RTL changes need a reason from a
+report, a review or a failing test. Coverage and mutants are part of CI (`make function-part`, `make function-top`).
+One RTL change is already asked for by a report: the macros' chip enables toggle in scan shift
+(`runs/own_checks_dev.rst`).
 
 Closed:
 - Specification, interface, design review (first review and second review of the plan), reference model.
-- Full-size RTL at both levels with `LANE_WINDOW` = 8, chosen at first synthesis (`runs/cell_counts.rst`).
+- Full-size RTL at both levels with `LANE_WINDOW` = 8 (`runs/cell_counts.rst`), frozen as above.
 - The self-checking top-level testbench, twelve runs, passing on the RTL at both levels, with coverage and mutants
   passing in the sign-off's function checks.
-- Constraints for all four modes at both levels, passing the sign-off's early `sdc`, `constrained` and `exceptions`
-  checks on the placed partition and the synthesized top.
-- Both levels placed on the designed floorplan at placed WNS within 5% of the period at SS (partition +3.4 ps, top
-  -23.9 ps with wires estimated on the top's own layers, -184.1 ps with the kit's average wire RC); the partition's eight scan chains stitched and shifted in simulation.
-- The top's floorplan, M7 to M9 grid with the bump map, and its static drop at the first placed floorplan.
+- Constraints for all four modes at both levels, passing the sign-off's early checks.
+- The partition through its clock tree with setup and hold met at SS and FF on placement's wires
+  (`runs/part_cts.rst`), and the top through scan chains and its clock tree (`runs/top_cts.rst`).
+- The project's own checks, each with a self-test that fails on a bad input: scan shift through every chain of both
+  levels, four-state reset, BIST gate simulation with both levels' netlists, flat timing, targets and static IR at both
+  levels. They have run on the development databases (`runs/own_checks_dev.rst`), not yet on final netlists.
 
 Open:
-- Clock tree, routing, GDS and hand-off views of both levels, and the whole sign-off run in every mode. The partition
-  has reached its clock tree (setup -18.6 ps, hold +9.6 ps at FF) and a global route without overflow (setup -31.6 ps,
-  hold +10.0 ps after repair, with M6 kept whole for the nets that cross the macro columns). Detailed routing was
-  stopped after an hour in its first iteration with the router at 15 GB, so there is no routed database, GDS or view
-  yet (`runs/part_route.rst`); the macro channel's pin density is the suspected cause, not confirmed.
-- The top's scan chains and clock tree, flat timing across the hierarchy, the IR cases at measured power, gate-level
-  simulation on final netlists (it passes on both synthesized netlists), and RTL freeze, which is not declared.
+- The partition's routing: with the macros on the M4 tracks, detailed routing came down to 7 violations in seven
+  iterations, 4 of them the macros' end pins against the abutting macro, and was stopped there, so there is no routed
+  database, GDS or view yet (`runs/part_route.rst`). The floorplan now leaves 0.48 um between the macros of a column;
+  this has been taken through placement only.
+- The top: global route did not converge in 18 extra iterations and was stopped, so the top has no routed database or
+  GDS; its clock tree balances the partitions at SS only and leaves hold into the partitions' inputs at -201 ps at FF
+  (`runs/top_cts.rst`).
+- Both levels have had one whole sign-off run in every mode, on their clock tree databases (`runs/signoff_first.rst`):
+  the function, equivalence, crossing and placement checks pass on the partition; the partition's bench `shift` run
+  fails on its clock tree netlist; every check that needs routed wires or a GDS is open at both levels.
+- The own checks on final netlists and parasitics, which need both routed levels.
 - Known weaknesses are listed at the end of this file.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition placed, ideal clocks: +3.4 ps (func flow constraints); after clock tree: -18.3 ps (test_mbist to the macros' data pins); top placed, ideal clocks: -23.9 ps (3 endpoints, partition 3's scan outputs against their func budget) with wires estimated on the top's own layers M2, M4, M6 and M7; -184.1 ps on 34 endpoints with the kit's single average wire RC; routed timing not known | `runs/part_place_w8.rst` (e34c56f), `runs/part_cts.rst`, `runs/top_place.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition after clock tree: +20.6 ps at SS, +9.6 ps at FF (func flow constraints); shift and capture not timed yet | `runs/part_cts.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition after its clock tree: +10.5 ps (flow constraints, placement wires); partition at global route before repair: -94.9 ps; top after its clock tree: -67.3 ps (write-back outputs, with partition views from the partition's clock tree); routed timing not known | `runs/part_cts.rst`, `runs/part_route.rst` (6727363), `runs/top_cts.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition after its clock tree: +17.4 ps at SS, +9.8 ps at FF; top after its clock tree: +30.3 ps at SS, +10.0 ps at FF inside the top, -201.2 ps at FF into the partitions' inputs | `runs/part_cts.rst`, `runs/top_cts.rst` |
 | port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sign-off's early sdc check passes at both levels | `make early-part`, `make early-top` |
-| tile latency, uncontended | at most 10 cycles | 7 cycles (S + 5 at W = 8) | bench run latency, `FIGURE tile_latency_cycles` |
-| sustained feed rate | 100% | 100% (lowest partition, 13 tile boundaries) | bench run workload, `FIGURE feed_rate_pct` |
-| sustained result rate | 100% | 100% | bench run workload, `FIGURE result_rate_pct` |
-| SLVT share | at most 32% of cells | 0% (no SLVT cell in the partition's placed netlist) | `runs/part_place_w8.rst` |
-| starting utilization, partition | 48% | 48.4% (cells, taps and macros over the core) | `make check-floorplan` |
-| partition edge ratio | west and east 1.4 times the others | 1.402 (core 135.2 x 189.5 um) | `make check-floorplan` |
-| channels between partitions | at most 10 um | 5.9 um | `runs/top_ir_first_floorplan.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.9% top, 0.5% partition at 1 x | top at planned power on the placed floorplan: 1.15% VDD, 1.17% VSS; partition not run | `runs/top_ir_first_floorplan.rst` |
-| static IR, scan shift with random fill | as above | not run | |
-| scan chains | 8 balanced per partition, 4 in the top | partition: 8 chains of 591 to 592 flops, shift simulation passes on the placed netlist; top: not stitched | `runs/part_scan.rst`, `runs/part_scan_shift.rst` |
-| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 20,115 at synthesis (W = 8), 23,704 placed with scan port buffers; top's own 6,286 at synthesis | `runs/cell_counts.rst` |
+| tile latency, uncontended | at most 10 cycles | 7 cycles | `runs/signoff_first.rst` (bench run latency) |
+| sustained feed rate | 100% | 100% (lowest partition) | `runs/signoff_first.rst` (bench run workload) |
+| sustained result rate | 100% | 100% | `runs/signoff_first.rst` (bench run workload) |
+| SLVT share | at most 32% of cells | 0% at both levels (clock tree databases) | `runs/own_checks_dev.rst` |
+| starting utilization, partition | 48% | 48.5% (cells, taps and macros over the core) | `runs/own_checks_dev.rst`, `make check-floorplan` |
+| partition edge ratio | west and east 1.4 times the others | 1.401 (core 137.2 x 192.2 um) | `runs/own_checks_dev.rst`, `make check-floorplan` |
+| channels between partitions | at most 10 um | 4.32 um (the top's development floorplan) | `runs/own_checks_dev.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.9% top, 0.5% partition at 1 x | partition 0.503% at 50.8 mW, top 2.96% at 212 mW, on unrouted databases with placement parasitics | `runs/own_checks_dev.rst` |
+| static IR, scan shift with random fill | as above | partition 0.21% at 38.3 mW (macros counted active), top 1.11% at 154 mW, on unrouted databases | `runs/own_checks_dev.rst` |
+| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 1,463, 319, 327 and 326 flops with one lockup latch; shift simulation passes through all 36 on the clock tree and scan netlists | `runs/part_scan.rst`, `runs/top_cts.rst`, `runs/own_checks_dev.rst` |
+| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,894 at synthesis; top's own 6,271 at synthesis | `runs/signoff_first.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels; mutants top 29 of 30 and 19 of 20, partition 30 of 30 and 19 of 20 | `make function-top`, `make function-part` |
-| DRC, LVS, routing, whole sign-off | SIGNOFF PASS at both levels | not reached | `signoff/pending` |
+| bench, coverage, mutants | pass | pass at both levels | `runs/signoff_first.rst`, `make function-top`, `make function-part` |
+| DRC, LVS, routing, whole sign-off | SIGNOFF PASS at both levels | not reached: neither level is routed; first whole runs on the clock tree databases | `runs/signoff_first.rst`, `signoff/pending` |
 
 ## Tools
 
@@ -79,10 +89,21 @@ It runs the sign-off's lock, design, bench, coverage and mutant checks at both l
 four-state reset check, the flow through placement of `opb_part` with the floorplan check, and `signoff run --early`
 on the partition's placed database and the top's synthesized netlist.
 
-Other targets: `make place-part` (partition through placement), `make place-top`, `make ir-top` (the top's static
-drop with the bump map), `make cell-counts`, `make four-state` (with `NETLIST="TOP.v PART.v"` on netlists), and
-`python3 scripts/scan_shift.py part --netlist PART.v --report CHAINS` for the scan shift simulation. `build/` holds every
-generated file and can be a link to a cache folder.
+The sign-off, which takes hours and runs outside CI:
+
+    make -k signoff
+
+It builds the partition from RTL to GDS and its views (`make views-part`), then the top to GDS (`make finish-top`),
+runs `signoff run` whole on each level (`build/signoff/opb_part`, `build/signoff/opb_top`, figures recorded in
+`runs/signoff.csv`), and then the project's own checks on the final netlists, each after its self-test:
+`scan-shift-final`, `four-state-final`, `bist-gatesim`, `flat-timing`, `targets` and `ir-levels` (`signoff.mk`).
+With `-k` every check runs even after one has failed.
+
+Other targets: `make route-part`, `make finish-part`, `make place-top`, `make cts-top`, `make ir-top` (the top's
+static drop at planned power with the bump map), `make cell-counts`, and `make four-state` (with
+`NETLIST="TOP.v PART.v"` on netlists). A whole sign-off run on an earlier database names it with `-D`, for example
+`signoff run signoff/opb_part.toml -D part_final=cts`. `build/` holds every generated file and can be a link to a
+cache folder.
 
 ## Layout of the repository
 
@@ -111,9 +132,21 @@ generated file and can be a link to a cache folder.
   crossings; the bench's reset runs pass.
 - The partition is 23% below the planned 26,000 cells at the chosen lane window (20,115 at synthesis), because the
   plan's estimate was high; it was neither padded nor cut.
-- In shift mode `test_mbist` is bounded to 0.9 ns from the top's pin, which leaves about 0.5 ns for its select tree
-  to the BIST muxes inside a partition; after the partition's clock tree those paths miss by 18 ps.
+- In shift mode `test_mbist` is bounded to 0.9 ns from the top's pin, with 1 ns of the partition's own share given to
+  its select tree to the BIST muxes inside a partition.
+- The partition macros' chip enables toggle during scan shift, because random fill reaches the registers that drive
+  them; the shift IR case therefore counts them active at 6 mW, not idle at 0.2 mW (`runs/own_checks_dev.rst`).
+- The top's side strips of 4 um cannot hold a port buffer for each of the 1,040 link pins on a partition edge, which is
+  why the top's global route overflows (`runs/top_cts.rst`).
+- The top's clock tree is balanced at SS only; at FF the partitions' clock pins come about 90 ps after their groups'
+  registers.
+- The top's chain 0 holds all 1,463 flops of register group 0, against about 320 in the other chains, because a chain
+  may cross only forward from its own group; seven APB crossing flops with asynchronous set or reset stay out of the
+  chains, since the kit has no scan flop with one.
+- The floorplan changes of this pass (a 35 um channel, the east column mirrored in y and moved onto the M4 tracks, and
+  the registers behind the late write-back grant and feed ready without clock gates) have not had the independent
+  review that the design review asks of architecture changes.
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
   while grants are withheld; both cost macro power, not function.
-- The partition's clock tree stage took 44 minutes, mostly on one thread, and its hold repair after global routing
-  is slow (about 2,000 endpoints).
+- The partition's clock tree stage takes 13 to 19 minutes, mostly on one thread, and its first detailed routing
+  iteration takes 18 minutes at eight threads.
