@@ -29,7 +29,16 @@ First runs, with the old pending list::
 Each failed check in those lines failed only on its pending row: nothing else in it failed. The second runs' verdicts
 are in the section below.
 
-SECOND_RUNS
+Second runs, with the pending list brought up to date::
+
+    SIGNOFF OPEN opb_part (not signed off): 12 passed; open: gatesim, structure, routing, power, ir, drc, lvs,
+      corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN opb_top (not signed off): 10 passed; open: gatesim, equiv, rtl, structure, crossings, routing, power,
+      ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels; not
+      applicable: frozen, antenna, rebuilt, faults, record
+
+OPEN means that every failing check stands in ``signoff/pending``; neither level is signed off.
 
 What the runs found
 -------------------
