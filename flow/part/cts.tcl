@@ -1,6 +1,7 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/common/corners.tcl
+source $::env(FLOW_ROOT)/flow/common/macro_clock.tcl
 
 # setup at the slow corner, hold at both
 read_corner_libraries
@@ -28,15 +29,6 @@ proc clock_arrival { pin corner } {
   return [expr { 1e12 * [tcl::mathfunc::max {*}$latest] }]
 }
 
-proc mean { values } {
-  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-}
-
-proc instance_location { inst } {
-  set box [$inst getBBox]
-  return [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
-}
-
 # the clock arrivals of the registers at one corner, without the macros
 proc register_arrivals { corner } {
   set arrivals {}
@@ -52,63 +44,6 @@ proc report_arrivals { corner when } {
   set arrivals [register_arrivals $corner]
   puts [format "cts: %s, registers clocked %.1f to %.1f ps at %s, mean %.1f ps" $when [tcl::mathfunc::min {*}$arrivals] \
     [tcl::mathfunc::max {*}$arrivals] $corner [mean $arrivals]]
-}
-
-# Each macro hangs on the tree through a buffer of its own, tapped where the clock reaches the macro the lead ahead of
-# the registers that drive its inputs. That lead covers the macros' 50 ps input hold without hold buffers. The buffer
-# sits beside the tap's driver and drives the wire to the macro, so the tap carries one small load more.
-proc hang_macro { inst taps corner } {
-  set block [ord::get_db_block]
-  set name [$inst getName]
-  set clock_pin [$inst findITerm $::env(CTS_MACRO_CLOCK_PIN)]
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set arrivals {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if { ![$pin is_top_level_port] } {
-      lappend arrivals [clock_arrival $pin $corner]
-    }
-  }
-  set target [expr { [mean $arrivals] - $::env(CTS_MACRO_LEAD_PS) }]
-  set box [$clock_pin getBBox]
-  set pin_x [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-  set pin_y [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_clock_buffer]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  set input [$buffer findITerm A]
-
-  # taps ranked by their arrival plus the buffer's delay, and by distance; the delay is measured on each trial
-  set offset 20.0
-  set best {}
-  for { set trial 0 } { $trial < 4 } { incr trial } {
-    set ranked {}
-    foreach tap $taps {
-      lassign $tap tap_net arrival tap_x tap_y
-      set distance [expr { abs($tap_x - $pin_x) + abs($tap_y - $pin_y) }]
-      lappend ranked [list [expr { abs($arrival + $offset - $target) + 0.2 * $distance }] {*}$tap]
-    }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] cost tap_net arrival tap_x tap_y
-    if { [$input getNet] ne "NULL" } {
-      $input disconnect
-    }
-    $input connect $tap_net
-    $buffer setLocation [dbu $tap_x] [dbu $tap_y]
-    estimate_parasitics -placement
-    set measured [clock_arrival [get_pins $name/$::env(CTS_MACRO_CLOCK_PIN)] $corner]
-    if { [llength $best] == 0 || abs($measured - $target) < abs([lindex $best 1] - $target) } {
-      set best [list $tap_net $measured $tap_x $tap_y]
-    }
-    set offset [expr { $measured - $arrival }]
-  }
-  lassign $best tap_net measured tap_x tap_y
-  $input disconnect
-  $input connect $tap_net
-  $buffer setLocation [dbu $tap_x] [dbu $tap_y]
-  puts [format "cts: %s clocked at %.1f ps from net %s, target %.1f ps" $name $measured [$tap_net getName] $target]
 }
 
 # the macros leave the clock net while the tree is built, so that the tree balances the registers alone

@@ -3,6 +3,7 @@ source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
 source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
 source $::env(FLOW_ROOT)/flow/top/common.tcl
+source $::env(FLOW_ROOT)/flow/common/macro_clock.tcl
 
 open_top_corners
 read_top_constraints
@@ -35,15 +36,6 @@ proc clock_arrival { pin corner } {
     error "no clock arrives at [get_full_name $pin]"
   }
   return [expr { 1e12 * [tcl::mathfunc::max {*}$latest] }]
-}
-
-proc mean { values } {
-  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-}
-
-proc instance_location { inst } {
-  set box [$inst getBBox]
-  return [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
 proc mux_output { name } {
@@ -177,63 +169,6 @@ proc delay_loads { pins target measure name location } {
   }
   puts [format "cts: %s at %.1f ps with %d delay buffers, target %.1f ps" $name $arrival $count $target]
   return $arrival
-}
-
-# Each macro hangs on the tree through a buffer of its own, tapped where the clock reaches the macro the lead ahead of
-# the registers that drive its inputs. The buffer sits beside the tap's driver and drives the wire to the macro. The
-# table's read data comes back to its own inputs through the BIST, so the macros are left out of the registers.
-proc hang_macro { inst taps corner } {
-  set block [ord::get_db_block]
-  set name [$inst getName]
-  set clock_pin [$inst findITerm $::env(CTS_MACRO_CLOCK_PIN)]
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set arrivals {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if { ![$pin is_top_level_port] && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
-      lappend arrivals [clock_arrival $pin $corner]
-    }
-  }
-  set target [expr { [mean $arrivals] - $::env(CTS_MACRO_LEAD_PS) }]
-  set box [$clock_pin getBBox]
-  set pin_x [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-  set pin_y [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_clock_buffer]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  set input [$buffer findITerm A]
-
-  # taps ranked by their arrival plus the buffer's delay, and by distance; the delay is measured on each trial
-  set offset 20.0
-  set best {}
-  for { set trial 0 } { $trial < 4 } { incr trial } {
-    set ranked {}
-    foreach tap $taps {
-      lassign $tap tap_net arrival tap_x tap_y
-      set distance [expr { abs($tap_x - $pin_x) + abs($tap_y - $pin_y) }]
-      lappend ranked [list [expr { abs($arrival + $offset - $target) + 0.2 * $distance }] {*}$tap]
-    }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] cost tap_net arrival tap_x tap_y
-    if { [$input getNet] ne "NULL" } {
-      $input disconnect
-    }
-    $input connect $tap_net
-    $buffer setLocation [dbu $tap_x] [dbu $tap_y]
-    estimate_parasitics -placement
-    set measured [clock_arrival [get_pins $name/$::env(CTS_MACRO_CLOCK_PIN)] $corner]
-    if { [llength $best] == 0 || abs($measured - $target) < abs([lindex $best 1] - $target) } {
-      set best [list $tap_net $measured $tap_x $tap_y]
-    }
-    set offset [expr { $measured - $arrival }]
-  }
-  lassign $best tap_net measured tap_x tap_y
-  $input disconnect
-  $input connect $tap_net
-  $buffer setLocation [dbu $tap_x] [dbu $tap_y]
-  puts [format "cts: %s clocked at %.1f ps from net %s, target %.1f ps" $name $measured [$tap_net getName] $target]
 }
 
 # the partitions and the table macros leave the clock nets while the trees are built, so that the tree builder
