@@ -130,8 +130,8 @@ cache folder.
 - The APB side's synchronizers of the acknowledge and run flag are cleared asynchronously by the core reset, so the
   acknowledge can fall close to a `clk_apb` edge while an access waits. The sign-off does not judge reset-domain
   crossings; the bench's reset runs pass.
-- The partition is 23% below the planned 26,000 cells at the chosen lane window (20,115 at synthesis), because the
-  plan's estimate was high; it was neither padded nor cut.
+- The partition is 12% below the planned 26,000 cells at the chosen lane window (22,894 at synthesis with the enable
+  muxes of the ungated registers), because the plan's estimate was high; it was neither padded nor cut.
 - In shift mode `test_mbist` is bounded to 0.9 ns from the top's pin, with 1 ns of the partition's own share given to
   its select tree to the BIST muxes inside a partition.
 - The partition macros' chip enables toggle during scan shift, because random fill reaches the registers that drive
@@ -143,8 +143,9 @@ cache folder.
 - The top's chain 0 holds all 1,463 flops of register group 0, against about 320 in the other chains, because a chain
   may cross only forward from its own group; seven APB crossing flops with asynchronous set or reset stay out of the
   chains, since the kit has no scan flop with one.
-- The floorplan changes of this pass (a 35 um channel, the east column mirrored in y and moved onto the M4 tracks, and
-  the registers behind the late write-back grant and feed ready without clock gates) have not had the independent
+- The floorplan changes of this pass (a 35 um channel, the east column mirrored in y and moved onto the M4 tracks,
+  0.48 um between the macros of a column, and the registers behind the late write-back grant and feed ready without
+  clock gates) have not had the independent
   review that the design review asks of architecture changes.
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
   while grants are withheld; both cost macro power, not function.
