@@ -193,3 +193,14 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - not reached
      -
      - :doc:`signoff_first`
+   * - part clock tree, macros 0.48 um apart
+     - 42052eb
+     - opb_part
+     - clock tree
+     - +10.1
+     - 0
+     - +9.9 (FF), +17.4 (SS)
+     -
+     -
+     -
+     - :doc:`part_cts`

@@ -146,7 +146,12 @@ With the east macros moved onto their M4 tracks (commit ``6727363``, :doc:`part_
     cts: SS setup 10.5 ps (total 0.0 ps), hold 17.4 ps (total 0.0 ps), registers clocked 259.4 to 384.5 ps, mean 303.5 ps
     cts: FF setup 141.9 ps (total 0.0 ps), hold 9.8 ps (total 0.0 ps), registers clocked 147.9 to 263.0 ps, mean 179.9 ps
 
-The registers now spread over 125 to 140 ps at SS, against 80 ps in the first tree: the ungated registers hang on the free
+With the macros of a column 0.48 um apart and the macro clocking shared with the top (commit ``42052eb``)::
+
+    cts: SS setup 10.1 ps (total 0.0 ps), hold 17.4 ps (total 0.0 ps), registers clocked 257.1 to 354.2 ps, mean 303.6 ps
+    cts: FF setup 143.7 ps (total 0.0 ps), hold 9.9 ps (total 0.0 ps), registers clocked 146.7 to 241.9 ps, mean 180.6 ps
+
+In the two earlier of these runs the registers spread over 125 to 140 ps at SS, against 80 ps in the first tree: the ungated registers hang on the free
 branch of the tree, which the builder balances only coarsely against the gated ones. Skew at the port registers is
 judged by the sign-off's clocks check on the routed database.
 
