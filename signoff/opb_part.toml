@@ -35,6 +35,12 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# the program word's bits 5 to 7 are defined as zero and never decoded
+[[allow]]
+what = "unread_input"
+names = ["bist_program[5]", "bist_program[6]", "bist_program[7]"]
+reason = "program bits 5 to 7 are defined as zero (doc/interface.rst, Memory BIST) and the engine decodes none of them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

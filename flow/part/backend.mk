@@ -24,6 +24,11 @@ export ROUTE_CLOCK_LAYERS = M4-M6
 export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0
 export ROUTE_ITERATIONS = 64
 
+# repair on the extracted wires and reroute of the router's last violations
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 10
+export ECO_ROUTE_ROUNDS = 3
+
 # final layout
 export FINAL_FILL_CELLS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 
@@ -32,7 +37,7 @@ export VIEW_CORNERS = SS TT FF
 export VIEW_SUPPLY_LAYER = M6
 export VIEW_CLOCK_PORT = clk
 
-.PHONY: scan-part cts-part route-part finish-part views-part
+.PHONY: scan-part cts-part route-part eco-part finish-part views-part
 
 scan-part:
 	$(FLOW) part scan $(FLOW_ARGS)
@@ -42,6 +47,9 @@ cts-part:
 
 route-part:
 	$(FLOW) part route $(FLOW_ARGS)
+
+eco-part:
+	$(FLOW) part eco $(FLOW_ARGS)
 
 finish-part:
 	$(FLOW) part finish $(FLOW_ARGS)
