@@ -168,3 +168,64 @@ Second review
      - The IR model uses one 50 um bump array with VDD and VSS alternating in a checkerboard, and the M7 to M9 mesh is
        sized on it.
      - The top's IR run with that bump map, at the first floorplan and at sign-off.
+
+Review of the partition's floorplan changes
+-------------------------------------------
+
+Four changes were made to the partition during layout: a 35 um channel, the low column mirrored north to south and
+moved onto the M4 tracks, 0.48 um between the macros of a column, and enable muxes instead of clock gates on the
+registers behind the late write-back grant and feed ready. They were reviewed against the requirements and the plan on
+the clock tree database (placement parasitics, SS and FF). Cases that did not fail include utilization (48.0% at the
+floorplan), M6 tracks across a column (about 1,900 free against 1,018 nets), the bank read and write data paths, the
+port budgets at both corners, the macros' pins on M4 tracks, the grid over the macros and the shift IR case (0.207%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - FP-1
+     - high
+     - At FF the registers on the partition's port paths have a mean clock arrival of 167.3 ps, and 339 of them, all on
+       the ungated branch of the tree and mostly behind ``simd_wb_*``, arrive more than 5% of the period later, up to
+       55.2 ps (``simd_wb_data[219]``). At SS the worst is 45.3 ps, inside by 1.9 ps.
+     - The ungated branch is balanced against the gated subtrees, and the clock tree stage reports the port registers'
+       window at SS and FF and fails outside it.
+     - The clock tree stage's window report; the sign-off's ``clocks`` check on the routed partition.
+   * - FP-2
+     - medium
+     - The macros' clock lead, planned at 40 ps, measures 1.3 to 55.1 ps at SS against the mean of each macro's drivers,
+       and against the earliest driver at FF it is negative for five of six macros (-4.3 to -30.5 ps), so 292 hold
+       buffers sit in the macros' input cones. ``u_stage_lo``, with the most lead, has the worst setup before repair.
+     - The lead is set against the earliest driver at the hold corner, and a macro that lands more than about 10 ps
+       from its target fails the stage.
+     - The clock tree stage's lead report at SS and FF, the hold buffer count, and the sign-off's ``slack`` check.
+   * - FP-3
+     - medium
+     - The partition's workload drop is 0.503% against its 0.5% share, worst in the channel where six ``BUFx12f`` clock
+       buffers stand within 4 um on the plain 5.4 um M5 and M6 mesh.
+     - M5 straps at 2.7 um over the channel, as over the macros.
+     - ``scripts/ir_levels.py``, the partition's workload case on the routed database.
+   * - FP-4
+     - low
+     - The floorplan check passed a database whose macros stand 0.48 um apart against a gap setting of 0, so an abutted
+       column would also pass.
+     - The check holds the gap between neighbours in each column to the setting.
+     - ``make check-floorplan-selftest`` with ``tests/cases/floorplan/abutted_macros.mk``.
+   * - FP-5
+     - low
+     - The specification gave about 22 um at the columns' ends (25.4 um measured) and said that the low column's stacks
+       face the high column's gaps, though the 12.3 um stacks overlap by 10 to 11.5 um in every row.
+     - The specification gives the measured figures.
+     - None beyond the text.
+   * - FP-6
+     - low
+     - The 35 um channel was credited alone with the change from -438 to -41 ps before repair, though the run that
+       showed it also mirrored the low column and ungated the late registers.
+     - The specification and the setting's comment say that no run isolates the width, and give the turning room of
+       the facing stacks (about 25 um) as the reason for it.
+     - None beyond the text.

@@ -202,11 +202,15 @@ write-back output register; a column of the three high macros (banks P and Q and
 east; a channel of 35 um with the bank write data register, bank read and select, BIST muxes and comparators, feed and
 result registers; a column of the three low macros with pins facing west, mirrored north to south; and a strip of
 about 5 um for the east port buffers. Each macro has its read data and its write data pins in two stacks of 12.3 um
-on every M4 track, so the low column is mirrored to set its stacks against the high column's gaps, and the channel
-is wide enough for the vertical wires that leave both columns' stacks. A channel of 25 um, as first planned, could
-not be routed (runs/part_route.rst). Every macro pin must lie on an M4 track, so a macro mirrored north to south is
-placed half a track pitch (24 nm) higher than its unmirrored neighbours.
-The macro columns are centred, leaving about 22 um at the north and south ends for routing around them. Buses cross the
+on every M4 track, with control pins below them, 46.6 um in all. The low column is mirrored so that its stacks are
+staggered against the high column's, and both columns have pins at the same height along 10 to 11.5 um of each row.
+Two facing stacks need about 25 um of M5 to turn into the channel, which leaves room at 35 um (31 um between the
+halos) and none at the 25 um first planned. The first route, with a 25 um channel and both columns unmirrored, could
+not be routed (runs/part_route.rst); the channel was widened together with the mirroring, so no run isolates the
+width. Every macro pin must lie on an M4 track, so a macro mirrored north to south is placed half a track pitch (24 nm)
+higher than its unmirrored neighbours. The macros of a column stand 0.48 um apart, because abutted end pins broke M4
+spacing to the next macro's obstruction.
+The macro columns are centred, leaving about 25 um at the north and south ends for routing around them. Buses cross the
 columns on M6, since the macros block M4 and M5 runs north to south.
 
 The west edge carries about 1,040 signal pins (read data, write-back data and address, handshakes), 5.3 per um at this

@@ -19,6 +19,7 @@ CHANNEL_TOLERANCE_UM = 1.0
 CENTRING_TOLERANCE_UM = 1.0
 PIN_STEP_UM = 0.5
 TRACK_TOLERANCE_UM = 0.001
+GAP_TOLERANCE_UM = 0.024
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -164,6 +165,15 @@ def run_checks(settings, floorplan, placed):
             middle = (box[0] + box[2]) / 2
             checks.expect(f"column/{name}", (middle < (core[0] + core[2]) / 2) == (side == "west"),
                           f"centre at x {middle:.2f} um, in the {side} column")
+
+    # neighbours in a column stand the set gap apart, since abutted end pins break M4 spacing to the next macro
+    target = float(settings["FLOORPLAN_MACRO_GAP_UM"])
+    for side, names in columns.items():
+        boxes = sorted((macros[name]["box"] for name in names if name in macros), key=lambda box: box[1])
+        gaps = [upper[1] - lower[3] for lower, upper in zip(boxes, boxes[1:])]
+        checks.expect(f"gap/{side}", bool(gaps) and all(abs(value - target) <= GAP_TOLERANCE_UM for value in gaps),
+                      f"{', '.join(f'{value:.3f}' for value in gaps) or 'no'} um between the macros of the {side}"
+                      f" column against {target}")
 
     # the two columns' pin stacks meet the channel at different heights: the length of the column, in 0.5 um steps,
     # where both macros of a row have a pin

@@ -27,8 +27,9 @@ export FLOORPLAN_EAST_ORIENTATION = MX
 export CHECK_PIN_STACK_OVERLAP_UM = 14
 # the layer whose tracks the macro pins must lie on, for the floorplan check
 export CHECK_PIN_TRACK_LAYER = M4
-# With a 25 um channel the global router needed 12 extra passes and left setup at -438 ps before repair, with the
-# vertical tracks along the high column's pins full; at 35 um, 9 passes and -41 ps (runs/part_route.rst)
+# Two facing stacks of 256 pins need about 25 um of M5 to turn into the channel, which leaves 31 um between the halos
+# at 35 um. The run that widened it from 25 um also mirrored the low column and ungated the late registers, and
+# went from -438 to -41 ps before repair (runs/part_route.rst); no run isolates the width.
 export FLOORPLAN_CHANNEL_UM = 35
 export FLOORPLAN_EAST_STRIP_UM = 5
 export FLOORPLAN_MIN_WEST_BAND_UM = 28
