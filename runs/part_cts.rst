@@ -59,7 +59,10 @@ first versions were found in the runs:
     cts: u_stage_lo.u_macro clocked at 299.6 ps from net delaynet_19_clk, target 300.1 ps
     cts: macros hung, registers clocked 298.4 to 380.8 ps at SS, mean 336.7 ps
 
-The macros came 32 to 44 ps ahead of their drivers' mean, against the 40 ps planned.
+The stage reported the macros 32 to 44 ps ahead of their drivers' mean, against the 40 ps planned, from its own log
+of an earlier database. The review of the floorplan changes measured the database of commit ``42052eb`` again: 1.3 to
+55.1 ps at SS against each macro's mean driver, and against the earliest driver at FF a lag for five of the six macros
+(-4.3 to -30.5 ps), so hold buffers stand in the macros' input cones (FP-2 in the design review).
 
 Repair
 ------
