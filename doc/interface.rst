@@ -740,6 +740,12 @@ Chains. Partition k has eight chains from ``scan_in[8k+j]`` to ``scan_out[8k+j]`
 four chains from ``scan_in[32+k]`` to ``scan_out[32+k]``; chain k starts in group k and crosses only forward from one phase
 to the next through a lockup latch.
 
+After scan. Shift and capture leave every scanned register as the chains loaded it, including the partitions' ready,
+slot and bank state, the top's run flag and the APB registers. The ports are therefore undefined after scan until the
+resets act. Before functional use ``rst_core_n`` and ``rst_apb_n`` must both be asserted, at the latest when
+``test_mode`` falls, and released as after power-up. The handshake outputs are then low from the moment ``rst_core_n``
+is asserted, as for any core reset.
+
 Memory BIST
 -----------
 

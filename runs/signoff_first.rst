@@ -51,7 +51,11 @@ What the runs found
       BENCH FAIL: cycle 2337 time 2203000: simd0_rd_ready high while the partition can hold no op with rows left,
         after: run shift
 
-  The synthesized netlist, which has no scan chains, passed this run. The cause is not yet known.
+  The synthesized netlist, which has no scan chains, passed this run. The cause was found later in the bench: after
+  199 shift edges partition 0's tile control held the chains' random bits (``fill_active_q`` 1, ``fill_row_q`` 55,
+  ``ready_idle_q`` 1), and the run went back to functional checks without a reset, so ``simd_rd_ready`` rose. The
+  interface now requires both resets after scan, and the run applies them and sends one tile through each partition;
+  with that bench every run passes on this clock tree netlist (seeds 1 to 3 and all ones, ``--only gatesim``).
 - Partition ``structure``: three unread inputs, ``bist_program[5]`` to ``bist_program[7]``.
 - Top ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``power`` and ``ir`` could not read the
   development build's netlist, in which a delay buffer of the clock tree and its net share a name

@@ -1742,19 +1742,24 @@ module opb_tb;
     scan_en = 1'b1;
     test_mode = 1'b1;
     #2000.7;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
+
+    // shift leaves every scanned register as the chains loaded it, so both resets fall with test_mode
+    start_run();
     #41.9;
     test_mode = 1'b1;
     scan_en = 1'b1;
     #301.1;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    #30.0;
+    start_run();
     $display("scan_phase checked at %0d clk_scan edges", scan_checks);
     if (scan_checks < 800)
       fail("too few scan_phase checks");
-    finish_bench();
+
+    // one tile on every partition after the resets
+    load_pattern(40, random_pattern());
+    set_policies(0, 100, 0, 100, 0, 100);
+    for (int k = 0; k < 4; k++)
+      void'(issue_op(k, 40, 1, 64 * k, 8'h50 + k));
+    finish_run();
   endtask
 
   // random stalls on every link
