@@ -15,9 +15,21 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc extract_wires { spef } {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# Extraction rewrites the wires it reads (the router's patches are lost), and the router then sees violations on
+# every routed net, so the wires are extracted from a saved database in a session of its own.
+proc extract_wires { odb spef } {
+  set script $::env(STAGE_DIR)/extract.tcl
+  set handle [open $script w]
+  puts $handle "read_db $odb"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  puts $handle "write_spef $spef"
+  close $handle
+  set log [file rootname $spef].log
+  exec openroad -exit -no_init -no_splash -threads $::env(THREADS) -log $log $script >& /dev/null
+  if { ![file exists $spef] } {
+    error "extraction failed, see $log"
+  }
   foreach corner $::env(CTS_CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -88,8 +100,7 @@ proc reroute { names round } {
 }
 
 # timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_wires $reports/routed.spef
+extract_wires $::env(UPSTREAM) $reports/routed.spef
 set slacks [worst_slacks "routed"]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/setup_routed.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $reports/hold_routed.rpt
@@ -111,10 +122,29 @@ if { $missed || [llength $drc_nets] > 0 } {
   global_route -start_incremental
   if { $missed } {
     set before [net_signatures]
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+    # Only new and resized cells may move: a neighbour moved under the routed wires of other nets shorts them all.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+           && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
+    global_connect
     set after [net_signatures]
     set changed {}
     dict for {name pins} $after {
@@ -148,12 +178,12 @@ if { $violations > 0 } {
 }
 puts "eco: no routing violations after $round rounds"
 
+write_db $::env(STAGE_OUTPUT)
+
 # timing after the rounds
-extract_wires $reports/eco.spef
+extract_wires $::env(STAGE_OUTPUT) $reports/eco.spef
 worst_slacks "after the eco"
 foreach corner $::env(CTS_CORNERS) {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_$corner.rpt
 }
-
-write_db $::env(STAGE_OUTPUT)
