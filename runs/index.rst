@@ -204,3 +204,25 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      -
      -
      - :doc:`part_cts`
+   * - part route, macros 0.48 um apart
+     - cc7ef41
+     - opb_part
+     - detailed route
+     - +7.4 (global route wires)
+     - 0
+     - -18.7 (FF), +4.3 (SS)
+     - 0
+     - 0
+     -
+     - :doc:`part_route`
+   * - part eco, finish and views
+     - d36037c
+     - opb_part
+     - GDS and views
+     - +8.1
+     - 0
+     - +6.2 (FF), +20.7 (SS)
+     - 0
+     - 0
+     -
+     - :doc:`part_route`

@@ -166,5 +166,77 @@ four could not go and the session's time was running out, so no routed database 
 The floorplan now puts 0.48 um (ten M4 tracks) between the macros of a column (``FLOORPLAN_MACRO_GAP_UM``). That
 change has been taken through placement and the floorplan check only; the next route run has to show the result.
 
-Not run: detailed routing to the end, fill, GDS, extraction, final timing and the views, so the partition has no
-routed database and the top still reads views from the partition's clock tree checkpoint.
+Not run in that pass: detailed routing to the end, fill, GDS, extraction, final timing and the views.
+
+With the macros apart
+---------------------
+
+The next run (commit ``cc7ef41``, eight threads, from the clock tree database of ``42052eb``) took the partition to
+the end. Global routing again ended without overflow after 10 extra iterations, and detailed routing converged in
+seven iterations, the last ones with no macro pin among the violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 12,520
+     - 2,095
+     - 1,561
+     - 60
+     - 2
+     - 2
+     - 0
+   * - minutes
+     - 20
+     - 24
+     - 13
+     - 7
+     - 1
+     - 0
+     - 1
+
+The stage took 84 minutes in all. On the global route's parasitics it reported::
+
+    route: SS setup 7.4 ps (total 0.0 ps), hold 4.3 ps (total 0.0 ps)
+    route: FF setup 139.9 ps (total 0.0 ps), hold -18.7 ps (total -18.7 ps)
+
+Eco
+---
+
+The eco stage (``flow/common/eco.tcl``) extracts the routed wires, repairs timing on them, and reroutes each net that
+the repair changed. On the extracted wires hold at FF was -20.1 ps (TNS -148.1 ps, worst ``u_input.last_q``, an input
+path that already had a hold buffer). The repair resized two cells for setup and inserted hold buffers, and the nets
+of every new, resized or moved cell were rerouted.
+
+The first two tries went wrong, and each was stopped:
+
+- Legalization after the repair moved 1,662 um of neighbouring cells, so 3,549 nets changed. Every other cell is now
+  locked through that legalization, and 554 nets changed.
+- Detailed routing then reported 662,981 violations in its first iteration, in the same place both times. The stage
+  had extracted the wires in the routing session, and extraction rewrites the wires that it reads, so the router saw
+  the routed nets as broken. The stage now extracts from a saved database in a separate session.
+
+The third try rerouted the 554 nets clean in five iterations (518, 118, 122, 1 and 0 violations, 41 minutes)::
+
+    eco: after the eco, SS setup 8.1 ps (total 0.0 ps), hold 20.7 ps (total 0.0 ps)
+    eco: after the eco, FF setup 173.2 ps (total 0.0 ps), hold 6.2 ps (total 0.0 ps)
+
+Finish and views
+----------------
+
+Fill, the netlists, the DEF, the GDS and a SPEF were written (``finish``, 4 minutes), with the same slacks on the
+extracted wires. The views stage wrote the abstract LEF and one Liberty view a corner, SS, TT and FF, each in its own
+session and without the clock port's driving cell.
+
+.. image:: part_route.png
+   :width: 300
+
+The sign-off's own verdict on this database is in :doc:`signoff_routed`.

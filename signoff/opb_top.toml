@@ -45,6 +45,18 @@ lef = "$part_views/opb_part.lef"
 gds = "$part_gds"
 lib = { slow = "$part_views/opb_part_SS.lib", typical = "$part_views/opb_part_TT.lib", fast = "$part_views/opb_part_FF.lib" }
 
+# lockup latches where a chain crosses forward to the next shift phase
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch on the launching phase holds the last bit where a chain crosses to the next phase"
+
+# registers are words, and an access starts from apb_psel alone
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "APB registers are 32-bit words at word-aligned addresses, and the slave starts an access on apb_psel and ends it with apb_pready, so the byte offset and the enable carry nothing it needs (doc/interface.rst, APB)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
