@@ -217,28 +217,44 @@ The west edge carries about 1,040 signal pins (read data, write-back data and ad
 size. They are on M4 and M6 in alternating tracks, ordered by lane from lane 0 at the north to lane 15 at the south, so
 that each lane's read and write-back bits share a band of about 12 um.
 
-The top stacks the four partitions north to south in R0, partition 0 at the north, with channels of at most 10 um between them (5.9 um in the
-placed top, set by the 8.64 um grid on which the partitions snap to the top's routing tracks).
-A 40 um strip north of partition 0 holds the APB slave, sequencer, pattern table, BIST and clocking. Strips of about
-4 um on the west and east of each partition hold the top's port buffers. The die is about 147 um by 850 um. Spine
-registers and clock buffers sit in the channels. The core clock runs down a trunk on M7 in the centre of the die, tapped
-in each channel.
+The top stacks the four partitions north to south in R0, partition 0 at the north, with channels of at most 10 um
+between them (4.32 um in the placed top, since the partitions snap to an 8.64 um grid of the top's rows and routing
+tracks, and a partition 194.4 um tall leaves a period of 198.72 um). A 40 um strip north of partition 0 holds the APB
+slave, sequencer, pattern table, BIST and clocking. Strips of 3.9 um on the west and east of each partition hold the
+top's port buffers. The die is 147.15 um by 830.52 um. Spine registers and clock buffers sit in the channels. The core
+clock runs down a trunk on M7 in the centre of the die, tapped in each channel.
+
+A cell in a side strip can reach the rest of the die only along the strip, because the partition beside it blocks M1 to
+M6. The strips therefore hold the port buffers, the four reset synchronizers and the gates on the handshake ports, which
+global placement puts there, and of what the resizer adds later only the buffers whose pins all lie in the strips or on
+the partitions' side edges, such as hold buffers on a link. Any other repeater or hold buffer that legalisation would
+put in a strip is moved to the nearest channel row, at the mean x of the pins that it connects to, so that its wires
+rise to M7 over the partition. A wire between neighbouring channels runs 198.72 um over a partition, where no repeater
+can stand, so the longest wire that placement leaves unbuffered is 240 um, near the resizer's own repeater spacing of
+238 um on the top's layers.
 
 The trunk has one ``BUFx12f`` in each channel on the die's centre line. Each drives the next channel's buffer and the
-two clock muxes of its channel, partition k's and register group k's, which sit above the partition's clock pin. A
-wire between channels crosses a partition and is routed on M7. Each shift phase runs beside the trunk from the divider
-in the top strip to its channel, with a buffer in each channel that it passes. Below each group's mux and each clock
-gate a buffered tree reaches the registers, and each group's registers are placed in its own channel (group 0 and the
-APB registers in the top strip), so that the tree spans one channel. In each channel the partition's clock pin, plus
-the insertion delay of its timing view (midway between the earliest and the latest register), is brought level with
-the mean arrival at the group's registers by delay buffers on the earlier side. The channels are then brought level
+two clock muxes of its channel, partition k's and register group k's, which sit above the partition's clock pin. A wire
+between channels crosses a partition and is routed on M7. Each shift phase runs beside the trunk from the divider in the
+top strip to its channel, with a buffer in each channel that it passes. Below each group's mux and each clock gate a
+buffered tree reaches the registers, and each group's registers are placed in its own channel (group 0 and the APB
+registers in the top strip), so that the tree spans one channel. In each channel the partition's clock pin, plus the
+insertion delay of its timing view (midway between the earliest and the latest register), is brought level with the mean
+arrival at the group's registers by ``BUFx2`` LVT delay buffers on the earlier side. The channels are then brought level
 with each other by delay buffers on each mux's ``clk_core`` input, because the trunk reaches the northern channels
-first. ``clk_apb`` and ``clk_scan`` enter through a port buffer and a buffered tree. The pattern table macros are
-clocked 40 ps ahead of the registers that drive them, as the partition's macros are.
+first. The delay buffers and the partition's tree, whose long wires do not speed up with the cells, scale differently
+from SS to FF, so no chain of buffers balances both corners. Each step therefore levels the sum of the SS and FF
+arrivals, which leaves the partition as far behind its group at one corner as it is ahead at the other, and hold is
+repaired at both corners. ``clk_apb`` and ``clk_scan`` enter through a port buffer and a buffered tree. The pattern
+table macros are clocked 40 ps ahead of the registers that drive them, as the partition's macros are.
 
 The top routes signals on M2 to M7 and its clock nets on M4 to M7. The partitions block M1 to M6, so only M7 crosses
-them. In global routing M7 keeps all of its tracks, and so do M4 and M6, on which each link port's wire runs along
-its partition pin's track through the side strip. M2, M3 and M5 keep three quarters.
+them. The global router closes the highest layer of its range above a block that covers the layer below, which would
+leave the side strips as the only way along the stack. Global routing therefore runs up to M8 with no capacity on it,
+and detailed routing stops at M7. In global routing every layer keeps all of its tracks: M7 because it alone crosses the
+partitions, M4 and M6 because each link port's wire runs along its partition pin's track through the side strip, and M2,
+M3 and M5 because the strips' vertical wires need them. The wires along the stack crowd the band over the partitions'
+scan and BIST pins at their east end.
 
 Power
 -----

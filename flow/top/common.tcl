@@ -63,7 +63,8 @@ proc read_top_constraints {} {
   }
 }
 
-# one line: worst and total slack at each corner in ps, failing endpoints and electrical violations
+# One line: worst and total slack at each corner in ps, failing endpoints and electrical violations. Fanout is left to
+# the sign-off, since counting it crashes the timer (signal 11 in CheckFanouts) once global-route parasitics are in.
 proc top_summary { stage } {
   set parts {}
   foreach corner $::env(CTS_CORNERS) {
@@ -72,9 +73,9 @@ proc top_summary { stage } {
       [expr { 1e12 * [sta::worst_slack_scene $scene max] }] [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }] \
       [expr { 1e12 * [sta::worst_slack_scene $scene min] }] [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene min] }]]
   }
-  lappend parts [format "failing endpoints %d setup %d hold, violations %d slew %d capacitance %d fanout" \
+  lappend parts [format "failing endpoints %d setup %d hold, violations %d slew %d capacitance" \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    [sta::max_capacitance_violation_count]]
   puts "$stage: slack in ps, [join $parts {, }]"
 }
 
@@ -86,5 +87,98 @@ proc report_corners { reports paths } {
     report_checks -path_delay min -scenes $corner -group_path_count $paths -fields {slew cap fanout} -digits 1 \
       > $reports/hold_$corner.rpt
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
+}
+
+# standard cells that stand in a side strip, beside a partition, as a dictionary of instances
+proc strip_cells {} {
+  set block [ord::get_db_block]
+  set parts [lmap k {0 1 2 3} { [$block findInst u_part$k] getBBox }]
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] ne "CORE" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $parts {
+      if { $y >= [$box yMin] && $y < [$box yMax] && ($x < [$box xMin] || $x >= [$box xMax]) } {
+        dict set found $inst 1
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A side strip has room for the wires of the port buffers beside it and little else. A repeater or hold buffer that
+# the resizer puts on a wire across a partition is legalised to the nearest free site, often in a strip, and its net
+# then runs the length of the strip, since the partitions leave a strip cell no way out but along the strip. So every
+# strip cell outside keep whose pins reach beyond the strips and the partitions' side edges, unlike a hold buffer on a
+# link, moves to the nearest channel row, at the mean x of the pins that it connects to, held over the partition.
+# Legalisation follows.
+proc clear_strips { keep } {
+  set block [ord::get_db_block]
+  set margin [dbu 2]
+  set edge [dbu 1]
+  set west [[[$block findInst u_part0] getBBox] xMin]
+  set east [[[$block findInst u_part0] getBBox] xMax]
+  set moved 0
+  dict for {inst flag} [strip_cells] {
+    if { [dict exists $keep $inst] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}
+         || [string match TIE* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set beyond 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found other_x other_y
+        if { $found && $other_x > $west + $edge && $other_x < $east - $edge } {
+          set beyond 1
+        }
+      }
+    }
+    if { !$beyond } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    set width [[$inst getMaster] getWidth]
+    for { set k 0 } { $k < 4 } { incr k } {
+      set box [[$block findInst u_part$k] getBBox]
+      if { $y >= [$box yMin] && $y < [$box yMax] } {
+        break
+      }
+    }
+    set target [$box yMax]
+    if { $k < 3 && $y - ([$box yMin] - $height) < $target - $y } {
+      set target [expr { [$box yMin] - $height }]
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [$other getInst] ne $inst } {
+          lassign [$other getAvgXY] found other_x other_y
+          if { $found } {
+            lappend pins $other_x
+          }
+        }
+      }
+    }
+    if { [llength $pins] > 0 } {
+      set x [expr { round([tcl::mathop::+ {*}$pins] / double([llength $pins])) }]
+    }
+    set x [expr { min(max($x, [$box xMin] + $margin), [$box xMax] - $margin - $width) }]
+    $inst setLocation $x $target
+    incr moved
+  }
+  return $moved
 }

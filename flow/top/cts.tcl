@@ -14,6 +14,7 @@ set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)
+set residents [strip_cells]
 set slow [lindex $::env(CTS_CORNERS) 0]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -144,15 +145,15 @@ proc partition_arrival { k corner } {
 }
 
 # Buffers go in a chain between a net and some of its loads until the arrival that the script measures is within
-# half a buffer's delay of the target. Every measure retimes the whole design, so after the first buffer each round
-# adds as many as the delay per buffer measured so far calls for, rounded down.
+# half a buffer's delay of the target. Every measure retimes the whole design, so each round adds as many as the
+# delay per buffer of the last round calls for, rounded down. The first buffer also unloads the driver, which then
+# speeds up, so the first round says little about the next buffers, and the second round adds one buffer as well.
 proc delay_loads { pins target measure name location } {
   set count 0
   set add 1
   set step $::env(CTS_BALANCE_STEP_PS)
   estimate_parasitics -placement
-  set start [uplevel #0 $measure]
-  set arrival $start
+  set arrival [uplevel #0 $measure]
   while { $arrival < $target - $step / 2.0 } {
     if { $count + $add > $::env(CTS_BALANCE_MAX_BUFFERS) } {
       error [format "%s: %.1f ps after %d buffers, target %.1f ps" $name $arrival $count $target]
@@ -162,13 +163,27 @@ proc delay_loads { pins target measure name location } {
         -buffer_name ${name}_delay -net_name ${name}_delay_net
     }
     incr count $add
+    set previous $arrival
     estimate_parasitics -placement
     set arrival [uplevel #0 $measure]
-    set step [expr { max(5.0, ($arrival - $start) / $count) }]
+    if { $count == 1 } {
+      continue
+    }
+    set step [expr { max(5.0, ($arrival - $previous) / $add) }]
     set add [expr { max(1, int(($target - $arrival) / $step)) }]
   }
   puts [format "cts: %s at %.1f ps with %d delay buffers, target %.1f ps" $name $arrival $count $target]
   return $arrival
+}
+
+# every few of a group's clock pins, at most a hundred, whose mean arrival stands for the group's while it is balanced
+proc sample_pins { pins } {
+  set stride [expr { max(1, [llength $pins] / 100) }]
+  set sample {}
+  for { set i 0 } { $i < [llength $pins] } { incr i $stride } {
+    lappend sample [lindex $pins $i]
+  }
+  return $sample
 }
 
 # the partitions and the table macros leave the clock nets while the trees are built, so that the tree builder
@@ -292,30 +307,56 @@ foreach inst $macros {
   hang_macro $inst $taps $slow
 }
 
-# Balance in two steps at the slow corner. In each channel the group's registers and the partition's own registers
-# (its clock pin plus the insertion delay of its view) are brought level behind the muxes, which holds in shift too.
-# Then the channels are brought level with each other ahead of the muxes' core clock input, where the trunk has
-# clocked the northern channels earlier.
+# an arrival summed over the corners, for a command that takes the corner last
+proc corner_sum { command args } {
+  set total 0.0
+  foreach corner $::env(CTS_CORNERS) {
+    set total [expr { $total + [$command {*}$args $corner] }]
+  }
+  return $total
+}
+
+# group and partition arrivals at each corner, the groups' from a sample of their registers, since a fast-corner pass
+# over every register takes minutes
+proc report_channels { label } {
+  foreach corner $::env(CTS_CORNERS) {
+    set line {}
+    for { set k 0 } { $k < 4 } { incr k } {
+      set group [group_arrival [sample_pins [dict get $::members [lindex $::env(SCAN_GROUP_MUXES) $k]]] $corner]
+      set part [partition_arrival $k $corner]
+      lappend line [format "channel %d group %.1f partition %.1f (%+.1f)" $k $group $part [expr { $part - $group }]]
+    }
+    puts "cts: $label, $corner clock arrivals in ps, [join $line {, }]"
+  }
+}
+
+# Balance in two steps. In each channel the group's registers and the partition's own registers (its clock pin plus
+# the insertion delay of its view) are brought level behind the muxes, which holds in shift too. Then the channels are
+# brought level with each other ahead of the muxes' core clock input, where the trunk has clocked the northern channels
+# earlier. The delay buffers and the partition's tree, with its long wires, slow down differently from FF to SS, so no
+# chain of buffers is level at both corners. Each step levels the sum of the corners' arrivals, which leaves the
+# partition as far behind its group at one corner as ahead of it at the other, and hold is repaired at both.
 set members [registers_by_mux]
 puts "cts: [clock format [clock seconds] -format %T] balance starts"
 foreach mux $::env(SCAN_GROUP_MUXES) {
   puts "cts: registers behind $mux clocked [group_range [dict get $members $mux] $slow]"
 }
+report_channels "before balancing"
 set levels {}
 for { set k 0 } { $k < 4 } { incr k } {
   set group_mux [lindex $::env(SCAN_GROUP_MUXES) $k]
   set part_mux [lindex $part_muxes $k]
-  set registers [dict get $members $group_mux]
-  set group [group_arrival $registers $slow]
-  set part [partition_arrival $k $slow]
-  puts [format "cts: channel %d, group %d registers at %.1f ps, partition %.1f ps (insertion %.1f ps)" $k \
-    [llength $registers] $group $part [view_insertion $slow]]
+  set registers [sample_pins [dict get $members $group_mux]]
+  set group [corner_sum group_arrival $registers]
+  set part [corner_sum partition_arrival $k]
+  puts [format "cts: channel %d, %d of the group's registers, arrivals summed over %s, group %.1f ps, partition %.1f ps" \
+    $k [llength $registers] $::env(CTS_CORNERS) $group $part]
   set location [instance_location [$block findInst $group_mux]]
   if { $group < $part } {
     set roots [get_pins -of_objects [get_nets [[mux_output $group_mux] getName]] -filter "direction == input"]
-    set level [delay_loads $roots $part [list group_arrival $registers $slow] group$k $location]
+    set level [delay_loads $roots $part [list corner_sum group_arrival $registers] group$k $location]
   } else {
-    set level [delay_loads [get_pins u_part$k/$::env(CTS_PART_CLOCK_PIN)] $group [list partition_arrival $k $slow] \
+    set level [delay_loads [get_pins u_part$k/$::env(CTS_PART_CLOCK_PIN)] $group [list corner_sum partition_arrival $k] \
       partition$k $location]
   }
   lappend levels [list $k [expr { max($group, $part) }]]
@@ -325,13 +366,10 @@ foreach level $levels {
   lassign $level k arrival
   set group_mux [lindex $::env(SCAN_GROUP_MUXES) $k]
   set inputs [list [get_pins $group_mux/A1] [get_pins [lindex $part_muxes $k]/A1]]
-  delay_loads $inputs $target [list group_arrival [dict get $members $group_mux] $slow] channel$k \
+  delay_loads $inputs $target [list corner_sum group_arrival [sample_pins [dict get $members $group_mux]]] channel$k \
     [instance_location [$block findInst $group_mux]]
 }
-for { set k 0 } { $k < 4 } { incr k } {
-  puts [format "cts: channel %d balanced, group %.1f ps, partition %.1f ps" $k \
-    [group_arrival [dict get $members [lindex $::env(SCAN_GROUP_MUXES) $k]] $slow] [partition_arrival $k $slow]]
-}
+report_channels balanced
 foreach mux [concat $::env(SCAN_GROUP_MUXES) $part_muxes] {
   [$block findInst $mux] setPlacementStatus PLACED
 }
@@ -348,6 +386,7 @@ write_db $::env(STAGE_DIR)/balanced.odb
 # setup at the slow corner, hold at both, with a margin for the flat timing across the partitions
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal -setup_margin $::env(CTS_SETUP_MARGIN_PS)
+clear_strips $residents
 
 # A build on the placed partition's views leaves hold at the partitions' inputs unrepaired (CTS_PARTITION_HOLD = 0),
 # since those views' clock spread differs from the routed partition's and buffers for it would stay in the layout.
@@ -363,6 +402,7 @@ if { !$::env(CTS_PARTITION_HOLD) } {
   puts "cts: hold at the partitions' inputs left out from here on"
 }
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
+puts "cts: [clear_strips $residents] cells moved out of the side strips"
 detailed_placement
 
 # checks
@@ -373,14 +413,7 @@ check_supplies {VDD VSS}
 
 # reports
 estimate_parasitics -placement
-foreach corner $::env(CTS_CORNERS) {
-  set line {}
-  for { set k 0 } { $k < 4 } { incr k } {
-    lappend line [format "channel %d group %.1f partition %.1f" $k \
-      [group_arrival [dict get $members [lindex $::env(SCAN_GROUP_MUXES) $k]] $corner] [partition_arrival $k $corner]]
-  }
-  puts "cts: $corner clock arrivals in ps, [join $line {, }]"
-}
+report_channels repaired
 report_corners $reports 10
 top_summary cts
 

@@ -25,10 +25,15 @@ foreach tie_cell $::env(PLACE_TIE_CELLS) {
   repair_tie_fanout [get_lib_pins -filter "direction == output" */$tie_cell/*]
 }
 
-# timing-driven placement keeps none of the resizer's trial buffers. With them kept, the second reweighting of the
+# Timing-driven placement keeps none of the resizer's trial buffers. With them kept, the second reweighting of the
 # nets aborted in the resizer's slack estimate (an index out of range in the timer) or the placement diverged, and the
-# nets are repaired after legalisation in any case
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+# nets are repaired after legalisation in any case. Even so it diverged (GPL-0305) in two of four runs on one input, so
+# PLACE_TIMING_DRIVEN can turn it off.
+if { $::env(PLACE_TIMING_DRIVEN) } {
+  global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
+}
 
 # Each register group's registers belong between its partition and the one to the north, group 0's and the APB
 # registers in the top strip, so that each group's clock tree spans one channel. Global placement drew the upward
@@ -61,6 +66,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $moved registers moved into their groups' channels"
+# what global placement leaves in the side strips stays there: the port buffers, the reset synchronizers and the
+# gates on the handshake ports
+set residents [strip_cells]
+puts "place: [dict size $residents] cells in the side strips after global placement"
 
 # the spine registers and the reset synchronizers, fixed in their channels and strips for global placement, may move
 # again in legalisation
@@ -71,17 +80,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # the spine, reset and scan nets run the length of the stack, so long wires get repeaters. The resizer puts repeaters
-# on the straight line between the pins, often over a partition, and legalisation moves them out to a strip or a
-# channel, so every repair is followed by legalisation and done a second time on the legal positions. The test pins
+# on the straight line between the pins, often over a partition, and they are moved to a channel and legalised there,
+# so every repair is followed by legalisation and done a second time on the legal positions. The test pins
 # are constant in the functional constraints, and the resizer leaves a constant net alone, but their nets carry the
 # timing of the test modes, so their case analysis is lifted for the repair and then set back to the functional 0
 set test_ports [get_ports $::env(PLACE_TEST_PORTS)]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
+clear_strips $residents
 detailed_placement
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
+puts "place: [clear_strips $residents] repeaters moved out of the side strips"
 detailed_placement
 set_case_analysis 0 $test_ports
 
@@ -90,10 +101,13 @@ estimate_parasitics -placement
 puts [format "place: before timing repair, worst setup slack %.1f ps, %d endpoints failing" \
   [expr { 1e12 * [sta::worst_slack_cmd max] }] [sta::endpoint_violation_count max]]
 repair_timing -setup -skip_buffer_removal -setup_margin $::env(PLACE_SETUP_MARGIN_PS)
+clear_strips $residents
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal -setup_margin $::env(PLACE_SETUP_MARGIN_PS)
+clear_strips $residents
 detailed_placement
+puts "place: [dict size [strip_cells]] cells in the side strips"
 check_placement -verbose
 check_macros
 global_connect

@@ -9,23 +9,51 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
 set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 set reports $::env(STAGE_DIR)
+set residents [strip_cells]
 
-# layers: the partitions block M1 to M6, so the top crosses them on M7 alone
-set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+# Layers: the partitions block M1 to M6, so the top crosses them on M7 alone. The global router closes the top layer
+# of its range wherever a block covers the layer below, which took M7 away over the partitions and left the side
+# strips as the only way along the stack. The range therefore reaches one layer higher, and that layer gets no
+# capacity; detailed routing stops at M7.
+set top_layer [lindex [split $::env(ROUTE_LAYERS) -] 1]
+set clock_bottom [lindex [split $::env(ROUTE_CLOCK_LAYERS) -] 0]
+set empty_layer $::env(ROUTE_EMPTY_LAYER)
+set_routing_layers -signal [lindex [split $::env(ROUTE_LAYERS) -] 0]-$empty_layer -clock $clock_bottom-$empty_layer
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set_global_routing_layer_adjustment $empty_layer 1.0
 
-# global route, which stops on overflow
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# Overflow that the last global route's congestion report lists, kept under a name of its own. An incremental route
+# rewrites the report named by the first, which must therefore exist.
+proc report_overflow { label copy } {
+  set report $::reports/congestion.rpt
+  if { ![file exists $report] } {
+    error "no congestion report $report"
+  }
+  set handle [open $report]
+  set total [tcl::mathop::+ 0 {*}[lmap {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] { set count }]]
+  close $handle
+  file copy -force $report $::reports/$copy
+  puts "route: $label, overflow $total"
+}
+
+# Global route. The wires along the stack crowd the band over the partitions' scan and BIST pins at their east end,
+# where more iterations stopped paying after ten, and each took over a minute. What overflow remains is reported and
+# left to detailed routing, here and in the incremental routes after each repair.
+global_route -allow_congestion -congestion_iterations $::env(ROUTE_GLOBAL_ITERATIONS) \
+  -congestion_report_file $reports/congestion.rpt -verbose
+report_overflow "global route" congestion_global.rpt
 estimate_parasitics -global_routing
 top_summary "route: global route before repair"
 
 # repair on the routed wires, the moved and new cells routed again each time
 repair_design
 global_route -start_incremental
+clear_strips $residents
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_GLOBAL_ITERATIONS)
+report_overflow "after design repair" congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_buffer_removal -setup_margin $::env(CTS_SETUP_MARGIN_PS)
 
@@ -42,8 +70,10 @@ if { !$::env(CTS_PARTITION_HOLD) } {
 }
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
 global_route -start_incremental
+puts "route: [clear_strips $residents] cells moved out of the side strips"
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_GLOBAL_ITERATIONS)
+report_overflow "after timing repair" congestion_timing.rpt
 check_placement -verbose
 check_macros
 global_connect
@@ -58,7 +88,8 @@ check_antennas -report_file $reports/antenna_global.rpt
 write_db [file rootname $::env(STAGE_OUTPUT)].global.odb
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $reports/maze.log \
+detailed_route -bottom_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 0] -top_routing_layer $top_layer \
+  -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $reports/maze.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
   error "antenna violations, see $reports/antenna.rpt"

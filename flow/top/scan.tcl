@@ -12,6 +12,7 @@ set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS)
 set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)
+set residents [strip_cells]
 
 # scan flops, each on the enable of its group, which is the enable of the partition on the same phase
 set enables [lmap k {0 1 2 3} { source_net [[[$block findInst u_part$k] findITerm scan_en] getNet] }]
@@ -81,16 +82,20 @@ set test_ports [get_ports $::env(PLACE_TEST_PORTS)]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
+clear_strips $residents
 detailed_placement
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
+clear_strips $residents
 detailed_placement
 set_case_analysis 0 $test_ports
 
 # the scan flops are slower than the plain ones
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal -setup_margin $::env(PLACE_SETUP_MARGIN_PS)
+clear_strips $residents
 detailed_placement
+puts "scan: [dict size [strip_cells]] cells in the side strips"
 check_placement -verbose
 check_macros
 global_connect

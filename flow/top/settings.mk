@@ -57,11 +57,14 @@ export PDN_MACRO_M6_PITCH_UM = 5.4
 
 # placement
 export PLACE_DENSITY = 0.60
+export PLACE_TIMING_DRIVEN = 0
 export PLACE_WIRE_LAYERS = M2 M4 M6 M7
 export PLACE_MAX_SLEW_PS = 320
 export PLACE_TIE_CELLS = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
 export PLACE_TEST_PORTS = test_mode test_mbist scan_en
-export PLACE_MAX_WIRE_UM = 100
+# a wire between neighbouring channels runs 199 um over a partition, where no repeater can stand, and the resizer's
+# own repeater spacing on these layers is 238 um
+export PLACE_MAX_WIRE_UM = 240
 export PLACE_SETUP_MARGIN_PS = 0
 
 # bumps and static drop
@@ -104,7 +107,8 @@ export CTS_WIRE_LAYERS = M6 M7
 export CTS_MACRO_CLOCK_PIN = clk
 export CTS_MACRO_LEAD_PS = 40
 export CTS_MACRO_BUFFER = BUFx4f_ASAP7_75t_L
-export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+# delay buffers of the Vt of the partition's own tree
+export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_BALANCE_STEP_PS = 20
 export CTS_BALANCE_MAX_BUFFERS = 40
 export CTS_SETUP_MARGIN_PS = 10
@@ -113,10 +117,14 @@ export CTS_HOLD_MARGIN_PS = 10
 export CTS_PARTITION_HOLD = 1
 
 # routing: the partitions block M1 to M6, so only M7 crosses them and keeps all its tracks. The side strips take
-# each link port's wire to its partition pin on the pin's own M4 or M6 track, so those layers keep all theirs too.
+# each link port's wire to its partition pin on the pin's own M4 or M6 track, so those layers keep all theirs too, and
+# the strips' vertical wires need all of M2, M3 and M5. The global router's range ends on ROUTE_EMPTY_LAYER, which has
+# no capacity, so that M7 stays open over the partitions.
 export ROUTE_LAYERS = M2-M7
+export ROUTE_EMPTY_LAYER = M8
 export ROUTE_CLOCK_LAYERS = M4-M7
-export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0 M5 0.25 M6 0 M7 0
+export ROUTE_ADJUSTMENTS = M2 0 M3 0 M4 0 M5 0 M6 0 M7 0
+export ROUTE_GLOBAL_ITERATIONS = 10
 export ROUTE_ITERATIONS = 64
 
 # final layout
