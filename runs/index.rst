@@ -226,3 +226,36 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0
      -
      - :doc:`part_route`
+   * - whole sign-off of the routed partition
+     - d36037c
+     - opb_part
+     - GDS
+     - -12.5 (func), -473 (shift)
+     - -0.106 ns (func)
+     - +6.2
+     - 0
+     - 0 (56 of 280 windows)
+     - 4,175.8
+     - :doc:`signoff_routed`
+   * - top through its clock tree, routed partition's views
+     - 8ea57a7
+     - opb_top
+     - clock tree, global route
+     - -26.2
+     - -67.1
+     - -13.7 (FF)
+     - 315 (322 after repair)
+     - not reached
+     - 2,346.7 (own cells)
+     - :doc:`top_route`
+   * - whole sign-off of the top on its clock tree database
+     - 8ea57a7
+     - opb_top
+     - clock tree
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - :doc:`signoff_routed`

@@ -8,7 +8,7 @@ order, staged, and written back whenever the register file grants a write port. 
 copies of the hardened partition `opb_part` (one per SIMD, six `fakeram7_64x256` each), the wave-op sequencer, a
 128-entry pattern table in two `fakeram7_128x64` loaded over APB, memory BIST at speed, and staggered-clock scan.
 
-<img src="runs/top_cts.png" alt="Top level after its clock tree" width="120">
+<img src="runs/top_final_cts.png" alt="The top level after its clock tree: the top strip with the two table macros, and the four partitions" width="110">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
@@ -21,56 +21,58 @@ design is **not signed off**. This is the first pass through layout at both leve
 
 RTL freeze is declared at commit `8b2fe9f`, the last commit that changed `rtl/`. Later RTL changes need a reason from a
 report, a review or a failing test. Coverage and mutants are part of CI (`make function-part`, `make function-top`).
-One RTL change is already asked for by a report: the macros' chip enables toggle in scan shift
-(`runs/own_checks_dev.rst`).
+One RTL change is asked for by a report: the macros' chip enables toggle in scan shift (`runs/own_checks_dev.rst`).
 
 Closed:
-- Specification, interface, design review (first review and second review of the plan), reference model.
+- Specification, interface, design review (two reviews of the plan and one of the partition's floorplan changes),
+  reference model.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 (`runs/cell_counts.rst`), frozen as above.
-- The self-checking top-level testbench, twelve runs, passing on the RTL at both levels, with coverage and mutants
-  passing in the sign-off's function checks.
-- Constraints for all four modes at both levels, passing the sign-off's early checks.
-- The partition through its clock tree with setup and hold met at SS and FF on placement's wires
-  (`runs/part_cts.rst`), and the top through scan chains and its clock tree (`runs/top_cts.rst`).
-- The project's own checks, each with a self-test that fails on a bad input: scan shift through every chain of both
-  levels, four-state reset, BIST gate simulation with both levels' netlists, flat timing, targets and static IR at both
-  levels. They have run on the development databases (`runs/own_checks_dev.rst`), not yet on final netlists.
+- The self-checking top-level testbench, twelve runs, passing on the RTL at both levels and, in the sign-off's gate
+  simulation, on the partition's final netlist.
+- Constraints for all four modes at both levels.
+- The partition from RTL to GDS and its views: routed with no violation, an eco stage that repairs hold on the
+  extracted wires and reroutes the changed nets, fill, GDS, SPEF, abstract LEF and a Liberty view for each of SS, TT
+  and FF (`runs/part_route.rst`). Its whole sign-off run passes routing, DRC, LVS, equivalence, the RTL comparison,
+  structure, crossings, gate simulation, coverage and mutants (`runs/signoff_routed.rst`).
+- The top's global routing overflow along the side strips is understood and fixed: the global router closed M7 over
+  the partitions, so its range now ends one layer higher on a layer without capacity (`runs/top_route.rst`). No
+  architecture change was needed.
+- The top's clock tree balances the partitions at both corners (within 39 ps at SS and FF).
+- The project's own checks, each with a self-test that fails on a bad input. The scan shift passes on the partition's
+  final netlist; the others have run only on development databases (`runs/own_checks_dev.rst`).
 
 Open:
-- The partition's routing: with the macros on the M4 tracks, detailed routing came down to 7 violations in seven
-  iterations, 4 of them the macros' end pins against the abutting macro, and was stopped there, so there is no routed
-  database, GDS or view yet (`runs/part_route.rst`). The floorplan now leaves 0.48 um between the macros of a column;
-  this has been taken through placement only.
-- The top: global route did not converge in 18 extra iterations and was stopped, so the top has no routed database or
-  GDS; its clock tree balances the partitions at SS only and leaves hold into the partitions' inputs at -201 ps at FF
-  (`runs/top_cts.rst`).
-- Both levels have had one whole sign-off run in every mode, on their clock tree databases (`runs/signoff_first.rst`):
-  the function, equivalence, crossing and placement checks pass on the partition; the partition's bench `shift` run
-  fails on its clock tree netlist; every check that needs routed wires or a GDS is open at both levels.
-- The own checks on final netlists and parasitics, which need both routed levels.
+- The partition's sign-off is OPEN on four checks: setup at SS (-12.5 ps in func and mbist, -473 ps in shift from
+  `test_mbist` to the macros), the port registers' clock window (66.4 ps at FF against 47.2), slew (0.361 ns against
+  0.32) and static IR (1.25% against its 0.5% share). A rework of the tree and the channel's grid was tried at the
+  clock tree stage only and is not in the flow (`runs/signoff_routed.rst`).
+- The top has no routed database or GDS from this pass (`runs/top_route.rst`), so its sign-off ran on its clock tree
+  database with the routed partition's views, and every layout and parasitic check of the top is open.
+- The own checks on final netlists, except the partition's scan shift, wait for the routed top.
 - Known weaknesses are listed at the end of this file.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition after its clock tree: +10.5 ps (flow constraints, placement wires); partition at global route before repair: -94.9 ps; top after its clock tree: -67.3 ps (write-back outputs, with partition views from the partition's clock tree); routed timing not known | `runs/part_cts.rst`, `runs/part_route.rst` (6727363), `runs/top_cts.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition after its clock tree: +17.4 ps at SS, +9.8 ps at FF; top after its clock tree: +30.3 ps at SS, +10.0 ps at FF inside the top, -201.2 ps at FF into the partitions' inputs | `runs/part_cts.rst`, `runs/top_cts.rst` |
-| port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sign-off's early sdc check passes at both levels | `make early-part`, `make early-top` |
-| tile latency, uncontended | at most 10 cycles | 7 cycles | `runs/signoff_first.rst` (bench run latency) |
-| sustained feed rate | 100% | 100% (lowest partition) | `runs/signoff_first.rst` (bench run workload) |
-| sustained result rate | 100% | 100% | `runs/signoff_first.rst` (bench run workload) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: -12.5 ps in func and mbist (flow's own extraction +8.1 ps), -473 ps in shift; top after its clock tree: -26.2 ps | `runs/signoff_routed.rst`, `runs/part_route.rst` (d36037c), `runs/top_route.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: +6.2 ps in every mode; top after its clock tree: +10.1 ps at SS, -13.7 ps at FF (one endpoint) | `runs/signoff_routed.rst`, `runs/top_route.rst` |
+| port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the partition's sdc check passes on its routed database | `runs/signoff_routed.rst` |
+| tile latency, uncontended | at most 10 cycles | 7 cycles | `runs/signoff_routed.rst` (bench run latency) |
+| sustained feed rate | 100% | 100% (lowest partition) | `runs/signoff_routed.rst` (bench run workload) |
+| sustained result rate | 100% | 100% | `runs/signoff_routed.rst` (bench run workload) |
 | SLVT share | at most 32% of cells | 0% at both levels (clock tree databases) | `runs/own_checks_dev.rst` |
-| starting utilization, partition | 48% | 48.5% (cells, taps and macros over the core) | `runs/own_checks_dev.rst`, `make check-floorplan` |
-| partition edge ratio | west and east 1.4 times the others | 1.401 (core 137.2 x 192.2 um) | `runs/own_checks_dev.rst`, `make check-floorplan` |
-| channels between partitions | at most 10 um | 4.32 um (the top's development floorplan) | `runs/own_checks_dev.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.9% top, 0.5% partition at 1 x | partition 0.503% at 50.8 mW, top 2.96% at 212 mW, on unrouted databases with placement parasitics | `runs/own_checks_dev.rst` |
+| starting utilization, partition | 48% | 48.5% (cells, taps and macros over the core) | `make check-floorplan` |
+| partition edge ratio | west and east 1.4 times the others | 1.401 (core 137.2 x 192.2 um) | `make check-floorplan` |
+| channels between partitions | at most 10 um | 4.32 um | `runs/top_route.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.9% top, 0.5% partition at 1 x | partition routed, sign-off: 1.25% VDD, 1.34% VSS at 33.7 mW; top 2.96% on its placed grid (estimate) | `runs/signoff_routed.rst`, `runs/own_checks_dev.rst` |
 | static IR, scan shift with random fill | as above | partition 0.21% at 38.3 mW (macros counted active), top 1.11% at 154 mW, on unrouted databases | `runs/own_checks_dev.rst` |
-| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 1,463, 319, 327 and 326 flops with one lockup latch; shift simulation passes through all 36 on the clock tree and scan netlists | `runs/part_scan.rst`, `runs/top_cts.rst`, `runs/own_checks_dev.rst` |
-| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,894 at synthesis; top's own 6,271 at synthesis | `runs/signoff_first.rst` |
+| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops, shift simulation passes on the final netlist; top 4 chains with one lockup latch, shift passes on the scan netlist | `runs/signoff_routed.rst`, `runs/top_cts.rst`, `runs/own_checks_dev.rst` |
+| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,894 at synthesis, 4,175.8 um2 of cells routed; top's own 6,271 at synthesis | `runs/signoff_routed.rst`, `runs/signoff_first.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels | `runs/signoff_first.rst`, `make function-top`, `make function-part` |
-| DRC, LVS, routing, whole sign-off | SIGNOFF PASS at both levels | not reached: neither level is routed; first whole runs on the clock tree databases | `runs/signoff_first.rst`, `signoff/pending` |
+| bench, coverage, mutants | pass | pass at both levels; gate simulation passes on the partition's final netlist | `runs/signoff_routed.rst`, `make function-top` |
+| DRC, LVS, routing | clean | partition: 0 routing violations, DRC (56 of 280 windows) and LVS pass; top not routed | `runs/signoff_routed.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition OPEN (4 checks); top OPEN on its clock tree database | `runs/signoff_routed.rst` |
 
 ## Tools
 
@@ -99,7 +101,7 @@ runs `signoff run` whole on each level (`build/signoff/opb_part`, `build/signoff
 `scan-shift-final`, `four-state-final`, `bist-gatesim`, `flat-timing`, `targets` and `ir-levels` (`signoff.mk`).
 With `-k` every check runs even after one has failed.
 
-Other targets: `make route-part`, `make finish-part`, `make place-top`, `make cts-top`, `make ir-top` (the top's
+Other targets: `make route-part`, `make eco-part` (hold and setup repair on the extracted wires, and reroute of the changed nets and of any routing violation), `make finish-part`, `make place-top`, `make cts-top`, `make ir-top` (the top's
 static drop at planned power with the bump map), `make cell-counts`, and `make four-state` (with
 `NETLIST="TOP.v PART.v"` on netlists). A whole sign-off run on an earlier database names it with `-D`, for example
 `signoff run signoff/opb_part.toml -D part_final=cts`. `build/` holds every generated file and can be a link to a
@@ -136,17 +138,19 @@ cache folder.
   its select tree to the BIST muxes inside a partition.
 - The partition macros' chip enables toggle during scan shift, because random fill reaches the registers that drive
   them; the shift IR case therefore counts them active at 6 mW, not idle at 0.2 mW (`runs/own_checks_dev.rst`).
-- The top's side strips of 4 um cannot hold a port buffer for each of the 1,040 link pins on a partition edge, which is
-  why the top's global route overflows (`runs/top_cts.rst`).
-- The top's clock tree is balanced at SS only; at FF the partitions' clock pins come about 90 ps after their groups'
-  registers.
 - The top's chain 0 holds all 1,463 flops of register group 0, against about 320 in the other chains, because a chain
   may cross only forward from its own group; seven APB crossing flops with asynchronous set or reset stay out of the
   chains, since the kit has no scan flop with one.
-- The floorplan changes of this pass (a 35 um channel, the east column mirrored in y and moved onto the M4 tracks,
-  0.48 um between the macros of a column, and the registers behind the late write-back grant and feed ready without
-  clock gates) have not had the independent
-  review that the design review asks of architecture changes.
+- The flow times the functional constraints only. Shift mode's 1 ns from `test_mbist` to the macros' write data
+  through the BIST muxes is met by no stage, and misses by 473 ps at SS on the routed partition.
+- The bench's `shift` run changes `test_mode` while the clocks run, which the Modes section of the interface does not
+  allow. While `test_mbist` is high through a scan unload, the handshake outputs follow the scanned registers until
+  the first `clk_core` edge after `test_mode` falls; the interface says they are low whenever `test_mbist` is high.
+  Neither case is simulated.
+- The eco stage's detailed routing passes over the whole partition however few nets changed (41 minutes for 554 nets).
+- At the top, synthesis merged the core reset synchronizer with partition 0's, so the top's crossing entries no longer
+  match the netlist's names, and the sign-off's crossing check lists five unnamed crossings into the APB domain and two
+  scan outputs that take the APB request address (`runs/signoff_routed.rst`).
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
   while grants are withheld; both cost macro power, not function.
 - The partition's clock tree stage takes 13 to 19 minutes, mostly on one thread, and its first detailed routing
