@@ -19,7 +19,7 @@ opb_top,bench_cycles,4219
 opb_top,bench_feed_rate_pct,100
 opb_top,bench_result_rate_pct,100
 opb_top,bench_tile_latency_cycles,7
-opb_top,cell_area_um2,2498.28
+opb_top,cell_area_um2,2346.69
 opb_top,core_area_um2,122211
 opb_top,die_area_um2,122211
 opb_top,synth_cells,6271

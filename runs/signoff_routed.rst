@@ -70,7 +70,13 @@ failed. M5 straps at 2.7 um over the channel took the project's own drop estimat
 Second run
 ----------
 
-With the pending list brought up to date, the run was repeated; its verdict is recorded below.
+With the pending list brought up to date, the run was repeated whole with ``--record``::
+
+    SIGNOFF OPEN opb_part (not signed off): 23 passed; open: ir, slack, clocks, electrical; not applicable: frozen,
+      antenna, rebuilt, levels, goals, faults, record
+
+Every check passes except the four in the table above, whose rows in ``signoff/pending`` carry their figures. The
+partition is not signed off.
 
 The top on its clock tree database
 ----------------------------------
@@ -92,3 +98,12 @@ the new figures. Structure listed the lockup latch and three unread APB inputs (
 configuration: synthesis merged the core reset synchronizer with partition 0's, so five crossings into ``clk_apb``
 match no entry by name, and two scan outputs take the APB request address without a qualifier. That row stays open.
 Every layout and parasitic check is open, since there are no routed wires.
+
+With the stale rows removed and the new rows written, the run was repeated with ``--record``::
+
+    SIGNOFF OPEN opb_top (not signed off): 14 passed; open: crossings, routing, power, ir, drc, lvs, corners,
+      parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels; not applicable: frozen, antenna,
+      rebuilt, faults, record
+
+Structure now passes with the lockup latch and the three APB inputs listed. ``levels`` stays open because the
+partition's second run was still going, so no run of the partition's own had judged its GDS when the top's ended.

@@ -42,12 +42,14 @@ Closed:
   final netlist; the others have run only on development databases (`runs/own_checks_dev.rst`).
 
 Open:
-- The partition's sign-off is OPEN on four checks: setup at SS (-12.5 ps in func and mbist, -473 ps in shift from
+- The partition's whole sign-off run is SIGNOFF OPEN, 23 checks passed and four open: setup at SS (-12.5 ps in func and mbist, -473 ps in shift from
   `test_mbist` to the macros), the port registers' clock window (66.4 ps at FF against 47.2), slew (0.361 ns against
   0.32) and static IR (1.25% against its 0.5% share). A rework of the tree and the channel's grid was tried at the
   clock tree stage only and is not in the flow (`runs/signoff_routed.rst`).
-- The top has no routed database or GDS from this pass (`runs/top_route.rst`), so its sign-off ran on its clock tree
-  database with the routed partition's views, and every layout and parasitic check of the top is open.
+- The top has no routed database or GDS from this pass: its route stage was stopped in hold repair after global routing
+  (`runs/top_route.rst`). Its whole sign-off run, on the clock tree database with the routed partition's views, is
+  SIGNOFF OPEN with 14 checks passed (gate simulation, equivalence, the RTL comparison and structure among them), and
+  every layout and parasitic check open, as are its crossing entries, which no longer match the synthesized names.
 - The own checks on final netlists, except the partition's scan shift, wait for the routed top.
 - Known weaknesses are listed at the end of this file.
 
@@ -72,7 +74,7 @@ Open:
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
 | bench, coverage, mutants | pass | pass at both levels; gate simulation passes on the partition's final netlist | `runs/signoff_routed.rst`, `make function-top` |
 | DRC, LVS, routing | clean | partition: 0 routing violations, DRC (56 of 280 windows) and LVS pass; top not routed | `runs/signoff_routed.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition OPEN (4 checks); top OPEN on its clock tree database | `runs/signoff_routed.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (23 passed, 4 open); top SIGNOFF OPEN on its clock tree database (14 passed) | `runs/signoff_routed.rst` |
 
 ## Tools
 
@@ -151,6 +153,10 @@ cache folder.
 - At the top, synthesis merged the core reset synchronizer with partition 0's, so the top's crossing entries no longer
   match the netlist's names, and the sign-off's crossing check lists five unnamed crossings into the APB domain and two
   scan outputs that take the APB request address (`runs/signoff_routed.rst`).
+- The top's route stage reports global routing overflow and leaves it to detailed routing, which has not run on the
+  top; its last edit (the overflow report) has not run either. The first lines that open a session are repeated in the
+  partition's route, eco and finish stages; folding them would change those stages' inputs and rerun them, so it waits
+  for the next routing pass.
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
   while grants are withheld; both cost macro power, not function.
 - The partition's clock tree stage takes 13 to 19 minutes, mostly on one thread, and its first detailed routing
