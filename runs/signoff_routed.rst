@@ -105,5 +105,6 @@ With the stale rows removed and the new rows written, the run was repeated with 
       parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels; not applicable: frozen, antenna,
       rebuilt, faults, record
 
-Structure now passes with the lockup latch and the three APB inputs listed. ``levels`` stays open because the
-partition's second run was still going, so no run of the partition's own had judged its GDS when the top's ended.
+Structure now passes with the lockup latch and the three APB inputs listed. ``levels`` stayed open because the
+partition's second run was still going. A third run of the top, after the partition's had ended, gave the same verdict
+and figures, with ``levels`` open because the partition's own report says OPEN.
