@@ -82,6 +82,15 @@ name = ["clk_core", "clk_apb"]
 modes = ["shift", "capture"]
 uncertainty_ns = [0.008, 0.028]
 
+# In func and mbist the top's chains 2 and 3 end on APB address registers, whose outputs reach scan_out[34] and
+# scan_out[35]. Those ports are read only in shift and capture, where the registers run on the scan phases.
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["request_addr"]
+to = ["scan_out"]
+reason = "scan_out carries the last register of a top chain, and the chip reads it only in shift and capture"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["request", "acknowledge", "core_run"]
@@ -110,8 +119,8 @@ reason = "the apb reset clears the core side's request synchronizer, whose input
 
 [[crossing]]
 scheme = "other"
-from = ["u_clocking.u_reset_sync_core.stage2_q"]
-reason = "the core reset clears the apb side's synchronizers of the acknowledge and run flag and sets the core reset flag asynchronously"
+from = ["u_clocking.g_reset_sync_part[0].u_reset_sync.stage2_q"]
+reason = "synthesis merges the core reset synchronizer with partition 0's, which has the same input and clock; the core reset clears the apb side's synchronizers of the acknowledge and run flag and sets the core reset flag asynchronously"
 
 [[crossing]]
 scheme = "static"
