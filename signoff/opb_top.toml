@@ -63,12 +63,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after placement"
 
-# scan pins are idle in func and mbist, but the chains' first and last flops still check them
+# scan pins are idle in func and mbist, but the chains' first and last flops still check them; the chip reads scan_out
+# only in shift and capture, so there it has no setup budget beyond the clock edge
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.0]
 
 # clocks, resets and static test pins
 [[timing.port]]
