@@ -2,6 +2,7 @@ source $::env(FLOW_ROOT)/flow/common/kit.tcl
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
 source $::env(FLOW_ROOT)/flow/common/corners.tcl
+source $::env(FLOW_ROOT)/flow/common/finish.tcl
 
 # setup at the slow corner, hold at both
 read_corner_libraries
@@ -11,54 +12,17 @@ read_constraints
 set reports $::env(STAGE_DIR)
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
-# fill every row, each flavour's gaps with its own cells
-set fillers {}
-foreach vt $::env(VT_LIST) {
-  foreach cell $::env(FINAL_FILL_CELLS) {
-    lappend fillers ${cell}_ASAP7_75t_[string map {VT {}} $vt]
-  }
-}
-filler_placement $fillers
-global_connect
-
-# checks
-check_placement -verbose
-check_macros
-check_supplies {VDD VSS}
-if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
-  error "antenna violations, see $reports/antenna.rpt"
-}
+# fill every row and check the result
+fill_and_check $::env(FINAL_FILL_CELLS) $reports
 
 # the chains as the final netlist holds them
 trace_scan_chains $::env(SCAN_CHAINS) [file dirname $stem]/chains.txt
 
 # database, DEF and netlists, written before extraction, which drops the router's patches
-write_db $::env(STAGE_OUTPUT)
-write_def $stem.def
-set physical {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set signals [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] { $mterm getSigType }] {POWER|GROUND}]
-  if { [llength $signals] == 0 } {
-    dict set physical [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical] $stem.v
-write_verilog -include_pwr_gnd -remove_cells [dict keys $physical] $stem.supplies.v
+write_final $stem
 
 # GDS: the DEF streamed with the kit's layer map, each cell taken from the kit's GDS as an instance
-set handle [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
-set technology [read $handle]
-close $handle
-set lefs [join [lmap lef $::env(LEF_FILES) { string cat <lef-files> $lef </lef-files> }] ""]
-regsub {<lef-files>[^<]*</lef-files>} $technology $lefs technology
-set handle [open $reports/asap7.lyt w]
-puts -nonewline $handle $technology
-close $handle
-set cells {}
-foreach vt $::env(VT_LIST) {
-  lappend cells $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_[string map {VT {}} $vt]_220121a.gds
-}
+set cells [stream_setup $::env(LEF_FILES) $reports]
 set ::env(GDS_ALLOW_EMPTY) [join $::env(MACROS) |]
 exec klayout -zz -rd design_name=$::env(DESIGN) -rd in_def=$stem.def -rd in_files=[join $cells] -rd seal_file= \
   -rd layer_map= -rd out_file=$stem.gds -rd tech_file=$reports/asap7.lyt -r $::env(FLOW_HOME)/util/def2stream.py \

@@ -3,6 +3,7 @@ source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
 source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
 source $::env(FLOW_ROOT)/flow/top/common.tcl
+source $::env(FLOW_ROOT)/flow/common/finish.tcl
 
 open_top_corners
 set ::clock_tree_built 1
@@ -10,23 +11,8 @@ read_top_constraints
 set reports $::env(STAGE_DIR)
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
-# fill every row, each flavour's gaps with its own cells
-set fillers {}
-foreach vt $::env(VT_LIST) {
-  foreach cell $::env(FINISH_FILL_CELLS) {
-    lappend fillers ${cell}_ASAP7_75t_[string map {VT {}} $vt]
-  }
-}
-filler_placement $fillers
-global_connect
-
-# checks
-check_placement -verbose
-check_macros
-check_supplies {VDD VSS}
-if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
-  error "antenna violations, see $reports/antenna.rpt"
-}
+# fill every row and check the result
+fill_and_check $::env(FINISH_FILL_CELLS) $reports
 
 # the chains as the final netlist holds them, which must match the stitched order
 trace_top_chains $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT) [file dirname $stem]/chains.txt
@@ -36,34 +22,11 @@ if { [catch { exec cmp $stitched [file dirname $stem]/chains.txt }] } {
 }
 
 # database, DEF and netlists, written before extraction, which drops the router's patches
-write_db $::env(STAGE_OUTPUT)
-write_def $stem.def
-set physical {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set signals [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] { $mterm getSigType }] {POWER|GROUND}]
-  if { [llength $signals] == 0 } {
-    dict set physical [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical] $stem.v
-write_verilog -include_pwr_gnd -remove_cells [dict keys $physical] $stem.supplies.v
+write_final $stem
 
 # GDS: the DEF streamed with the kit's layer map, and each cell taken from its own GDS, the partition's among them.
 # The kit's fakeram macros have no layout, so their cells stay empty as in the partition.
-set handle [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
-set technology [read $handle]
-close $handle
-set lefs [concat $::env(LEF_FILES) [list $::env(FLOW_ROOT)/$::env(PART_LEF)]]
-regsub {<lef-files>[^<]*</lef-files>} $technology [join [lmap lef $lefs { string cat <lef-files> $lef </lef-files> }] ""] \
-  technology
-set handle [open $reports/asap7.lyt w]
-puts -nonewline $handle $technology
-close $handle
-set cells {}
-foreach vt $::env(VT_LIST) {
-  lappend cells $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_[string map {VT {}} $vt]_220121a.gds
-}
+set cells [stream_setup [concat $::env(LEF_FILES) [list $::env(FLOW_ROOT)/$::env(PART_LEF)]] $reports]
 # A build ahead of the partition's layout may give FINISH_PART_GDS empty and the partition's name among the cells
 # allowed to stay empty; the GDS is then for checking the top alone.
 set part_gds [string trim $::env(FINISH_PART_GDS)]
