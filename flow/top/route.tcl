@@ -68,7 +68,7 @@ if { !$::env(CTS_PARTITION_HOLD) } {
   set_false_path -hold -to $partition_inputs
   puts "route: hold at the partitions' inputs left out from here on"
 }
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
 global_route -start_incremental
 puts "route: [clear_strips $residents] cells moved out of the side strips"
 detailed_placement
