@@ -64,7 +64,7 @@ stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after placement"
 
 # scan pins are idle in func and mbist, but the chains' first and last flops still check them; the chip reads scan_out
-# only in shift and capture, so there it has no setup budget beyond the clock edge
+# only in shift and capture, so there it has a nominal setup budget of 20 ps
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "mbist"]
@@ -73,7 +73,7 @@ input_ns = [0.0, 0.300]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.020]
 
 # clocks, resets and static test pins
 [[timing.port]]

@@ -27,9 +27,9 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # The chains are idle in these modes, but their first and last flops still check the scan pins. The chip reads
-# scan_out only in shift and capture, so in these modes the outputs keep their hold check and no setup budget beyond
-# the clock edge: the last register of chain 0 sits in partition 3, three partitions from the port.
+# scan_out only in shift and capture, so in these modes the outputs keep their hold check and a nominal 20 ps of
+# setup budget: the last register of chain 0 sits in partition 3, three partitions from the port.
 set_input_delay {*}$core -max 300 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 20 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
