@@ -114,11 +114,9 @@ export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_BALANCE_STEP_PS = 20
 export CTS_BALANCE_MAX_BUFFERS = 40
 export CTS_SETUP_MARGIN_PS = 10
-# On global route wires the partitions' clock pins came 6 ps later and group 0's registers 9 ps earlier than on the
-# tree's estimate, so hold at FF fell by about 15 ps and 2,969 endpoints came below the route stage's margin, whose
-# repair on global route parasitics had not ended after a quarter of an hour. The tree stage's repair, on placement
-# wires, takes that shift in its margin.
-export CTS_HOLD_MARGIN_PS = 25
+# A margin of 25 ps here, to take up the 15 ps by which hold at FF fell on global route wires, ran into the resizer's
+# buffer limit (RSZ-0060 at 5,531 hold buffers) on a development build.
+export CTS_HOLD_MARGIN_PS = 10
 # hold at the partitions' inputs is repaired; a build on unrouted partition views gives 0 and only reports it
 export CTS_PARTITION_HOLD = 1
 
@@ -132,7 +130,10 @@ export ROUTE_CLOCK_LAYERS = M4-M7
 export ROUTE_ADJUSTMENTS = M2 0 M3 0 M4 0 M5 0 M6 0 M7 0
 export ROUTE_GLOBAL_ITERATIONS = 10
 export ROUTE_ITERATIONS = 64
-export ROUTE_HOLD_MARGIN_PS = 10
+# On global route wires the partitions' clock pins came 6 ps later and group 0's registers 9 ps earlier than on the
+# tree's estimate, and at a 10 ps margin 2,969 endpoints came under it, whose repair on global route parasitics had not
+# ended after a quarter of an hour; the sign-off's own 8 ps hold uncertainty stays in the constraints.
+export ROUTE_HOLD_MARGIN_PS = 5
 
 # final layout
 export FINISH_FILL_CELLS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
