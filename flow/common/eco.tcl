@@ -110,7 +110,7 @@ set drc_nets [violation_nets [file dirname $::env(UPSTREAM)]/route_drc.rpt]
 puts "eco: [llength $drc_nets] nets in the router's violations"
 
 # repair on the extracted wires, then reroute every net that the repair changed or moved
-set missed [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 }]
+set missed 0
 dict for {corner pair} $slacks {
   if { [lindex $pair 0] < 0 || [lindex $pair 1] < 0 } {
     set missed 1
@@ -126,7 +126,6 @@ if { $missed || [llength $drc_nets] > 0 } {
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 

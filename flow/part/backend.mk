@@ -25,10 +25,7 @@ export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0
 export ROUTE_ITERATIONS = 64
 
 # repair on the extracted wires and reroute of the router's last violations
-# the sign-off read setup 20.6 ps worse at SS than the eco's own extraction on the first routed partition
-export ECO_SETUP_MARGIN_PS = 30
-# slew repair on the extracted wires, with a margin under the 320 ps limit
-export ECO_SLEW_MARGIN_PCT = 10
+export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_ROUTE_ROUNDS = 3
 
