@@ -259,3 +259,69 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - not reached
      -
      - :doc:`signoff_routed`
+   * - part rebuilt, eco with slew repair and a 30 ps setup margin (dropped)
+     - 553aa47
+     - opb_part
+     - eco
+     - -156.2
+     - -27,885
+     - +1.2 (FF)
+     - 0
+     - 0
+     -
+     - :doc:`part_rebuild`
+   * - part rebuilt from the committed files, eco, finish and views
+     - cf42db3
+     - opb_part
+     - GDS and views
+     - +8.1
+     - 0
+     - +6.2 (FF), +20.7 (SS)
+     - 0
+     - 0
+     -
+     - :doc:`part_rebuild`
+   * - whole sign-off of the rebuilt partition
+     - cf42db3
+     - opb_part
+     - GDS
+     - -12.5 (func), -473 (shift)
+     - -0.106 ns (func)
+     - +6.2
+     - 0
+     - see record
+     -
+     - :doc:`signoff_rebuild`
+   * - part second pass on the branch part2, routed, with ir, clocks and electrical checked
+     - 49e0527 (branch part2)
+     - opb_part
+     - detailed route
+     - -105.5
+     - -124,742
+     - -30.9 (FF)
+     - 0
+     - 0
+     -
+     - :doc:`part_pass2_route`
+   * - top development build, hold margin 25 ps at the clock tree (dropped)
+     - bb0ffd5
+     - opb_top
+     - clock tree, stopped at RSZ-0060
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - :doc:`top_rebuild`
+   * - top rebuilt on the rebuilt partition's views, eight threads
+     - cf42db3
+     - opb_top
+     - clock tree; route running at the end of the pass
+     - -77.4 (-300.0 at global route before repair)
+     - -523.2
+     - +10.0 (FF)
+     - 17
+     - not reached
+     -
+     - :doc:`top_rebuild`

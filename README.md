@@ -8,7 +8,7 @@ order, staged, and written back whenever the register file grants a write port. 
 copies of the hardened partition `opb_part` (one per SIMD, six `fakeram7_64x256` each), the wave-op sequencer, a
 128-entry pattern table in two `fakeram7_128x64` loaded over APB, memory BIST at speed, and staggered-clock scan.
 
-<img src="runs/top_final_cts.png" alt="The top level after its clock tree: the top strip with the two table macros, and the four partitions" width="110">
+<img src="runs/top_rebuild_cts.png" alt="The top level after its clock tree (runs/top_rebuild.rst): the top strip with the two table macros, and the four partitions" width="110">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
@@ -17,7 +17,10 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Figures below are from the runs that each row names, with the commit given in the run table (`runs/index.rst`). The
 design is **not signed off**. This is the first pass through layout at both levels; its misses are listed in
-`signoff/pending` with their figures, and they are the next work.
+`signoff/pending` with their figures, and they are the next work. The build folder was lost once, and the partition
+was rebuilt from the committed files with the same layout and the same sign-off figures (`runs/part_rebuild.rst`,
+`runs/signoff_rebuild.rst`); the top was rebuilt through its clock tree, and its route stage had not finished when
+this README was last written (`runs/top_rebuild.rst`).
 
 RTL freeze is declared at commit `8b2fe9f`, the last commit that changed `rtl/`. Later RTL changes need a reason from a
 report, a review or a failing test. Coverage and mutants are part of CI (`make function-part`, `make function-top`).
@@ -37,19 +40,28 @@ Closed:
 - The top's global routing overflow along the side strips is understood and fixed: the global router closed M7 over
   the partitions, so its range now ends one layer higher on a layer without capacity (`runs/top_route.rst`). No
   architecture change was needed.
-- The top's clock tree balances the partitions at both corners (within 39 ps at SS and FF).
+- The top's clock tree balances the partitions at both corners (within 37 ps at SS and FF), and hold after it is met
+  at both (`runs/top_rebuild.rst`).
+- The top's crossing entries match the synthesized names; the crossings check passed 17 of 17 on the top's clock tree
+  database (`runs/top_rebuild.rst`).
 - The project's own checks, each with a self-test that fails on a bad input. The scan shift passes on the partition's
-  final netlist; the others have run only on development databases (`runs/own_checks_dev.rst`).
+  final netlist (rebuilt, `runs/signoff_rebuild.rst`); the others have run only on development databases
+  (`runs/own_checks_dev.rst`).
 
 Open:
-- The partition's whole sign-off run is SIGNOFF OPEN, 23 checks passed and four open: setup at SS (-12.5 ps in func and mbist, -473 ps in shift from
-  `test_mbist` to the macros), the port registers' clock window (66.4 ps at FF against 47.2), slew (0.361 ns against
-  0.32) and static IR (1.25% against its 0.5% share). A rework of the tree and the channel's grid was tried at the
-  clock tree stage only and is not in the flow (`runs/signoff_routed.rst`).
-- The top has no routed database or GDS from this pass: its route stage was stopped in hold repair after global routing
-  (`runs/top_route.rst`). Its whole sign-off run, on the clock tree database with the routed partition's views, is
-  SIGNOFF OPEN with 14 checks passed (gate simulation, equivalence, the RTL comparison and structure among them), and
-  every layout and parasitic check open, as are its crossing entries, which no longer match the synthesized names.
+- The partition's whole sign-off run is SIGNOFF OPEN, with four checks open: setup at SS (-12.5 ps in func and mbist,
+  -473 ps in shift from `test_mbist` to the macros), the port registers' clock window (66.4 ps at FF against 47.2),
+  slew (0.361 ns against 0.32) and static IR (1.25% against its 0.5% share) (`runs/signoff_rebuild.rst`). A second
+  pass on the tree and the channel's grid, kept on the branch `part2` and not in the flow, meets the window on routed
+  wires (36.7 ps at FF), lowers the drop to 0.544% VDD and 0.608% VSS and the slew misses to 12 pins, but moves the
+  worst setup to `test_mbist` (-105.5 ps at SS after routing) and has no eco, GDS or whole run
+  (`runs/part_pass2_route.rst`). Slew repair in the eco was tried and dropped: its new cells, legalized around locked
+  neighbours, took setup to -156.2 ps (`runs/part_rebuild.rst`).
+- The top has no routed database or GDS: its route stage was running at the end of this pass, after a global route
+  with an overflow of 17, SS setup -300.0 ps and FF hold +3.4 ps before repair (`runs/top_rebuild.rst`). After its
+  clock tree, setup at SS misses by 77.4 ps on the handshake inputs into the partitions (`mc2_feed_ready`), where the
+  top's gate and wires take 109 ps of the 32 ps that the top's 330 ps budget and the partition's view leave them. Its
+  last whole sign-off run is on the first pass's clock tree database (`runs/signoff_routed.rst`).
 - The own checks on final netlists, except the partition's scan shift, wait for the routed top.
 - Known weaknesses are listed at the end of this file.
 
@@ -57,8 +69,8 @@ Open:
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: -12.5 ps in func and mbist (flow's own extraction +8.1 ps), -473 ps in shift; top after its clock tree: -26.2 ps | `runs/signoff_routed.rst`, `runs/part_route.rst` (d36037c), `runs/top_route.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: +6.2 ps in every mode; top after its clock tree: +10.1 ps at SS, -13.7 ps at FF (one endpoint) | `runs/signoff_routed.rst`, `runs/top_route.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: -12.5 ps in func and mbist (flow's own extraction +8.1 ps), -473 ps in shift; top after its clock tree: -77.4 ps, at global route after repair: -263.3 ps | `runs/signoff_rebuild.rst`, `runs/part_rebuild.rst` (cf42db3), `runs/top_rebuild.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: +6.2 ps in every mode; top after its clock tree: +10.3 ps at SS, +10.0 ps at FF; at global route +5.1 ps at FF | `runs/signoff_rebuild.rst`, `runs/top_rebuild.rst` |
 | port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the partition's sdc check passes on its routed database | `runs/signoff_routed.rst` |
 | tile latency, uncontended | at most 10 cycles | 7 cycles | `runs/signoff_routed.rst` (bench run latency) |
 | sustained feed rate | 100% | 100% (lowest partition) | `runs/signoff_routed.rst` (bench run workload) |
@@ -67,14 +79,14 @@ Open:
 | starting utilization, partition | 48% | 48.5% (cells, taps and macros over the core) | `make check-floorplan` |
 | partition edge ratio | west and east 1.4 times the others | 1.401 (core 137.2 x 192.2 um) | `make check-floorplan` |
 | channels between partitions | at most 10 um | 4.32 um | `runs/top_route.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.9% top, 0.5% partition at 1 x | partition routed, sign-off: 1.25% VDD, 1.34% VSS at 33.7 mW; top 2.96% on its placed grid (estimate) | `runs/signoff_routed.rst`, `runs/own_checks_dev.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.9% top, 0.5% partition at 1 x | partition routed, sign-off: 1.25% VDD, 1.34% VSS at 33.7 mW (second pass on the branch part2, routed, not finished: 0.544% and 0.608%); top 2.96% on its placed grid (estimate) | `runs/signoff_rebuild.rst`, `runs/part_pass2_route.rst`, `runs/own_checks_dev.rst` |
 | static IR, scan shift with random fill | as above | partition 0.21% at 38.3 mW (macros counted active), top 1.11% at 154 mW, on unrouted databases | `runs/own_checks_dev.rst` |
-| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops, shift simulation passes on the final netlist; top 4 chains with one lockup latch, shift passes on the scan netlist | `runs/signoff_routed.rst`, `runs/top_cts.rst`, `runs/own_checks_dev.rst` |
+| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops, shift simulation passes on the rebuilt final netlist; top 4 chains of 1,463, 319, 327 and 326 flops with one lockup latch, shift passes on the scan netlist | `runs/signoff_rebuild.rst`, `runs/top_rebuild.rst`, `runs/own_checks_dev.rst` |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,894 at synthesis, 4,175.8 um2 of cells routed; top's own 6,271 at synthesis | `runs/signoff_routed.rst`, `runs/signoff_first.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
 | bench, coverage, mutants | pass | pass at both levels; gate simulation passes on the partition's final netlist | `runs/signoff_routed.rst`, `make function-top` |
-| DRC, LVS, routing | clean | partition: 0 routing violations, DRC (56 of 280 windows) and LVS pass; top not routed | `runs/signoff_routed.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (23 passed, 4 open); top SIGNOFF OPEN on its clock tree database (14 passed) | `runs/signoff_routed.rst` |
+| DRC, LVS, routing | clean | partition: 0 routing violations, DRC and LVS pass; top not routed (global route overflow 17, detailed routing not finished) | `runs/signoff_rebuild.rst`, `runs/top_rebuild.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (23 passed, 4 open), rebuilt and run again at cf42db3; top SIGNOFF OPEN on the first pass's clock tree database (14 passed), no run on this pass's top | `runs/signoff_rebuild.rst`, `runs/signoff_routed.rst` |
 
 ## Tools
 
@@ -150,13 +162,14 @@ cache folder.
   the first `clk_core` edge after `test_mode` falls; the interface says they are low whenever `test_mbist` is high.
   Neither case is simulated.
 - The eco stage's detailed routing passes over the whole partition however few nets changed (41 minutes for 554 nets).
-- At the top, synthesis merged the core reset synchronizer with partition 0's, so the top's crossing entries no longer
-  match the netlist's names, and the sign-off's crossing check lists five unnamed crossings into the APB domain and two
-  scan outputs that take the APB request address (`runs/signoff_routed.rst`).
-- The top's route stage reports global routing overflow and leaves it to detailed routing, which has not run on the
-  top; its last edit (the overflow report) has not run either. The first lines that open a session are repeated in the
-  partition's route, eco and finish stages; folding them would change those stages' inputs and rerun them, so it waits
-  for the next routing pass.
+- The top's route stage leaves what global routing overflow remains to detailed routing, which has not finished on
+  the top yet. The first lines that open a session are repeated in the partition's route, eco and finish stages;
+  folding them would change those stages' inputs and rerun them. The finish stages' fill, checks and writing are
+  shared since this pass (`flow/common/finish.tcl`) and have run on the partition only.
+- The top's handshake inputs into the partitions miss setup at SS after the top's clock tree (-77.4 ps at
+  `mc2_feed_ready`): the partition's view and the top's input budget leave 32 ps for the top's gate and wires.
+- The eco legalizes its new cells around locked neighbours, so a larger repair moves them far from their nets
+  (`runs/part_rebuild.rst`).
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
   while grants are withheld; both cost macro power, not function.
 - The partition's clock tree stage takes 13 to 19 minutes, mostly on one thread, and its first detailed routing
