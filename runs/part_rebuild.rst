@@ -2,8 +2,8 @@ Partition rebuilt from the committed files
 ==========================================
 
 The build folder was lost with the machine it was on, so ``opb_part`` was built again from RTL with
-``python3 scripts/flow.py part views`` at eight threads, from commit ``0bdf3cc`` onwards (no partition stage's inputs
-changed in the commits up to ``cf42db3``).
+``python3 scripts/flow.py part views`` at eight threads. Synthesis to routing ran on the inputs of ``2dc9992``, which
+are those of ``cf42db3``. The eco ran twice, as below, and finish ran on the shared finish script of ``bece9f8``.
 
 Stages repeated
 ---------------
@@ -37,5 +37,10 @@ place, and with more new cells than before, they were legalized far from their n
 Eco as in the first pass
 ------------------------
 
-The eco was then run again with the first pass's settings. It repaired 554 nets' worth of change and rerouted them
-in the same iterations as before (518, 118, ...), and finish and views followed. Figures are in :doc:`signoff_rebuild`.
+The eco was then run again with the first pass's settings (45 minutes). Its repair changed 554 nets, which were
+rerouted clean in five iterations (518, 118, 122, 1 and 0 violations), as in the first pass::
+
+    eco: after the eco, SS setup 8.1 ps (total 0.0 ps), hold 20.7 ps (total 0.0 ps)
+    eco: after the eco, FF setup 173.2 ps (total 0.0 ps), hold 6.2 ps (total 0.0 ps)
+
+Finish (6 minutes) and views (5 minutes, one session a corner) followed. The sign-off is in :doc:`signoff_rebuild`.
