@@ -87,9 +87,9 @@ check_antennas -report_file $reports/antenna_global.rpt
 # the globally routed and repaired database, from which detailed routing can be tried again
 write_db [file rootname $::env(STAGE_OUTPUT)].global.odb
 
-# detailed route
-detailed_route -bottom_routing_layer [lindex [split $::env(ROUTE_LAYERS) -] 0] -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $reports/maze.log \
+# detailed route, which takes its layers from set_routing_layers: the global router's empty top layer is left out
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $clock_bottom-$top_layer
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -output_maze $reports/maze.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
   error "antenna violations, see $reports/antenna.rpt"
