@@ -165,7 +165,25 @@ set middle [expr { [microns $width] / 2 }]
 set east_end [expr { [microns $width] - $corner }]
 place_edge_pins north [ports_matching apb_*] $north_layer $corner [expr { $middle - 3 }]
 place_edge_pins north [ports_matching {clk_* rst_*}] $north_layer [expr { $middle - 3 }] [expr { $middle + 3 }]
-place_edge_pins north [ports_matching {test_* scan_*}] $north_layer [expr { $middle + 3 }] $east_end
+# Each partition's eight chains start and end on its north edge, at its east end, so their scan ports go on the east
+# edge level with the channel north of that partition (the foot of the top strip for partition 0). From the north
+# edge, the wires to partition 3 ran 600 um down the side strip on the lower layers (func mode, SS, global route:
+# scan_in[29] -263 ps, scan_out[26] -50 ps).
+for { set k 0 } { $k < 4 } { incr k } {
+  set names {}
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    lappend names "scan_in\[[expr { 8 * $k + $bit }]\]" "scan_out\[[expr { 8 * $k + $bit }]\]"
+  }
+  foreach name $names {
+    if { [$block findBTerm $name] eq "NULL" } {
+      error "no port $name"
+    }
+  }
+  set low [expr { [microns [expr { $part_y($k) + $part_height }]] + 0.2 }]
+  place_edge_pins east $names {M4 M6} $low [expr { $low + [microns $channel] - 0.4 }]
+}
+place_edge_pins north [lsearch -all -inline -not -regexp [ports_matching {test_* scan_*}] {^scan_(in|out)\[([0-9]|[12][0-9]|3[01])\]$}] \
+  $north_layer [expr { $middle + 3 }] $east_end
 
 foreach bterm [$block getBTerms] {
   if { [$bterm getFirstPinPlacementStatus] eq "NONE" } {

@@ -66,6 +66,60 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $moved registers moved into their groups' channels"
+
+# The handshake inputs (rd_valid, wb_grant, feed_ready) pass one gate of the top, with the partition's run flag,
+# between the port and the partition's pin, and the partition's own budget leaves that gate a few ps. Global placement
+# put it up to 100 um off the line between port and pin, nearer the run flag's register (mc2_feed_ready: 109 ps of top
+# path against 32 ps left, after the clock tree), so each gate that a port buffer feeds and that drives a partition's
+# input goes beside that pin, in the side strip, where it stays as a resident of the strip.
+proc port_buffer_output { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set gates 0
+foreach k {0 1 2 3} {
+  set box [[$block findInst u_part$k] getBBox]
+  foreach iterm [[$block findInst u_part$k] getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set gate ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set gate [$other getInst]
+      }
+    }
+    if { $gate eq "" || [[$gate getMaster] isBlock] || [$gate findITerm CLK] ne "NULL"
+         || [[$gate getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set fed 0
+    foreach input [$gate getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" && [port_buffer_output [$input getNet]] } {
+        set fed 1
+      }
+    }
+    if { !$fed } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set width [[$gate getMaster] getWidth]
+    set x [expr { $pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] : [$box xMin] - $width }]
+    $gate setLocation $x $pin_y
+    incr gates
+  }
+}
+puts "place: $gates handshake gates moved beside their partitions' pins"
 # what global placement leaves in the side strips stays there: the port buffers, the reset synchronizers and the
 # gates on the handshake ports
 set residents [strip_cells]
