@@ -37,7 +37,9 @@ Scan runs at 100 MHz on each of four phases 2.5 ns apart, which the block divide
 the mode pins and follows the clock-stop rules of the Modes section of :doc:`interface` when it changes ``test_mode``,
 starts shifting two ``clk_scan`` edges after ``test_mode`` is sampled high, and changes ``scan_en`` between phase 3's
 edge and phase 0's edge, one shift cycle before it is to take effect. There are 36 chains: eight for each partition and
-four in the top. Memory BIST is started and read over APB with ``test_mbist`` high; its results can also be unloaded by
+four in the top. Partition k's chain ports, ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]``, are on the east edge level
+with the channel north of partition k (the foot of the top strip for partition 0); ``scan_en``, the top's chain ports
+``scan_in[35:32]`` and ``scan_out[35:32]`` and the test pins are on the north edge. Memory BIST is started and read over APB with ``test_mbist`` high; its results can also be unloaded by
 scan with ``test_mbist`` held high.
 
 Power
