@@ -87,12 +87,13 @@ name = ["clk_core", "clk_apb"]
 modes = ["shift", "capture"]
 uncertainty_ns = [0.008, 0.028]
 
-# In func and mbist the top's chains 2 and 3 end on APB address registers, whose outputs reach scan_out[34] and
-# scan_out[35]. Those ports are read only in shift and capture, where the registers run on the scan phases.
+# In func and mbist the top's chains 2 and 3 end on APB registers (the request address, or the read data, as the
+# scan stage's stitch by location picks them), whose outputs reach scan_out[34] and scan_out[35]. Those ports are read
+# only in shift and capture, where the registers run on the scan phases.
 [[crossing]]
 scheme = "other"
 modes = ["func", "mbist"]
-from = ["request_addr"]
+from = ["request_addr", "apb_prdata"]
 to = ["scan_out"]
 reason = "scan_out carries the last register of a top chain, and the chip reads it only in shift and capture"
 
