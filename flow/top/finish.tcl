@@ -24,8 +24,9 @@ if { [catch { exec cmp $stitched [file dirname $stem]/chains.txt }] } {
 # database, DEF and netlists, written before extraction, which drops the router's patches
 write_final $stem
 
-# GDS: the DEF streamed with the kit's layer map, and each cell taken from its own GDS, the partition's among them.
-# The kit's fakeram macros have no layout, so their cells stay empty as in the partition.
+# GDS: the DEF streamed with the kit's layer map, each standard cell from the kit's GDS and the partition's cell from
+# its own GDS, by the project's merge (FINISH_MERGE), which keeps the two levels' via cells apart. The kit's fakeram
+# macros have no layout, so their cells stay empty as in the partition.
 set cells [stream_setup [concat $::env(LEF_FILES) [list $::env(FLOW_ROOT)/$::env(PART_LEF)]] $reports]
 # A build ahead of the partition's layout may give FINISH_PART_GDS empty and the partition's name among the cells
 # allowed to stay empty; the GDS is then for checking the top alone.
@@ -35,16 +36,11 @@ if { $part_gds eq "" } {
 } elseif { ![file exists $::env(FLOW_ROOT)/$part_gds] } {
   error "no partition GDS at $part_gds"
 } else {
-  lappend cells $::env(FLOW_ROOT)/$part_gds
+  set part_gds $::env(FLOW_ROOT)/$part_gds
 }
-set stream [join [list \
-  "import sys" \
-  "import klayout.db" \
-  "sys.path.insert(0, '$::env(FLOW_HOME)/util')" \
-  "import def2stream" \
-  "sys.exit(def2stream.merge_gds(klayout.db, '$reports/asap7.lyt', '', '$stem.def', '$::env(DESIGN)', '[join $cells]', '',\
-     '$stem.gds', '$::env(FINISH_GDS_ALLOW_EMPTY)'))"] \n]
-if { [catch { exec $::env(PYTHON_EXE) -c $stream >& $reports/stream.log }] } {
+if { [catch { exec $::env(PYTHON_EXE) $::env(FLOW_ROOT)/$::env(FINISH_MERGE) $reports/asap7.lyt $stem.def $::env(DESIGN) \
+                $::env(FLOORPLAN_PART_MASTER) $part_gds $stem.gds $::env(FINISH_GDS_ALLOW_EMPTY) {*}$cells \
+                >& $reports/stream.log }] } {
   error "streaming the GDS failed, see $reports/stream.log"
 }
 

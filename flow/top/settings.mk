@@ -138,4 +138,6 @@ export ROUTE_HOLD_MARGIN_PS = 5
 # final layout
 export FINISH_FILL_CELLS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FINISH_PART_GDS = build/part/finish/opb_part.gds
+# the GDS merge, which keeps the partition's cells as drawn in its own GDS
+export FINISH_MERGE = flow/top/merge_gds.py
 export FINISH_GDS_ALLOW_EMPTY = fakeram.*
