@@ -317,7 +317,7 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
    * - top rebuilt on the rebuilt partition's views, eight threads
      - cf42db3
      - opb_top
-     - clock tree; route running at the end of the pass
+     - clock tree; the route stage stopped at DRT-0509 before detailed routing
      - -77.4 (-300.0 at global route before repair)
      - -523.2
      - +10.0 (FF)
@@ -325,3 +325,58 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - not reached
      -
      - :doc:`top_rebuild`
+   * - top first build of this pass, detailed routing (stopped, not converging)
+     - d12852c
+     - opb_top
+     - detailed route, 8 iterations
+     - -263.3 (global route after repair)
+     - -2,989.5
+     - +5.1 (FF)
+     - 89
+     - 563 after the 8th iteration
+     -
+     - :doc:`top_pass2`
+   * - top second build: scan ports and handshake gates moved
+     - 399fcbb (GDS merge bd80088)
+     - opb_top
+     - GDS
+     - -222.3
+     - -2,803.1
+     - -1.1 (FF)
+     - 4
+     - 0
+     -
+     - :doc:`top_pass2`
+   * - whole sign-off of the top on this pass's clock tree database
+     - 399fcbb
+     - opb_top
+     - clock tree
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - :doc:`top_pass2`
+   * - whole sign-off of the top on its GDS
+     - bd80088
+     - opb_top
+     - GDS
+     - -222.3
+     - see record
+     - -45.4 (FF)
+     - 4
+     - V6 spacing, 35,567 markers
+     -
+     - :doc:`top_pass2`
+   * - own checks on the final netlists
+     - bd80088
+     - both
+     - GDS
+     - -222.3 flat (func SS)
+     - -91,712 flat
+     - -28.3 flat (func FF)
+     -
+     -
+     -
+     - :doc:`own_checks_final`
