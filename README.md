@@ -8,7 +8,7 @@ order, staged, and written back whenever the register file grants a write port. 
 copies of the hardened partition `opb_part` (one per SIMD, six `fakeram7_64x256` each), the wave-op sequencer, a
 128-entry pattern table in two `fakeram7_128x64` loaded over APB, memory BIST at speed, and staggered-clock scan.
 
-<img src="runs/top_rebuild_cts.png" alt="The top level after its clock tree (runs/top_rebuild.rst): the top strip with the two table macros, and the four partitions" width="110">
+<img src="runs/top_final.png" alt="The routed top level (runs/top_pass2.rst): the top strip with the two table macros, and the four partitions crossed by the top's M7 wires" width="110">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
@@ -16,11 +16,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 Figures below are from the runs that each row names, with the commit given in the run table (`runs/index.rst`). The
-design is **not signed off**. This is the first pass through layout at both levels; its misses are listed in
-`signoff/pending` with their figures, and they are the next work. The build folder was lost once, and the partition
-was rebuilt from the committed files with the same layout and the same sign-off figures (`runs/part_rebuild.rst`,
-`runs/signoff_rebuild.rst`); the top was rebuilt through its clock tree, and its route stage had not finished when
-this README was last written (`runs/top_rebuild.rst`).
+design is **not signed off**. This is the first pass through layout at both levels, now with both levels routed to
+GDS and run whole through the sign-off; its misses are listed in `signoff/pending` with their figures, and they are
+the next work. The partition's figures are from its rebuild at `cf42db3` (`runs/part_rebuild.rst`,
+`runs/signoff_rebuild.rst`); the top's from its second pass at `bd80088`, on the rebuilt partition's views
+(`runs/top_pass2.rst`).
 
 RTL freeze is declared at commit `8b2fe9f`, the last commit that changed `rtl/`. Later RTL changes need a reason from a
 report, a review or a failing test. Coverage and mutants are part of CI (`make function-part`, `make function-top`).
@@ -31,22 +31,20 @@ Closed:
   reference model.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 (`runs/cell_counts.rst`), frozen as above.
 - The self-checking top-level testbench, twelve runs, passing on the RTL at both levels and, in the sign-off's gate
-  simulation, on the partition's final netlist.
+  simulation, on the final netlists of both levels.
 - Constraints for all four modes at both levels.
 - The partition from RTL to GDS and its views: routed with no violation, an eco stage that repairs hold on the
   extracted wires and reroutes the changed nets, fill, GDS, SPEF, abstract LEF and a Liberty view for each of SS, TT
-  and FF (`runs/part_route.rst`). Its whole sign-off run passes routing, DRC, LVS, equivalence, the RTL comparison,
-  structure, crossings, gate simulation, coverage and mutants (`runs/signoff_routed.rst`).
-- The top's global routing overflow along the side strips is understood and fixed: the global router closed M7 over
-  the partitions, so its range now ends one layer higher on a layer without capacity (`runs/top_route.rst`). No
-  architecture change was needed.
-- The top's clock tree balances the partitions at both corners (within 37 ps at SS and FF), and hold after it is met
-  at both (`runs/top_rebuild.rst`).
-- The top's crossing entries match the synthesized names; the crossings check passed 17 of 17 on the top's clock tree
-  database (`runs/top_rebuild.rst`).
-- The project's own checks, each with a self-test that fails on a bad input. The scan shift passes on the partition's
-  final netlist (rebuilt, `runs/signoff_rebuild.rst`); the others have run only on development databases
-  (`runs/own_checks_dev.rst`).
+  and FF, each written in a session of its own (`runs/part_route.rst`). Its whole sign-off run passes routing, DRC,
+  LVS, equivalence, the RTL comparison, structure, crossings, gate simulation, coverage and mutants
+  (`runs/signoff_rebuild.rst`).
+- The top from RTL to GDS: scan chains with one lockup latch, the clock trunk, global routing with an overflow of 4,
+  detailed routing with no violation, fill and a GDS in which the partition's cell is drawn as in its own GDS
+  (`runs/top_pass2.rst`). Its whole sign-off run passes 24 checks, among them LVS, routing, equivalence, the RTL
+  comparison, crossings, gate simulation, power and static IR (1.30% VDD, 1.39% VSS against its 1.9% share).
+- The project's own checks, each run after its self-test, on the final netlists of both levels: the scan shift through
+  all 36 chains, the four-state reset check and the BIST runs at speed in gate simulation pass
+  (`runs/own_checks_final.rst`).
 
 Open:
 - The partition's whole sign-off run is SIGNOFF OPEN, with four checks open: setup at SS (-12.5 ps in func and mbist,
@@ -57,36 +55,47 @@ Open:
   worst setup to `test_mbist` (-105.5 ps at SS after routing) and has no eco, GDS or whole run
   (`runs/part_pass2_route.rst`). Slew repair in the eco was tried and dropped: its new cells, legalized around locked
   neighbours, took setup to -156.2 ps (`runs/part_rebuild.rst`).
-- The top has no routed database or GDS: its route stage was running at the end of this pass, after a global route
-  with an overflow of 17, SS setup -300.0 ps and FF hold +3.4 ps before repair (`runs/top_rebuild.rst`). After its
-  clock tree, setup at SS misses by 77.4 ps on the handshake inputs into the partitions (`mc2_feed_ready`), where the
-  top's gate and wires take 109 ps of the 32 ps that the top's 330 ps budget and the partition's view leave them. Its
-  last whole sign-off run is on the first pass's clock tree database (`runs/signoff_routed.rst`).
-- The own checks on final netlists, except the partition's scan shift, wait for the routed top.
+- The top's whole sign-off run is SIGNOFF FAIL (`runs/top_pass2.rst`): DRC failed on V6 spacing (35,567 markers) in the
+  supply via stacks that feed the top's rows from M7, which the grid makes without a cut pitch; the grid and the top
+  after it have to be rebuilt. Open: setup at SS -222.3 ps in func and mbist (the BIST result select across the stack)
+  and -779.4 ps in shift (`test_mbist` into partition 3); hold at FF -45.4 ps on 876 endpoints at the partitions'
+  inputs, where the flow's FF report showed -1.1 ps, and -141.2 ps in shift on the scan enables; port registers up to
+  64.8 ps from the mean against 47.2; slew up to 1.2 ns on the clock muxes' select nets; and `levels`, since the
+  partition is open. The top was placed twice this pass: the first build's detailed routing stalled at 563 violations
+  and was dropped; moving the partitions' scan ports beside their channels and the handshake gates beside the partition
+  pins took global overflow from 89 to 4 and setup after the tree from -77.4 to -32.1 ps.
+- Own checks that fail on the final netlists: flat timing (func SS setup -222.3 ps on 3,174 endpoints; func FF hold
+  -28.3 ps, of which flat timing takes 34.6 ps from the partition's own slack; shift SS setup -1,123 ps) and targets
+  (port skew -86.2 to +88.8 ps at SS and up to +116.9 ps at FF about the mean, against 47.2; its self-test cannot show
+  the check failing on its bad input while the design fails the same figure). Static IR at the specification's macro
+  power (`ir_levels.py`) misses in the workload case: partition 1.30% VDD and 1.38% VSS against 0.5%, top 2.21% and
+  2.33% against 1.9%, 3.51% and 3.71% summed against 2.4%; scan shift is met. (`runs/own_checks_final.rst`)
 - Known weaknesses are listed at the end of this file.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: -12.5 ps in func and mbist (flow's own extraction +8.1 ps), -473 ps in shift; top after its clock tree: -77.4 ps, at global route after repair: -263.3 ps | `runs/signoff_rebuild.rst`, `runs/part_rebuild.rst` (cf42db3), `runs/top_rebuild.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: +6.2 ps in every mode; top after its clock tree: +10.3 ps at SS, +10.0 ps at FF; at global route +5.1 ps at FF | `runs/signoff_rebuild.rst`, `runs/top_rebuild.rst` |
-| port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the partition's sdc check passes on its routed database | `runs/signoff_routed.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: -12.5 ps in func and mbist (flow's own extraction +8.1 ps), -473 ps in shift; top routed, sign-off: -222.3 ps in func and mbist (19 endpoints, BIST result select across the stack), output setup -31.7 ps; flat across both levels: -222.3 ps in func (3,174 endpoints), -1,123 ps in shift | `runs/signoff_rebuild.rst`, `runs/part_rebuild.rst` (cf42db3), `runs/top_pass2.rst`, `runs/own_checks_final.rst` (bd80088) |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition routed, sign-off: +6.2 ps in every mode; top routed, sign-off: -10.4 ps at SS, -45.4 ps at FF (876 endpoints, inputs into the partitions); flat: -28.3 ps at FF in func, of which 34.6 ps taken from the partition's own hold slack | `runs/signoff_rebuild.rst`, `runs/top_pass2.rst`, `runs/own_checks_final.rst` |
+| port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes on both levels' routed databases | `runs/signoff_rebuild.rst`, `runs/top_pass2.rst` |
 | tile latency, uncontended | at most 10 cycles | 7 cycles | `runs/signoff_routed.rst` (bench run latency) |
 | sustained feed rate | 100% | 100% (lowest partition) | `runs/signoff_routed.rst` (bench run workload) |
 | sustained result rate | 100% | 100% | `runs/signoff_routed.rst` (bench run workload) |
-| SLVT share | at most 32% of cells | 0% at both levels (clock tree databases) | `runs/own_checks_dev.rst` |
+| SLVT share | at most 32% of cells | 0% at both levels (final databases) | `runs/own_checks_final.rst` |
 | starting utilization, partition | 48% | 48.5% (cells, taps and macros over the core) | `make check-floorplan` |
 | partition edge ratio | west and east 1.4 times the others | 1.401 (core 137.2 x 192.2 um) | `make check-floorplan` |
-| channels between partitions | at most 10 um | 4.32 um | `runs/top_route.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.9% top, 0.5% partition at 1 x | partition routed, sign-off: 1.25% VDD, 1.34% VSS at 33.7 mW (second pass on the branch part2, routed, not finished: 0.544% and 0.608%); top 2.96% on its placed grid (estimate) | `runs/signoff_rebuild.rst`, `runs/part_pass2_route.rst`, `runs/own_checks_dev.rst` |
-| static IR, scan shift with random fill | as above | partition 0.21% at 38.3 mW (macros counted active), top 1.11% at 154 mW, on unrouted databases | `runs/own_checks_dev.rst` |
-| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops, shift simulation passes on the rebuilt final netlist; top 4 chains of 1,463, 319, 327 and 326 flops with one lockup latch, shift passes on the scan netlist | `runs/signoff_rebuild.rst`, `runs/top_rebuild.rst`, `runs/own_checks_dev.rst` |
+| channels between partitions | at most 10 um | 4.32 um (final database) | `runs/own_checks_final.rst` |
+| skew at port registers | 5% of the period (47.2 ps) about the mean | partition sign-off: 66.4 ps at FF; top sign-off: 64.8 ps (reset synchronizers); flat across both levels: -86.2 to +88.8 ps at SS, -68.7 to +116.9 ps at FF | `runs/signoff_rebuild.rst`, `runs/top_pass2.rst`, `runs/own_checks_final.rst` |
+| insertion delay | recorded | partition alone 304.9 ps mean at SS (macros 251.3); top's own registers 598.6 ps, partitions' registers in the top 596.3 to 660.2 ps mean at SS | `runs/own_checks_final.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.9% top, 0.5% partition at 1 x | partition routed, sign-off: 1.25% VDD, 1.34% VSS at 33.7 mW (second pass on the branch part2, routed, not finished: 0.544% and 0.608%); top routed, sign-off, at the bump map: 1.30% VDD, 1.39% VSS; both levels at the specification's macro power, final databases: partition 1.30% VDD, 1.38% VSS at 57.4 mW, top 2.21% VDD, 2.33% VSS at 240.9 mW | `runs/signoff_rebuild.rst`, `runs/part_pass2_route.rst`, `runs/top_pass2.rst`, `runs/own_checks_final.rst` |
+| static IR, scan shift with random fill | as above | final databases: partition 0.20% VDD and VSS at 39.0 mW (macros counted active), top 1.50% VDD, 1.58% VSS at 163.7 mW; summed 1.71% and 1.78% | `runs/own_checks_final.rst` |
+| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 1,463, 319, 327 and 326 flops with one lockup latch; shift simulation passes through all 36 chains on the final netlists | `runs/own_checks_final.rst`, `runs/top_pass2.rst` |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,894 at synthesis, 4,175.8 um2 of cells routed; top's own 6,271 at synthesis | `runs/signoff_routed.rst`, `runs/signoff_first.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels; gate simulation passes on the partition's final netlist | `runs/signoff_routed.rst`, `make function-top` |
-| DRC, LVS, routing | clean | partition: 0 routing violations, DRC and LVS pass; top not routed (global route overflow 17, detailed routing not finished) | `runs/signoff_rebuild.rst`, `runs/top_rebuild.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (23 passed, 4 open), rebuilt and run again at cf42db3; top SIGNOFF OPEN on the first pass's clock tree database (14 passed), no run on this pass's top | `runs/signoff_rebuild.rst`, `runs/signoff_routed.rst` |
+| bench, coverage, mutants | pass | pass at both levels; gate simulation passes on both levels' final netlists, BIST at speed included | `runs/signoff_rebuild.rst`, `runs/top_pass2.rst`, `runs/own_checks_final.rst` |
+| DRC, LVS, routing | clean | partition: 0 routing violations, DRC and LVS pass; top: 0 routing violations, LVS passes, DRC fails on V6 spacing (35,567 markers in the supply via stacks) | `runs/signoff_rebuild.rst`, `runs/top_pass2.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (23 passed, 4 open) at cf42db3; top SIGNOFF FAIL (24 passed; failed: drc; open: slack, clocks, electrical, levels) at bd80088 | `runs/signoff_rebuild.rst`, `runs/top_pass2.rst` |
 
 ## Tools
 
@@ -162,12 +171,20 @@ cache folder.
   the first `clk_core` edge after `test_mode` falls; the interface says they are low whenever `test_mbist` is high.
   Neither case is simulated.
 - The eco stage's detailed routing passes over the whole partition however few nets changed (41 minutes for 554 nets).
-- The top's route stage leaves what global routing overflow remains to detailed routing, which has not finished on
-  the top yet. The first lines that open a session are repeated in the partition's route, eco and finish stages;
-  folding them would change those stages' inputs and rerun them. The finish stages' fill, checks and writing are
-  shared since this pass (`flow/common/finish.tcl`) and have run on the partition only.
-- The top's handshake inputs into the partitions miss setup at SS after the top's clock tree (-77.4 ps at
-  `mc2_feed_ready`): the partition's view and the top's input budget leave 32 ps for the top's gate and wires.
+- The top's route stage leaves what global routing overflow remains to detailed routing, and has no eco stage: it
+  stops if detailed routing leaves a violation (this pass's second build reached none after 29 iterations, its first
+  stalled at 563). The first lines that open a session are repeated in the partition's route, eco and finish stages;
+  folding them would change those stages' inputs and rerun them.
+- The top's handshake inputs into the partitions have no timing window: with the gate beside the partition's pin,
+  `mc3_feed_ready` missed setup and hold by 10.4 ps each after the top's clock tree, since the partition's view and
+  the top's input budgets leave the top's gate and wires almost nothing (`runs/top_pass2.rst`).
+- The top's flow times hold at FF in a session with both corners loaded; the sign-off, one corner a session, put the
+  input reference at FF 24 ps earlier than the clock tree stage's report and found 876 hold misses at the
+  partitions' inputs where the flow's final report showed 9. Not yet confirmed by a flow run with FF alone.
+- The top's route stage does not lift the case analysis of the test pins for its repair, as placement does, and the
+  clock muxes' select nets reach 1.2 ns of slew on the final wires (likely cause, not tested).
+- The top's scan stage stitches by location, so which APB register ends chains 2 and 3 follows the placement; the
+  crossing entry for those ends names the register families seen so far.
 - The eco legalizes its new cells around locked neighbours, so a larger repair moves them far from their nets
   (`runs/part_rebuild.rst`).
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
