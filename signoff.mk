@@ -51,5 +51,5 @@ targets-selftest: views-part finish-top
 ir-levels: ir-levels-selftest
 	$(PYTHON) scripts/ir_levels.py
 
-ir-levels-selftest: views-part finish-top ir-top
+ir-levels-selftest: views-part finish-top bumps-top
 	$(PYTHON) scripts/ir_levels.py --selftest

@@ -4,7 +4,8 @@ Own checks on the final netlists
 ``make -k own-checks`` (``signoff.mk``) at commit ``bd80088``, on the partition's final database, netlist and SPEF of
 :doc:`part_rebuild` and the top's of :doc:`top_pass2`. Each check ran its self-test first. The target ``targets``
 stopped at its self-test, and ``ir-levels`` at the top's planned-power estimate (``make ir-top``) that make runs
-ahead of it; both were then run by hand, as below.
+ahead of it; both were then run by hand, as below. ``ir-levels`` now waits only for the bump map (``make bumps-top``),
+since the estimate is no part of the sign-off.
 
 .. list-table::
    :header-rows: 1

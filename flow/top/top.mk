@@ -1,6 +1,6 @@
 TOP_STAGES = python3 flow/top/stages.py
 
-.PHONY: synth-top floorplan-top place-top ir-top scan-top cts-top route-top finish-top
+.PHONY: synth-top floorplan-top place-top bumps-top ir-top scan-top cts-top route-top finish-top
 
 synth-top:
 	$(TOP_STAGES) synth
@@ -13,9 +13,12 @@ floorplan-top:
 place-top:
 	$(TOP_STAGES) place
 
-# the bump map and its feed points follow the grid, and the sign-off reads the same points
-ir-top: place-top
+# the bump map (signoff/opb_top.power.toml) from the top's grid, which the sign-off's ir check and ir-levels read
+bumps-top: place-top
 	python3 scripts/bumps.py build/top/pdn/opb_top.def
+
+# the top's drop on its placed grid at the planned power: an estimate, apart from the sign-off
+ir-top: bumps-top
 	$(TOP_STAGES) ir
 
 scan-top:

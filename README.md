@@ -124,7 +124,7 @@ runs `signoff run` whole on each level (`build/signoff/opb_part`, `build/signoff
 `scan-shift-final`, `four-state-final`, `bist-gatesim`, `flat-timing`, `targets` and `ir-levels` (`signoff.mk`).
 With `-k` every check runs even after one has failed.
 
-Other targets: `make route-part`, `make eco-part` (hold and setup repair on the extracted wires, and reroute of the changed nets and of any routing violation), `make finish-part`, `make place-top`, `make cts-top`, `make ir-top` (the top's
+Other targets: `make route-part`, `make eco-part` (hold and setup repair on the extracted wires, and reroute of the changed nets and of any routing violation), `make finish-part`, `make place-top`, `make cts-top`, `make bumps-top` (the bump map in `signoff/opb_top.power.toml` from the top's grid), `make ir-top` (the top's
 static drop at planned power with the bump map), `make cell-counts`, and `make four-state` (with
 `NETLIST="TOP.v PART.v"` on netlists). A whole sign-off run on an earlier database names it with `-D`, for example
 `signoff run signoff/opb_part.toml -D part_final=cts`. `build/` holds every generated file and can be a link to a
