@@ -228,7 +228,9 @@ The top stacks the four partitions north to south in R0, partition 0 at the nort
 between them (4.32 um in the placed top, since the partitions snap to an 8.64 um grid of the top's rows and routing
 tracks, and a partition 194.4 um tall leaves a period of 198.72 um). A 40 um strip north of partition 0 holds the APB
 slave, sequencer, pattern table, BIST and clocking. Strips of 3.9 um on the west and east of each partition hold the
-top's port buffers. The die is 147.15 um by 830.52 um. Spine registers and clock buffers sit in the channels. The core
+top's port buffers. The die is a fixed setting at the outline goal, 147.96 um by 851.85 um. With the partitions stacked
+from the south edge, the top strip takes the remaining 61.3 um and the east strip 4.7 um. Spine registers and clock
+buffers sit in the channels. The core
 clock runs down a trunk on M7 in the centre of the die, tapped in each channel.
 
 A cell in a side strip can reach the rest of the die only along the strip, because the partition beside it blocks M1 to
@@ -323,6 +325,12 @@ Setup is met at the slow corner (0.63 V, 100 C) with 5% on-chip variation and 28
 fast corners with 8 ps. The top's port budgets are the specification's. A partition's port budgets are the top's
 budgets less the top's port buffer and the wire to the partition pin, and flat timing across the hierarchy checks the
 sum.
+
+The north pins take 300 ps, for the clock to output of the top's spine registers in the channel and their wire.
+``seq_run`` is the exception at 200 ps. It is the AND of the partition's run register and its reset synchronizer, both
+placed at the pin, which take about 140 ps at SS with the gate and the port buffer. The partition passes it through to
+the handshake outputs' gates, and with 300 ps at the north pin and 430 ps at the west pins that path had 185 ps for a
+wire across the partition; the first routed closure build missed it by 39.1 ps at SS. With 200 ps it has 285 ps.
 
 ``test_mbist`` is static in shift. While ``test_mode`` is high it changes only when ``clk_scan`` has been stopped for
 10 ns and stays stopped for 10 ns after the change, and the testbench asserts this. The top therefore times the pin from

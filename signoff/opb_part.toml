@@ -63,10 +63,16 @@ output_ns = [0.0, 0.380]
 
 # north edge, driven by and driving the top's spine registers
 [[timing.port]]
-name = ["rst_n", "seq_*", "bist_*"]
+name = ["rst_n", "seq_op_*", "seq_taken", "seq_done", "seq_error", "bist_*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+
+# the run flag, the AND of the top's run register and reset synchronizer placed at the pin
+[[timing.port]]
+name = ["seq_run"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

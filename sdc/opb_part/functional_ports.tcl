@@ -28,6 +28,11 @@ set_input_delay {*}$core -min 0 $north_inputs
 set_output_delay {*}$core -max 300 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
+# seq_run is the AND of the top's run register for this partition and its reset synchronizer, both placed at the pin,
+# so it takes one register's clock to output, the gate and the port buffer, about 140 ps at SS; its 200 ps leave the
+# feed-through from seq_run to the handshake outputs' gates 285 ps between the two edges
+set_input_delay {*}$core -max 200 [get_ports seq_run]
+
 # the scan pins get 300 ps at the top's pins plus 300 ps of buffered wire down to the farthest partition
 set_input_delay {*}$core -max 600 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
