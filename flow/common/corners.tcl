@@ -55,6 +55,23 @@ proc report_modes { stage modes wires } {
   file delete $database
 }
 
+# Extraction of the routed wires of the loaded database into a SPEF. The kit gives the cut layers' resistance only
+# in its set_layer_rc script, and the extractor reads it from the technology, so each cut layer gets it there first.
+# Extraction rewrites the wires it reads, so it runs only in a session that writes no database after it.
+proc extract_routed { spef } {
+  set tech [ord::get_db_tech]
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $handle] \n] {
+    if { [regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms] } {
+      [$tech findLayer $layer] setResistance [expr { 1000.0 * $kohms }]
+    }
+  }
+  close $handle
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+
 # one mode at one corner, in a session of its own
 proc time_mode { corner mode database wires tree_built result } {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -65,11 +82,15 @@ proc time_mode { corner mode database wires tree_built result } {
   read_db $database
   source $::env(PLATFORM_DIR)/setRC.tcl
 
-  # routed wires are extracted ahead of the SDC, as the sign-off does, so that the port budgets' reference register
-  # is chosen on them
+  # Routed wires are extracted and read back ahead of the SDC, as the sign-off reads its SPEF, so that the port
+  # budgets' reference register is chosen on them. extract_parasitics alone annotates nothing to the timer: the route
+  # stage's tables of the first closure build were timed on pin loads only (func SS setup +73.9 ps where the sign-off
+  # read -12.4 ps).
   if { $wires eq "extracted" } {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $result].spef
+    extract_routed $spef
+    read_spef $spef
+    file delete $spef
   }
   set ::clock_tree_built $tree_built
   read_sdc $::env(FLOW_ROOT)/[file dirname $::env(SDC)]/$mode.sdc
