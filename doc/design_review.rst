@@ -415,7 +415,11 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - Hold at FF -45.4 ps on 876 partition inputs at sign-off where the flow read -1.1 ps; the partition's eco read
        +8.1 ps setup where the sign-off read -12.5 ps.
      - The flow times as the sign-off does (one corner a session for the reports, the partition's views written one
-       corner a session); each routed run's record has a table of WNS by mode and corner, flow against sign-off.
+       corner a session, the SDC read after the wires); each routed run's record has a table of WNS by mode and
+       corner, flow against sign-off. On the first routed closure build the route stage's tables still read func SS
+       setup +73.9 ps against the sign-off's -12.4 ps, because extraction alone annotates nothing to the timer and the
+       tables were timed on pin loads; the extracted wires are now written to a SPEF and read back, as the sign-off
+       reads its own.
      - The routed runs' records.
    * - C-10
      - medium
@@ -448,3 +452,23 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - IR at the new shares: the partition read 1.30%/1.38% and the top 2.21%/2.33% at the specification's macro power.
      - The partition's channel straps; the top's mesh sized from the current per bump and strap.
      - ``ir`` at both levels and ``scripts/ir_levels.py`` in both cases.
+   * - C-16
+     - medium
+     - On the first routed closure build, setup at SS -39.1 ps from ``seq_run`` to ``simd_wb_valid``: the new pin
+       passes through the partition to the handshake outputs' gates, which left 185 ps between a 300 ps north budget
+       and the 430 ps west output budget for a wire across the partition.
+     - ``seq_run`` gets its own budget of 200 ps, since the top places its run register and reset synchronizer at the
+       pin (specification, Timing budgets).
+     - The partition's ``slack``; the top's ``slack`` and flat timing on the pin.
+   * - C-17
+     - low
+     - Clock slew at TT 106.6 ps against 60 ps on one register behind a clock gate in the partition; that gate's leaf
+       clusters spanned up to 62 um at the tree's stock cluster size.
+     - Leaf clusters at most 30 um across.
+     - The partition's ``clocks``.
+   * - C-18
+     - low
+     - 19 pins over 0.32 ns after routing in the partition, most on the BIST mux's write-data registers beside the
+       macro columns, where the placed estimates had none.
+     - Slew repaired with the tree's 20% margin at the route stage and again on the extracted wires in the eco.
+     - The partition's ``electrical``.

@@ -10,6 +10,9 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFER_DISTANCE_UM = 40
 export CTS_WIRE_LAYER = M5
 export CTS_MACRO_CLOCK_PIN = clk
+# Leaf clusters at most 30 um across. At the stock 50 um the clock gates' leaves spanned up to 62 um (half perimeter)
+# on the first closure build, and one of them reached 106.6 ps of slew at TT against 60 ps at the sign-off.
+export CTS_CLUSTER_DIAMETER_UM = 30
 # Each macro is clocked the lead ahead of the earliest register that drives it at the fast corner, and a macro that
 # lands further than the tolerance from that target stops the stage.
 export CTS_MACRO_LEAD_PS = 15
@@ -37,6 +40,8 @@ export ROUTE_ITERATIONS = 64
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_ROUTE_ROUNDS = 3
+export ECO_SLEW_MARGIN_PCT = 20
+export ECO_SETUP_BUFFERING = 1
 
 # final layout
 export FINAL_FILL_CELLS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

@@ -62,6 +62,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # registers stay within their window.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_enable \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE_UM) -repair_clock_nets -no_obstruction_aware
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

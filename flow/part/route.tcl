@@ -25,7 +25,9 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/setup_before_repair.rpt
 puts [format "route: at global route before repair, setup %.1f ps, hold %.1f ps" \
   [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }]]
-repair_design
+# slew with the tree's margin: at the first closure build's sign-off 19 pins were over the limit after routing, where
+# the placed estimates had none
+repair_design -slew_margin $::env(CTS_SLEW_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
