@@ -158,19 +158,20 @@ capture. The shift phases are 2.5 ns apart so that the four partitions' shift ed
 The phases have 50% duty, so a lockup latch on the launching phase stays closed for 2.5 ns past the next phase's edge,
 which is the hold margin of a chain crossing.
 
-Scan flops replace every functional flop except the reset synchronizers, the clock divider and the scan enable
-registers. The scan enable of each group comes from a register on its own phase, so the ``scan_en`` pin needs to reach
+Scan flops replace every functional flop except the reset synchronizers, the clock divider, the scan enable
+registers and the APB side's crossing synchronizers, which have an asynchronous set or reset that no scan flop of the
+kit has. The scan enable of each group comes from a register on its own phase, so the ``scan_en`` pin needs to reach
 only four registers between phase 3's edge and phase 0's edge (1.5 ns budget), and each group's enable tree has a whole
 shift cycle.
 
-The top has four chains, from ``scan_in[32 + k]`` to ``scan_out[32 + k]``. Chain k starts in register group k and
-may run on only into group k + 1, through a ``DLLx1_ASAP7_75t_R`` lockup latch on the clock of the last flop before
-it. Group 0 can therefore share no flop with another chain, and its size sets the longest chain. The APB registers,
-which are in group 3 but placed in the top strip, are the only flops that move between chains, so that a chain that
-leaves its own group still ends near its ``scan_out`` pin on the north edge. Within a group a chain runs back and forth
-across bands of 4 um from the north. No chain ends on the first stage of a synchronizer. The flow writes the chains
-(``chain <k> <scan_in> <scan_out> <flops>``, then one cell a line, a lockup latch as ``# lockup latch <name>``) at the
-scan stage and traces them again from the final netlist. In the current netlist they are:
+The top has four chains, from ``scan_in[32 + k]`` to ``scan_out[32 + k]``. Every chain starts in register group 0 and
+takes a quarter of each group's flops, crossing from group 0 to 1 to 2 to 3 through a ``DLLx1_ASAP7_75t_R`` lockup
+latch on the clock of the last flop before each crossing, so the chains balance whatever the groups' sizes. The APB
+registers, which are in group 3 but placed in the top strip, end each chain near its ``scan_out`` pin on the north
+edge. Within a group a chain runs back and forth across bands of 4 um from the north. No chain ends on the first stage
+of a synchronizer. The flow writes the chains (``chain <k> <scan_in> <scan_out> <flops>``, then one cell a line, a
+lockup latch as ``# lockup latch <name>``) at the scan stage and traces them again from the final netlist. On the
+closure's development build through the tree (runs/closure_top_cts.rst) they are:
 
 .. list-table::
    :header-rows: 1
@@ -180,21 +181,21 @@ scan stage and traces them again from the final netlist. In the current netlist 
      - flops
      - lockup latches
    * - 0
-     - 0
-     - 1,463
-     - 0
-   * - 1
-     - 1
-     - 319
-     - 0
-   * - 2
-     - 2, then APB registers of group 3
-     - 327
-     - 1
-   * - 3
+     - 0, 1, 2, 3
+     - 609
      - 3
-     - 326
-     - 0
+   * - 1
+     - 0, 1, 2, 3
+     - 609
+     - 3
+   * - 2
+     - 0, 1, 2, 3
+     - 609
+     - 3
+   * - 3
+     - 0, 1, 2, 3
+     - 608
+     - 3
 
 Floorplan
 ---------
@@ -231,7 +232,7 @@ slave, sequencer, pattern table, BIST and clocking. Strips of 3.9 um on the west
 top's port buffers. The die is a fixed setting at the outline goal, 147.96 um by 851.85 um. With the partitions stacked
 from the south edge, the top strip takes the remaining 61.3 um and the east strip 4.7 um. Spine registers and clock
 buffers sit in the channels. The core
-clock runs down a trunk on M7 in the centre of the die, tapped in each channel.
+clock is forked into equal branches in the east side strip and tapped in each channel.
 
 A cell in a side strip can reach the rest of the die only along the strip, because the partition beside it blocks M1 to
 M6. The strips therefore hold the port buffers, the four reset synchronizers and the gates on the handshake ports, which
@@ -242,9 +243,10 @@ rise to M7 over the partition. A wire between neighbouring channels runs 198.72 
 can stand, so the longest wire that placement leaves unbuffered is 240 um, near the resizer's own repeater spacing of
 238 um on the top's layers.
 
-The trunk has one ``BUFx12f`` in each channel on the die's centre line. Each drives the next channel's buffer and the
-two clock muxes of its channel, partition k's and register group k's, which sit above the partition's clock pin. A wire
-between channels crosses a partition and is routed on M7. Each shift phase runs beside the trunk from the divider in the
+The core clock enters at a port buffer and is forked in the east side strip into equal branches: from the middle of
+partition 1, the stack's middle, to the middles of partitions 0 and 2, then to a tap at each channel's east end. Each
+tap drives the two clock muxes of its channel, partition k's and register group k's, which sit above the partition's
+clock pin. A wire between channels crosses a partition and is routed on M7. Each shift phase runs from the divider in the
 top strip to its channel, with a buffer in each channel that it passes. Below each group's mux and each clock gate a
 buffered tree reaches the registers, and each group's registers are placed in its own channel (group 0 and the APB
 registers in the top strip), so that the tree spans one channel. In each channel the partition's clock pin, plus the
