@@ -37,6 +37,7 @@ include flow/part/backend.mk
 include flow/top/top.mk
 include verify.mk
 include signoff.mk
+include handoff.mk
 
 check-floorplan: place-part
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_ARGS)
