@@ -1,18 +1,35 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 source $::env(FLOW_ROOT)/flow/common/corners.tcl
 
-# setup at the slow corner, hold at both
-read_corner_libraries
-read_db $::env(UPSTREAM)
-set ::clock_tree_built 1
-read_constraints
+# setup at the slow corner, hold at both; the top's eco script opens the top with its partitions' views and then
+# sources this one
+if { $::env(LEVEL) eq "part" } {
+  read_corner_libraries
+  read_db $::env(UPSTREAM)
+  set ::clock_tree_built 1
+  read_constraints
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
 set reports $::env(STAGE_DIR)
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+
+# Layers. At the top the global router's range ends on an empty layer above the top routing layer, as in the top's
+# route stage, so that the top layer stays open over the partitions; detailed routing stops below it.
+set detailed_layers [list -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)]
+set global_layers $detailed_layers
+set global_options {}
+if { $::env(LEVEL) eq "top" } {
+  set global_layers [list -signal [lindex [split $::env(ROUTE_LAYERS) -] 0]-$::env(ROUTE_EMPTY_LAYER) \
+    -clock [lindex [split $::env(ROUTE_CLOCK_LAYERS) -] 0]-$::env(ROUTE_EMPTY_LAYER)]
+  set global_options [list -allow_congestion -congestion_iterations $::env(ROUTE_GLOBAL_ITERATIONS)]
+}
+set_routing_layers {*}$global_layers
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+if { $::env(LEVEL) eq "top" } {
+  set_global_routing_layer_adjustment $::env(ROUTE_EMPTY_LAYER) 1.0
 }
 
 # Extraction rewrites the wires it reads (the router's patches are lost), and the router then sees violations on
@@ -20,10 +37,9 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 proc extract_wires { odb spef } {
   set script $::env(STAGE_DIR)/extract.tcl
   set handle [open $script w]
+  puts $handle "source $::env(FLOW_ROOT)/flow/common/corners.tcl"
   puts $handle "read_db $odb"
-  puts $handle "define_process_corner -ext_model_index 0 X"
-  puts $handle "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
-  puts $handle "write_spef $spef"
+  puts $handle "extract_routed $spef"
   close $handle
   set log [file rootname $spef].log
   exec openroad -exit -no_init -no_splash -threads $::env(THREADS) -log $log $script >& /dev/null
@@ -84,6 +100,50 @@ proc violation_nets { report } {
   return [dict keys $nets]
 }
 
+# Detailed route of the nets without wires, in single steps. Stock detailed_route, with some nets routed, walks every
+# clip of the die three times, the first two at full cost, however few nets changed. Here the first step walks the die
+# once routing only the nets without wires, with marker costs and eight maze passes from the start, and the second
+# walks it once more to repair at stock cost, shifted by half a clip; the stock repair steps follow only if violations
+# remain, each cost level over the clip's seven offsets, with every net of a violation's clip ripped up between levels.
+# The two walks use clips of 14 gcells, twice the stock size. The router holds a quarter of the die's clips at a time,
+# and at 7 gcells the partition's first walk passed 15 GB at a fifth of the way, whatever the thread count; at 14 it
+# peaked at 6.6 GB, and the two walks took 57 and 38 minutes of processor time for 554 changed nets, against 233 for
+# stock detailed_route.
+proc route_nets_without_wires { round } {
+  detailed_route -single_step_dr -output_drc $::env(STAGE_DIR)/eco_drc_$round.rpt \
+    -output_maze $::env(STAGE_DIR)/maze_$round.log -verbose 1
+  drt::step_dr 14 0 8 8 32 8 0.95 3 1
+  drt::step_dr 14 -7 8 8 32 16 0.95 0 0
+  set steps 2
+  foreach {maze drc marker fixed decay clip} {
+     8  1  1   2 0.95  0
+     8  2  1   3 0.95  7
+     8  4  1  10 0.95  5
+     8  8  2  50 0.95  3
+     8 16  4  50 0.95  3
+    16 16  4 100 0.99  3
+    32 32  8 100 0.999 3
+    64 64 16 100 0.999 0
+  } {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      if { [drt::detailed_route_num_drvs] == 0 || $steps >= $::env(ROUTE_ITERATIONS) } {
+        break
+      }
+      drt::step_dr 7 $offset $maze [expr { 8 * $drc }] [expr { 32 * $marker }] [expr { 8 * $fixed }] $decay 0 0
+      incr steps
+    }
+    if { [drt::detailed_route_num_drvs] == 0 || $steps >= $::env(ROUTE_ITERATIONS) } {
+      break
+    }
+    if { $clip > 0 } {
+      drt::step_dr $clip -2 8 8 32 [expr { 8 * $fixed }] $decay 1 0
+      incr steps
+    }
+  }
+  drt::step_end
+  return $steps
+}
+
 proc reroute { names round } {
   set block [ord::get_db_block]
   foreach name $names {
@@ -93,10 +153,15 @@ proc reroute { names round } {
     }
   }
   puts "eco: round $round reroutes [llength $names] nets"
-  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_$round.rpt
-  detailed_route -output_drc $::env(STAGE_DIR)/eco_drc_$round.rpt -output_maze $::env(STAGE_DIR)/maze_$round.log \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  return [drt::detailed_route_num_drvs]
+  set started [clock seconds]
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_$round.rpt {*}$::global_options
+  set_routing_layers {*}$::detailed_layers
+  set steps [route_nets_without_wires $round]
+  set_routing_layers {*}$::global_layers
+  set violations [drt::detailed_route_num_drvs]
+  puts [format "eco: round %d routed in %.1f min, %d steps, %d violations" $round \
+    [expr { ([clock seconds] - $started) / 60.0 }] $steps $violations]
+  return $violations
 }
 
 # timing on the routed wires
@@ -126,7 +191,15 @@ if { $missed || [llength $drc_nets] > 0 } {
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+    # Slew first, where a level asks for it, with a margin for the wires still to be routed. At the top, setup repair
+    # sizes and swaps cells only: rebuffering builds a net's tree from its global route, which the session has only
+    # from the guides in the database, and there it stopped with RSZ-0074 on a net whose guides reached one of its four
+    # pins. The partition buffers too, since its long fanout nets (the feed data's hold enable) need it.
+    if { $::env(ECO_SLEW_MARGIN_PCT) > 0 } {
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+    }
+    set buffering [expr { $::env(ECO_SETUP_BUFFERING) ? {} : {-skip_buffering} }]
+    repair_timing -setup {*}$buffering -setup_margin $::env(ECO_SETUP_MARGIN_PS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
     # Only new and resized cells may move: a neighbour moved under the routed wires of other nets shorts them all.
@@ -138,6 +211,9 @@ if { $missed || [llength $drc_nets] > 0 } {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
+    }
+    if { $::env(LEVEL) eq "top" } {
+      puts "eco: [clear_strips $residents] cells moved out of the side strips"
     }
     detailed_placement
     foreach inst $locked {

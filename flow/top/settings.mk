@@ -150,6 +150,9 @@ export ROUTE_TEST_PORTS = $(PLACE_TEST_PORTS)
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_ROUTE_ROUNDS = 3
+# sizing only, with no slew repair: buffering stopped with RSZ-0074 on a net whose guides reached one of its pins
+export ECO_SLEW_MARGIN_PCT = 0
+export ECO_SETUP_BUFFERING = 0
 
 # final layout
 export FINISH_FILL_CELLS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

@@ -36,12 +36,18 @@ flow.STAGES["top"] = [
     flow.Stage("route", "openroad", "flow/top/route.tcl", upstream="cts",
                reads=("ROUTE_", "CTS_", "SDC", "PART_", "PLACE_MAX_SLEW_PS", "SYNTH_DONT_USE"), output="route/opb_top.odb",
                timeout=10800),
-    flow.Stage("finish", "openroad", "flow/top/finish.tcl", upstream="route",
+    flow.Stage("eco", "openroad", "flow/top/eco.tcl", upstream="route",
+               reads=("ECO_", "ROUTE_", "CTS_", "SDC", "PART_", "PLACE_MAX_SLEW_PS", "SYNTH_DONT_USE"), output="eco/opb_top.odb",
+               timeout=10800),
+    flow.Stage("finish", "openroad", "flow/top/finish.tcl", upstream="eco",
                reads=("FINISH_", "CTS_", "SCAN_", "SDC", "PART_", "FLOORPLAN_PART_MASTER"), output="finish/opb_top.odb"),
+    # the top's own views for the hand-off: its abstract LEF and a timing model at each corner, from the final database
+    flow.Stage("views_top", "openroad", "flow/top/views_top.tcl", upstream="finish",
+               reads=("SDC", "PART_", "CTS_CORNERS"), output="views_top/opb_top.lef"),
 ]
 
 # stages that time every corner, each with the partition's view at that corner
-CORNER_STAGES = ("scan", "cts", "route", "finish")
+CORNER_STAGES = ("scan", "cts", "route", "eco", "finish")
 
 # files named by settings, whose content the runner would not otherwise see
 FILES = {
@@ -53,7 +59,9 @@ FILES = {
     "scan": ("PART_LEF",),
     "cts": ("PART_LEF",),
     "route": ("PART_LEF",),
+    "eco": ("PART_LEF",),
     "finish": ("PART_LEF", "FINISH_PART_GDS"),
+    "views_top": ("PART_LEF",),
 }
 runner_inputs = flow.stage_inputs
 
@@ -79,6 +87,22 @@ def stage_inputs(stage, settings, build, files):
 
 
 flow.stage_inputs = stage_inputs
+
+
+def views_top_inputs(stage, settings, build, files):
+    """The top's views read the partition's view at each of their corners, which are the views stage's own
+    (flow/top/views_top.tcl), so every view in PARTITION_VIEWS counts; the script stops on a corner with none."""
+    inputs = stage_inputs(stage, settings, build, files)
+    if stage.name == "views_top":
+        views = sorted((ROOT / settings["PARTITION_VIEWS"]).glob("opb_part_*.lib"))
+        if not views:
+            raise SystemExit(f"flow: views_top needs the partition's views in {settings['PARTITION_VIEWS']}")
+        for view in views:
+            inputs[flow.label(view)] = flow.digest(view)
+    return inputs
+
+
+flow.stage_inputs = views_top_inputs
 
 # the drop analysis branches off placement, so the runner, which takes every stage listed up to the one asked for,
 # skips it on the way to the later stages

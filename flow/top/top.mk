@@ -1,6 +1,6 @@
 TOP_STAGES = python3 flow/top/stages.py
 
-.PHONY: synth-top floorplan-top place-top bumps-top ir-top scan-top cts-top route-top finish-top
+.PHONY: synth-top floorplan-top place-top bumps-top ir-top scan-top cts-top route-top eco-top finish-top views-top
 
 synth-top:
 	$(TOP_STAGES) synth
@@ -30,5 +30,12 @@ cts-top:
 route-top:
 	$(TOP_STAGES) route $(FLOW_ARGS)
 
+eco-top:
+	$(TOP_STAGES) eco $(FLOW_ARGS)
+
 finish-top:
 	$(TOP_STAGES) finish $(FLOW_ARGS)
+
+# the top's own abstract LEF and Liberty at SS, TT and FF, from the final database, for the hand-off
+views-top:
+	$(TOP_STAGES) views_top $(FLOW_ARGS)
