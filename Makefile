@@ -14,7 +14,7 @@ all: views-part check-floorplan
 
 # the test command: function checks at both levels, own checks, the partition through placement, early sign-off
 ci: function-part function-top model-test four-state four-state-selftest scan-shift-selftest
-ci: check-floorplan check-floorplan-selftest early-part early-top
+ci: check-floorplan check-floorplan-selftest early-part early-top handoff-selftest
 
 # partition
 synth-part:

@@ -174,16 +174,26 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 set drc_nets [violation_nets [file dirname $::env(UPSTREAM)]/route_drc.rpt]
 puts "eco: [llength $drc_nets] nets in the router's violations"
 
-# repair on the extracted wires, then reroute every net that the repair changed or moved
-set missed 0
-dict for {corner pair} $slacks {
-  if { [lindex $pair 0] < 0 || [lindex $pair 1] < 0 } {
-    set missed 1
+proc missed { slacks } {
+  dict for {corner pair} $slacks {
+    if { [lindex $pair 0] < 0 || [lindex $pair 1] < 0 } {
+      return 1
+    }
   }
+  return 0
 }
-set round 1
-set violations 0
-if { $missed || [llength $drc_nets] > 0 } {
+
+# Repair on the extracted wires, reroute every net that the repair changed or moved, and extract again. A net that the
+# repair creates has no parasitics until it is routed, so the repair sees it light; the next pass repairs what that
+# left.
+set round 0
+set pass 1
+while { 1 } {
+  set missed [missed $slacks]
+  if { !$missed && [llength $drc_nets] == 0 } {
+    break
+  }
+  incr round
   global_route -start_incremental
   if { $missed } {
     set before [net_signatures]
@@ -193,8 +203,8 @@ if { $missed || [llength $drc_nets] > 0 } {
     }
     # Slew first, where a level asks for it, with a margin for the wires still to be routed. At the top, setup repair
     # sizes and swaps cells only: rebuffering builds a net's tree from its global route, which the session has only
-    # from the guides in the database, and there it stopped with RSZ-0074 on a net whose guides reached one of its four
-    # pins. The partition buffers too, since its long fanout nets (the feed data's hold enable) need it.
+    # from the guides in the database, and there it stopped with RSZ-0074 on a net whose guides reached one of its
+    # four pins. The partition buffers too, since its long fanout nets (the feed data's hold enable) need it.
     if { $::env(ECO_SLEW_MARGIN_PCT) > 0 } {
       repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
     }
@@ -228,37 +238,44 @@ if { $missed || [llength $drc_nets] > 0 } {
         lappend changed $name
       }
     }
-    puts "eco: the repair changed [llength $changed] nets"
+    puts "eco: pass $pass, the repair changed [llength $changed] nets"
     set drc_nets [lsort -unique [concat $drc_nets $changed]]
   }
   set violations [reroute $drc_nets $round]
-}
 
-# rounds on the nets of what is left
-while { $violations > 0 && $round < $::env(ECO_ROUTE_ROUNDS) } {
-  set nets [violation_nets $reports/eco_drc_$round.rpt]
-  incr round
-  if { [llength $nets] == 0 } {
+  # rounds on the nets of what is left
+  set first $round
+  while { $violations > 0 && $round - $first + 1 < $::env(ECO_ROUTE_ROUNDS) } {
+    set nets [violation_nets $reports/eco_drc_$round.rpt]
+    incr round
+    if { [llength $nets] == 0 } {
+      break
+    }
+    global_route -start_incremental
+    set violations [reroute $nets $round]
+  }
+  global_connect
+  if { $violations > 0 } {
+    write_db [file rootname $::env(STAGE_OUTPUT)].violations.odb
+    error "$violations routing violations after round $round, see $reports/eco_drc_$round.rpt"
+  }
+  set drc_nets {}
+
+  # timing after the pass
+  write_db $::env(STAGE_OUTPUT)
+  extract_wires $::env(STAGE_OUTPUT) $reports/eco_$pass.spef
+  set slacks [worst_slacks "after pass $pass"]
+  if { $pass >= $::env(ECO_TIMING_PASSES) } {
     break
   }
-  global_route -start_incremental
-  set violations [reroute $nets $round]
+  incr pass
 }
-global_connect
 if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
   error "antenna violations, see $reports/antenna.rpt"
 }
-if { $violations > 0 } {
-  write_db [file rootname $::env(STAGE_OUTPUT)].violations.odb
-  error "$violations routing violations after $round rounds, see $reports/eco_drc_$round.rpt"
-}
 puts "eco: no routing violations after $round rounds"
-
 write_db $::env(STAGE_OUTPUT)
 
-# timing after the rounds
-extract_wires $::env(STAGE_OUTPUT) $reports/eco.spef
-worst_slacks "after the eco"
 foreach corner $::env(CTS_CORNERS) {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_$corner.rpt

@@ -37,9 +37,11 @@ export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0
 export ROUTE_ITERATIONS = 64
 
 # repair on the extracted wires and reroute of the router's last violations
-export ECO_SETUP_MARGIN_PS = 5
+export ECO_SETUP_MARGIN_PS = 10
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_ROUTE_ROUNDS = 3
+# a second pass repairs what the first left on the nets that it created, which had no wires while it timed them
+export ECO_TIMING_PASSES = 2
 export ECO_SLEW_MARGIN_PCT = 20
 export ECO_SETUP_BUFFERING = 1
 
