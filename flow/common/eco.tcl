@@ -212,12 +212,37 @@ while { 1 } {
     repair_timing -setup {*}$buffering -setup_margin $::env(ECO_SETUP_MARGIN_PS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
-    # Only new and resized cells may move: a neighbour moved under the routed wires of other nets shorts them all.
+    # Only new and resized cells and their near neighbours may move: a cell moved under the routed wires of other nets
+    # shorts them all, and every moved cell's nets are rerouted. With every unchanged cell locked, three wire buffers
+    # of the slew repair found no room among the macro columns (DPL-0036).
+    set radius [expr { round($::env(ECO_FREE_RADIUS_UM) * [$block getDbUnitsPerMicron]) }]
+    set near {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+        lassign [$inst getLocation] x y
+        dict set near [expr { $x / $radius }],[expr { $y / $radius }] 1
+      }
+    }
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-           && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
+           || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set column [expr { $x / $radius }]
+      set row [expr { $y / $radius }]
+      set free 0
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          if { [dict exists $near [expr { $column + $dx }],[expr { $row + $dy }]] } {
+            set free 1
+          }
+        }
+      }
+      if { !$free } {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }

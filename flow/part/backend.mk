@@ -38,8 +38,11 @@ export ROUTE_ITERATIONS = 64
 
 # repair on the extracted wires and reroute of the router's last violations
 export ECO_SETUP_MARGIN_PS = 10
-export ECO_HOLD_MARGIN_PS = 10
+# The eco's session loads both corners, where fast-corner hold reads about 8 ps better than at the sign-off (-8.1
+# against -16.3 ps on the routed closure build), so the margin is the tree's.
+export ECO_HOLD_MARGIN_PS = 20
 export ECO_ROUTE_ROUNDS = 3
+export ECO_FREE_RADIUS_UM = 5
 # a second pass repairs what the first left on the nets that it created, which had no wires while it timed them
 export ECO_TIMING_PASSES = 2
 export ECO_SLEW_MARGIN_PCT = 20

@@ -150,6 +150,7 @@ export ROUTE_TEST_PORTS = $(PLACE_TEST_PORTS)
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_ROUTE_ROUNDS = 3
+export ECO_FREE_RADIUS_UM = 5
 # a second pass repairs what the first left on the nets that it created, which had no wires while it timed them
 export ECO_TIMING_PASSES = 2
 # sizing only, with no slew repair: buffering stopped with RSZ-0074 on a net whose guides reached one of its pins
