@@ -215,19 +215,22 @@ while { 1 } {
     # Only new and resized cells and their near neighbours may move: a cell moved under the routed wires of other nets
     # shorts them all, and every moved cell's nets are rerouted. With every unchanged cell locked, three wire buffers
     # of the slew repair found no room among the macro columns (DPL-0036).
+    # A radius of 0 frees every cell, as legalization at the route stage does.
     set radius [expr { round($::env(ECO_FREE_RADIUS_UM) * [$block getDbUnitsPerMicron]) }]
     set near {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
         lassign [$inst getLocation] x y
-        dict set near [expr { $x / $radius }],[expr { $y / $radius }] 1
+        if { $radius > 0 } {
+          dict set near [expr { $x / $radius }],[expr { $y / $radius }] 1
+        }
       }
     }
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
+      if { $radius == 0 || [$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
            || [dict get $masters $name] ne [[$inst getMaster] getName] } {
         continue
       }

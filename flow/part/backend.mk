@@ -42,7 +42,9 @@ export ECO_SETUP_MARGIN_PS = 10
 # against -16.3 ps on the routed closure build), so the margin is the tree's.
 export ECO_HOLD_MARGIN_PS = 20
 export ECO_ROUTE_ROUNDS = 3
-export ECO_FREE_RADIUS_UM = 5
+# Every cell is free for legalization: with the cells more than 5 um from a new or resized one locked, a flop beside
+# the macro columns found no room among 259 new hold buffers (DPL-0036 on the rebuilt closure partition).
+export ECO_FREE_RADIUS_UM = 0
 # a second pass repairs what the first left on the nets that it created, which had no wires while it timed them
 export ECO_TIMING_PASSES = 2
 export ECO_SLEW_MARGIN_PCT = 20
