@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 source $::env(FLOW_ROOT)/flow/common/corners.tcl
+source $::env(FLOW_ROOT)/flow/common/macro_clock.tcl
 
 # setup at the slow corner, hold at both; the top's eco script opens the top with its partitions' views and then
 # sources this one
@@ -186,31 +187,43 @@ proc missed { slacks } {
 # Repair on the extracted wires, reroute every net that the repair changed or moved, and extract again. A net that the
 # repair creates has no parasitics until it is routed, so the repair sees it light; the next pass repairs what that
 # left.
+# The first pass also mends the tree on the routed wires where a level asks for it: registers hung on branch nets, and
+# port registers clocked earlier than the window, which the tree's placement estimates do not show.
 set round 0
 set pass 1
+set clock_repair [expr { $::env(ECO_PORT_WINDOW_PS) > 0 }]
 while { 1 } {
   set missed [missed $slacks]
-  if { !$missed && [llength $drc_nets] == 0 } {
+  if { !$missed && !$clock_repair && [llength $drc_nets] == 0 } {
     break
   }
   incr round
   global_route -start_incremental
-  if { $missed } {
+  if { $missed || $clock_repair } {
     set before [net_signatures]
     set masters {}
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    if { $clock_repair } {
+      set clock_repair 0
+      set edits [buffer_branch_registers [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_BUFFER)] eco_register]
+      incr edits [delay_early_port_registers [lindex $::env(CTS_CORNERS) 0] $::env(ECO_PORT_WINDOW_PS) \
+        [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_BUFFER)] eco_port]
+      puts "eco: $edits clock buffers inserted"
+    }
     # Slew first, where a level asks for it, with a margin for the wires still to be routed. At the top, setup repair
     # sizes and swaps cells only: rebuffering builds a net's tree from its global route, which the session has only
     # from the guides in the database, and there it stopped with RSZ-0074 on a net whose guides reached one of its
     # four pins. The partition buffers too, since its long fanout nets (the feed data's hold enable) need it.
-    if { $::env(ECO_SLEW_MARGIN_PCT) > 0 } {
+    if { $missed && $::env(ECO_SLEW_MARGIN_PCT) > 0 } {
       repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
     }
-    set buffering [expr { $::env(ECO_SETUP_BUFFERING) ? {} : {-skip_buffering} }]
-    repair_timing -setup {*}$buffering -setup_margin $::env(ECO_SETUP_MARGIN_PS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+    if { $missed } {
+      set buffering [expr { $::env(ECO_SETUP_BUFFERING) ? {} : {-skip_buffering} }]
+      repair_timing -setup {*}$buffering -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+    }
 
     # Only new and resized cells and their near neighbours may move: a cell moved under the routed wires of other nets
     # shorts them all, and every moved cell's nets are rerouted. With every unchanged cell locked, three wire buffers
@@ -268,6 +281,10 @@ while { 1 } {
     }
     puts "eco: pass $pass, the repair changed [llength $changed] nets"
     set drc_nets [lsort -unique [concat $drc_nets $changed]]
+  }
+  if { [llength $drc_nets] == 0 } {
+    global_route -end_incremental {*}$global_options
+    break
   }
   set violations [reroute $drc_nets $round]
 

@@ -75,3 +75,92 @@ proc hang_macro { inst taps corner { reference mean } { tolerance "" } } {
       $tolerance]
   }
 }
+
+# Registers on paths from the input ports or to the output ports that func and mbist time, as the sign-off's clocks
+# check finds them, by instance name.
+proc port_registers {} {
+  set ports [get_ports -filter "direction != inout" {simd_* mc_* seq_* bist_* rst_n}]
+  set names {}
+  foreach pin [get_fanout -from [get_ports -filter "direction == input" $ports] -endpoints_only -flat] {
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [get_ports -filter "direction == output" $ports] -startpoints_only -flat] {
+    if { ![$pin is_top_level_port] } {
+      dict set names [get_full_name [$pin instance]] 1
+    }
+  }
+  return $names
+}
+
+# a buffer of the given master between a clock net and some of its register clock pins, at their centre
+proc insert_clock_buffer { net iterms master name } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set leaf [odb::dbNet_create $block ${name}_net]
+  $leaf setSigType CLOCK
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  $buffer setLocation [expr { round([mean $xs]) }] [expr { round([mean $ys]) }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+}
+
+# A register that the tree hangs on a branch net, above the leaves, sits at the end of that branch's long wire: two did
+# at the rebuilt closure partition and reached 110.9 ps of clock slew at TT against 60 ps. Each gets a leaf buffer of
+# its own beside it.
+proc buffer_branch_registers { master prefix } {
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set clock_pin [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$clock_pin getNet]
+    if { $net eq "NULL" || [string match *leaf* [$net getName]] } {
+      continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] { if { ![$iterm isOutputSignal] } continue; set iterm }] 0]
+    if { $driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+      continue
+    }
+    puts "clock: [get_full_name $pin] on the branch net [$net getName] gets a leaf buffer of its own"
+    insert_clock_buffer $net [list $clock_pin] $master ${prefix}_leaf_$count
+    incr count
+  }
+  return $count
+}
+
+# Port registers clocked earlier than the window before the mean of every register at a corner get a delay buffer
+# between their leaf and their clock pins, one for each leaf net.
+proc delay_early_port_registers { corner window master prefix } {
+  set ports [port_registers]
+  set count 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    set average [mean $times]
+    set early {}
+    dict for {pin corners} $pins {
+      set offset [expr { 1e12 * ([dict get $corners $corner] - $average) }]
+      if { $offset < -$window && [dict exists $ports [get_full_name [$pin instance]]] } {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    dict for {name iterms} $early {
+      puts "clock: [llength $iterms] port registers on $name more than $window ps before the mean at $corner get a delay buffer"
+      insert_clock_buffer [[ord::get_db_block] findNet $name] $iterms $master ${prefix}_delay_$count
+      incr count
+    }
+  }
+  return $count
+}

@@ -7,6 +7,7 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_CORNERS = SS FF
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_BUFFER_DISTANCE_UM = 40
 export CTS_WIRE_LAYER = M5
 export CTS_MACRO_CLOCK_PIN = clk
@@ -39,12 +40,19 @@ export ROUTE_ITERATIONS = 64
 # repair on the extracted wires and reroute of the router's last violations
 export ECO_SETUP_MARGIN_PS = 10
 # The eco's session loads both corners, where fast-corner hold reads about 8 ps better than at the sign-off (-8.1
-# against -16.3 ps on the routed closure build), so the margin is the tree's.
-export ECO_HOLD_MARGIN_PS = 20
+# against -16.3 ps on the rebuilt closure partition), so the margin covers that and little more: at 20 ps it inserted
+# 259 hold buffers, mostly on the scan inputs at the west edge.
+export ECO_HOLD_MARGIN_PS = 12
 export ECO_ROUTE_ROUNDS = 3
-# Every cell is free for legalization: with the cells more than 5 um from a new or resized one locked, a flop beside
-# the macro columns found no room among 259 new hold buffers (DPL-0036 on the rebuilt closure partition).
-export ECO_FREE_RADIUS_UM = 0
+# the tree mended on the routed wires, with the port registers' window of the tree (0 leaves the tree as it is)
+export ECO_PORT_WINDOW_PS = 40
+export ECO_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export ECO_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+# Cells within 10 um of a new or resized one are free for legalization and the rest locked. With every unchanged cell
+# locked, three wire buffers of the slew repair found no room beside the macro columns (DPL-0036), and at 5 um a flop
+# among 259 new hold buffers did; with every cell free, legalization moved cells on 4,792 nets, whose incremental
+# global route had not ended after 35 minutes.
+export ECO_FREE_RADIUS_UM = 10
 # a second pass repairs what the first left on the nets that it created, which had no wires while it timed them
 export ECO_TIMING_PASSES = 2
 export ECO_SLEW_MARGIN_PCT = 20

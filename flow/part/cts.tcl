@@ -99,6 +99,9 @@ foreach inst $macros {
   hang_macro $inst $taps $fast earliest $::env(CTS_MACRO_TOLERANCE_PS)
 }
 report_arrivals $slow "macros hung"
+
+# registers hung on branch nets get leaf buffers of their own
+buffer_branch_registers [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)] clkbuf_register
 estimate_parasitics -placement
 detailed_placement
 
@@ -142,19 +145,8 @@ foreach line $summary {
   puts "cts: $line"
 }
 
-# Port registers, on paths from the input ports or to the output ports that func and mbist time, as the sign-off's
-# clocks check finds them. Their window is 47.2 ps less about 7 ps for the spread of the four partitions' clock pins
-# at the top.
-set ports [get_ports -filter "direction != inout" {simd_* mc_* seq_* bist_* rst_n}]
-set port_pins {}
-foreach pin [get_fanout -from [get_ports -filter "direction == input" $ports] -endpoints_only -flat] {
-  dict set port_pins [get_full_name [$pin instance]] 1
-}
-foreach pin [get_fanin -to [get_ports -filter "direction == output" $ports] -startpoints_only -flat] {
-  if { ![$pin is_top_level_port] } {
-    dict set port_pins [get_full_name [$pin instance]] 1
-  }
-}
+# The port registers' window is 47.2 ps less about 7 ps for the spread of the four partitions' clock pins at the top.
+set port_pins [port_registers]
 set window $::env(CTS_PORT_WINDOW_PS)
 set outside_total 0
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {

@@ -150,6 +150,10 @@ export ROUTE_TEST_PORTS = $(PLACE_TEST_PORTS)
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_ROUTE_ROUNDS = 3
+# the tree mended on the routed wires, with the port registers' window of the tree (0 leaves the tree as it is)
+export ECO_PORT_WINDOW_PS = 0
+export ECO_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export ECO_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_FREE_RADIUS_UM = 5
 # a second pass repairs what the first left on the nets that it created, which had no wires while it timed them
 export ECO_TIMING_PASSES = 2
