@@ -463,9 +463,13 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
    * - C-17
      - low
      - Clock slew at TT 106.6 ps against 60 ps on one register behind a clock gate in the partition; that gate's leaf
-       clusters spanned up to 62 um at the tree's stock cluster size.
-     - Leaf clusters at most 30 um across.
-     - The partition's ``clocks``.
+       clusters spanned up to 62 um at the tree's stock cluster size. With clusters of at most 30 um the rebuilt
+       partition had two registers hung on branch nets above the leaves, at 110.9 ps, and 24 port registers of one
+       clock gate 50.1 ps before the mean at SS, against 47.2 ps, where the tree's placement estimate had 26.8 ps.
+     - Leaf clusters at most 30 um across; a register on a branch net gets a leaf buffer of its own, at the tree and
+       again in the eco; the eco delays a leaf's port registers where they arrive more than 40 ps before the mean on
+       the routed wires.
+     - The partition's ``clocks`` (runs/closure_part_rebuild.rst).
    * - C-18
      - low
      - 19 pins over 0.32 ns after routing in the partition, most on the BIST mux's write-data registers beside the

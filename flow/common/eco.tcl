@@ -175,9 +175,10 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 set drc_nets [violation_nets [file dirname $::env(UPSTREAM)]/route_drc.rpt]
 puts "eco: [llength $drc_nets] nets in the router's violations"
 
+# hold counts as missed below the session's own offset from the sign-off's one-corner timing
 proc missed { slacks } {
   dict for {corner pair} $slacks {
-    if { [lindex $pair 0] < 0 || [lindex $pair 1] < 0 } {
+    if { [lindex $pair 0] < 0 || [lindex $pair 1] < $::env(ECO_HOLD_OFFSET_PS) } {
       return 1
     }
   }

@@ -149,6 +149,7 @@ export ROUTE_TEST_PORTS = $(PLACE_TEST_PORTS)
 # repair on the extracted wires and reroute of the changed nets, at the route stage's hold margin
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
+export ECO_HOLD_OFFSET_PS = 0
 export ECO_ROUTE_ROUNDS = 3
 # the tree mended on the routed wires, with the port registers' window of the tree (0 leaves the tree as it is)
 export ECO_PORT_WINDOW_PS = 0
