@@ -424,3 +424,25 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 routing violations
      -
      - :doc:`closure_part_route`
+   * - closure: partition rebuilt to routing, flow timed as the sign-off
+     - 722ad32
+     - opb_part
+     - detailed routing
+     - -10.0 (flow and sign-off, func SS)
+     - -19.8 (flow)
+     - -16.3 (flow and sign-off, FF)
+     - 0
+     - 0 routing violations
+     -
+     - :doc:`closure_part_rebuild`
+   * - closure: partition eco, finish and whole sign-off (SIGNOFF FAIL: hold and one slew pin)
+     - 25f9d15
+     - opb_part
+     - finish
+     - +16.0 (sign-off, func SS)
+     - 0
+     - -5.2 (sign-off, FF, 3 endpoints)
+     - 0
+     - drc passes
+     - 4,235.9
+     - :doc:`closure_part_rebuild`

@@ -15,64 +15,61 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The closure work, which takes both levels to a clean sign-off, is under way: the
-RTL, bench, constraints and flows for the first pass's findings are in (`doc/design_review.rst`, "Closure findings"),
-the partition has been rebuilt to detailed routing on them, and the top has been run through its clock tree on a
-development build. Figures below name their run; the run table (`runs/index.rst`) gives each run's commit. Figures of
-the top's final layout are still the first pass's (`bd80088`, `runs/top_pass2.rst`), from RTL and flows that the
-closure work has since changed.
+The design is **not signed off**. The closure work, which takes both levels to a clean sign-off, is under way. The
+partition has been rebuilt through its eco and finish on the closure flow, and its whole sign-off run
+(`runs/closure_part_rebuild.rst`) passes every check but two: hold at FF -5.2 ps on three west inputs and one pin
+0.015 ns over the slew limit. The top has been placed, scanned and given its tree on that partition's views, and not
+yet routed. Figures below name their run, and the run table (`runs/index.rst`) gives each run's commit. Figures of the
+top's final layout are still the first pass's (`bd80088`, `runs/top_pass2.rst`).
 
-RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`) each name their finding; the outline is now a
-goal in the locked limits (27,400 um2 for the partition, 126,100 um2 for the top), and the IR shares moved to 1.0% for
-the partition and 1.4% for the top.
+RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`) each name their finding. The outline is a
+goal in the locked limits (27,400 um2 for the partition, 126,100 um2 for the top), and the IR shares are 1.0% for the
+partition and 1.4% for the top.
 
 Closed:
 - Specification, interface, design review: two reviews of the plan, one of the partition's floorplan changes, one of
-  the changes after the first pass and one of the closure RTL changes.
-- Full-size RTL at both levels with `LANE_WINDOW` = 8, with the closure changes: the BIST result word landed beside the
-  engine select with a 16-cycle read wait (C-1), the macros' enables held off in shift (C-2), the APB side no longer
-  cleared by the core reset (C-4), the handshakes gated inside the partitions with NOT `test_mbist` (C-5, C-6), the scan
-  enable registers on their groups' clocks (C-8) (`runs/closure_rtl.rst`).
-- The self-checking testbench: twelve runs with new checks for each change (the `test_mode` clock rule, outputs low
-  while `test_mbist` is high through a scan unload, the core reset against waiting APB accesses, BIST results read
-  straight after a select write, macro enables in shift, the `test_mbist` change rule); bench, coverage and mutants pass
-  at both levels on the RTL.
-- `test_mbist` timed in shift as a static pin (C-7): shift setup +1,809 ps at the top and +5,526.6 ps in the
-  partition on the first pass's databases, from -779.4 and -473.4 ps (`runs/closure_constraints.rst`).
-- The partition's closure flow: a fixed outline (27,094 um2), the tree with its port window, channel straps, slew repair
-  at placement and after the tree, every mode timed at every stage. Rebuilt to detailed routing with no violation; on
-  that routed database the sign-off's IR is 0.42% VDD and 0.44% VSS against 1.0%, the port registers' window and shift
-  setup are met (`runs/closure_part_route.rst`).
-- The top's chains balanced (609, 609, 609 and 608 flops), the core clock trunk forked so that the four partitions'
-  clock pins arrive within 0.9 ps, slew on the clock mux selects repaired, hold repaired in every mode one corner a
-  session, on a development build through the tree (`runs/closure_top_cts.rst`).
+  the changes after the first pass and one of the closure RTL changes; the closure findings C-1 to C-18.
+- Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
+- The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
+  the RTL, and bench, coverage, mutants and the gate-level BIST runs pass in the partition's whole sign-off.
+- The partition's whole sign-off on the rebuilt closure database (`e9ed66e` to `25f9d15`, see the record): design,
+  equivalence, crossings, structure, placement, macros, grid, routing, power, IR (0.33%, against 1.0%), DRC, LVS,
+  parasitics, corners, clocks (port registers within 47.2 ps, clock slew 52.5 ps at TT), constraints and exceptions
+  pass; setup at SS +16.0 ps in func and mbist.
+- The flow times as the sign-off does (C-9): on the routed and the finished partition the flow's tables for func,
+  mbist and capture equal the sign-off's to 0.1 ps at SS and FF. Shift still differs on registers behind clock gates,
+  which OpenSTA leaves untimed there (the record says why); the repair sessions time them.
+- `seq_run`'s own budget (C-16), the tree's leaf clusters and the registers on branch nets (C-17), slew repair at the
+  route stage and in the eco (C-18), an eco at both levels that reroutes only the changed nets (C-14), and an eco that
+  mends the tree on the routed wires.
+- The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
+- On the top, placed and scanned on the rebuilt partition's views: four chains of 625 flops with three lockup latches
+  each (C-3), setup met at placement in every mode.
 
 Open:
-- The partition: no committed eco, and no whole sign-off run on the closure build yet. An eco on a development version
-  of the eco script (not committed) met hold at FF and left setup at SS at -35.6 ps (`runs/closure_part_route.rst`).
-  On the routed database the sign-off finds setup at SS -39.1 ps on the `seq_run` feed-through to `simd_wb_valid` and -12.4 ps from
-  `mc_feed_ready`, hold at FF -7.3 ps on two chain inputs, 19 slew pins (worst 0.374 ns) and one register clock pin at
-  106.6 ps of slew at TT (`signoff/pending`).
-- The flow's own mode tables do not yet agree with the sign-off on the routed partition (func SS setup +73.9 against
-  -12.4 ps), so C-9 is open; the eco still repairs in a two-corner session.
-- The top: not rebuilt on the closure RTL and partition. Its whole sign-off of the first pass is SIGNOFF FAIL (DRC on V6
-  spacing in the supply via stacks, slack, clocks, electrical, levels). The grid with cut pitches, the M8 and M9 mesh
-  sized from the current per bump (0.95% VDD and 1.04% VSS on a placed development build at the planned power, against
-  1.4%) and the fixed outline are in the flow (`899f069`); the top has no eco stage yet.
-- Own checks on the first pass's final netlists fail: flat timing, targets, and the workload IR
-  (`runs/own_checks_final.rst`); they are rerun on the closure builds when both levels are finished.
+- The partition: hold at FF -5.2 ps from `simd_rd_data[27]` (3 endpoints), because the eco's session, with both corners
+  loaded, read +8.2 ps and ran no second pass; the eco now runs another pass below 10 ps (`8c651d7`, not yet run
+  through finish and sign-off). One pin at 0.335 ns against 0.32 ns. The tree's own fix for registers on branch nets
+  (`25f9d15`) has run only on a copy of the scan database, so the next rebuild starts at the tree.
+- The top: not routed on the closure RTL and partition; its whole sign-off of the first pass is SIGNOFF FAIL (DRC on V6
+  spacing, slack, clocks, electrical, levels). The grid with cut pitches, the M8 and M9 mesh and the fixed outline are
+  in its flow; its eco stage has not run.
+- Own checks on the first pass's final netlists fail (flat timing, targets, workload IR, `runs/own_checks_final.rst`);
+  they are rerun when both levels are finished. The partition's scan shift simulation ran on its new final netlist
+  (see the record).
+- A clean `make -k signoff` of both levels has not been run.
 - Known weaknesses are listed at the end of this file.
 
 ## Targets and results
 
-Partition figures are from its closure build on the routed database (`runs/closure_part_route.rst`, `43aab11`); top
+Partition figures are from its whole sign-off run on the rebuilt closure database (`runs/closure_part_rebuild.rst`, eco of `25f9d15`); top
 and flat figures from the first pass's final databases (`bd80088`), except where a row names the top's development
 build (`runs/closure_top_cts.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition, sign-off on the routed closure build: -39.1 ps in func and mbist (`seq_run` to `simd_wb_valid`), shift met; top first pass: -222.3 ps in func and mbist (BIST result select, fixed in the RTL since), -779.4 ps in shift (`test_mbist`, +1,809 ps with the new constraints on the same database) | `runs/closure_part_route.rst`, `runs/top_pass2.rst`, `runs/closure_constraints.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition, routed closure build: -7.3 ps at FF (2 endpoints); top first pass: -45.4 ps at FF (876 endpoints); top development build after the tree: +10 ps in every mode | `runs/closure_part_route.rst`, `runs/top_pass2.rst`, `runs/closure_top_cts.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition, whole sign-off: +16.0 ps in func and mbist, shift and capture met; top first pass: -222.3 ps in func and mbist (BIST result select, fixed in the RTL since), -779.4 ps in shift (`test_mbist`, +1,809 ps with the new constraints on the same database) | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst`, `runs/closure_constraints.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition, whole sign-off: +14.0 ps at SS, -5.2 ps at FF (3 endpoints); top first pass: -45.4 ps at FF (876 endpoints); top development build after the tree: +10 ps in every mode | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst`, `runs/closure_top_cts.rst` |
 | port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes on the partition's routed closure build and on the top's closure netlist | `runs/closure_part_route.rst` |
 | tile latency, uncontended | at most 10 cycles | 7 cycles | bench run latency (`make function-top`) |
 | sustained feed rate | 100% | 100% (lowest partition) | bench run workload |
@@ -82,15 +79,15 @@ build (`runs/closure_top_cts.rst`).
 | partition outline | goal at most 27,400 um2, edge ratio 1.4 | 139.374 x 194.400 um, 27,094 um2, fixed from the first pass | `make check-floorplan` |
 | top outline | goal at most 126,100 um2 | first pass 147.150 x 830.520 um, 122,211 um2 | `runs/top_pass2.rst` |
 | channels between partitions | at most 10 um | 4.32 um (first pass) | `runs/own_checks_final.rst` |
-| skew at port registers | 5% of the period (47.2 ps) about the mean | partition, routed closure build: within 47.2 ps (after the tree -24.4 to +38.0 ps at SS, -20.3 to +40.3 ps at FF); top development build: the four partitions' clock pins within 0.9 ps; flat, first pass: up to +116.9 ps at FF | `runs/closure_part_route.rst`, `runs/closure_top_cts.rst`, `runs/own_checks_final.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off on the routed closure build: 0.42% VDD, 0.44% VSS; top first pass, sign-off: 1.30% VDD, 1.39% VSS; own check at the specification's macro power, first pass: partition 1.30%, top 2.21% | `runs/closure_part_route.rst`, `runs/top_pass2.rst`, `runs/own_checks_final.rst` |
+| skew at port registers | 5% of the period (47.2 ps) about the mean | partition, whole sign-off: 39.5 ps at SS, 36.2 ps at TT, 37.6 ps at FF; top development build: the four partitions' clock pins within 0.9 ps; flat, first pass: up to +116.9 ps at FF | `runs/closure_part_rebuild.rst`, `runs/closure_top_cts.rst`, `runs/own_checks_final.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, whole sign-off: 0.33% VDD, 0.33% VSS; top first pass, sign-off: 1.30% VDD, 1.39% VSS; own check at the specification's macro power, first pass: partition 1.30%, top 2.21% | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst`, `runs/own_checks_final.rst` |
 | static IR, scan shift with random fill | as above | first pass: 1.71% VDD and 1.78% VSS summed, macros counted active (they are now held idle in shift) | `runs/own_checks_final.rst` |
 | scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops (4,733 flops); top development build 609, 609, 609 and 608 flops, three lockup latches each | `runs/closure_top_cts.rst` |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,898 at synthesis; top's own 6,431 at synthesis (closure RTL) | `runs/closure_part_route.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
 | bench, coverage, mutants | pass | pass at both levels on the closure RTL | `runs/closure_rtl.rst` |
-| DRC, LVS, routing | clean | partition closure build: 0 routing violations (DRC and LVS not yet run); top first pass: DRC fails on V6 spacing | `runs/closure_part_route.rst`, `runs/top_pass2.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | not yet run on the closure builds; first pass: partition SIGNOFF OPEN, top SIGNOFF FAIL | `runs/signoff_rebuild.rst`, `runs/top_pass2.rst` |
+| DRC, LVS, routing | clean | partition, whole sign-off: DRC, LVS and routing pass; top first pass: DRC fails on V6 spacing | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL on the rebuilt closure database (hold -5.2 ps at FF, one pin at 0.335 ns of slew; every other check passes); top: first pass SIGNOFF FAIL, not rerun | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst` |
 
 ## Tools
 
@@ -157,34 +154,36 @@ cache folder.
   `clk_core`, since the APB crossing itself takes longer; the bench does so for part of its BIST run.
 - The partition is 12% below the planned 26,000 cells at the chosen lane window (22,898 at synthesis), because the
   plan's estimate was high; it was neither padded nor cut.
-- The partition's `seq_run` input reaches the west and east handshake outputs through one gate each, so the path from
-  the north edge to `simd_wb_valid` has only the 185 ps left between the input and output budgets, and missed it by
-  39.1 ps on the routed closure build.
-- The partition's tree stage reports 12 port registers at FF up to 40.3 ps from the mean, over its 40 ps share, and
-  carries on; the sign-off's 47.2 ps is met.
-- Hold repair in the partition's flow runs in a session with both corners loaded, where fast-corner hold reads about
-  9 ps better than in a session of that corner alone and the ports' reference register is chosen before the wires; the
-  margin after the tree covers the first, and the routed build's hold misses on the chains' inputs come from the
-  second.
-- The eco stage's detailed routing passes over the whole partition however few nets changed (41 minutes for 554 nets in
-  the first pass); rerouting only the changed nets is being worked on and not committed.
-- The top has no eco stage yet, and its grid's cut pitches have been checked only by a DRC clip of the grid of a
-  development build, not by the sign-off's DRC of a routed top.
+- The partition's `seq_run` input reaches the west and east handshake outputs through one gate each. Its budget is now
+  200 ps, which the top must meet with its run register and reset synchronizer at the pin; the top has not yet been
+  routed on it.
+- The tree's port window is judged on placement estimates. On the rebuilt partition the routed wires put one clock
+  gate's port registers 23 ps earlier than the estimate, so the eco measures them again and delays them on the routed
+  wires.
+- Hold repair in the flow runs in sessions with both corners loaded. There fast-corner hold on the west inputs read
+  8.2 ps where the sign-off read -5.2 ps, so the eco's margin and its rule for a further pass rest on that measured
+  offset rather than on a session of the fast corner alone.
+- The flow's shift tables leave the registers behind clock gates untimed, since OpenSTA passes no edge through a gate
+  whose test enable is held at 1; the sign-off times them, and the repair sessions, where `scan_en` is free, do too.
+- The eco's detailed routing walks the whole partition twice however few nets changed (26 minutes at twelve threads
+  for 1,236 nets).
+- The top's eco stage and its grid's cut pitches have not yet run on a routed top; the cut pitches were checked only by
+  a DRC clip of a development build's grid.
 - The drop analysis of the top's own IR estimate now draws each block's current along its supply pins, one sink a
   5.4 um piece, where the solver alone drew it at the middle of each pin shape. Most of the fall from the first pass's
   2.2% comes from this change of model, not from the wider mesh (the specification's power section compares the two);
   the sign-off's ir check models the blocks in its own way. The same sink code stands in `flow/top/ir.tcl` and
   `flow/top/ir_case.tcl`.
-- The specification's floorplan section still gives the first pass's top die (147.15 x 830.52 um); the die is now the
-  fixed 147.96 x 851.85 um of the settings. At the partition's goal height the channels on the 8.64 um row-pair grid
-  would be 3.24 or 11.88 um, neither within 4 to 10 um, so the partition keeps its first-pass outline.
+- At the partition's goal height the channels on the 8.64 um row-pair grid would be 3.24 or 11.88 um, neither within
+  4 to 10 um, so the partition keeps its first-pass outline.
 - `signoff/opb_top.power.toml` describes the new grid, so the top's ir and grid checks match only a top rebuilt on it.
 - Repairing the top's hold at the fast corner first cannot see setup at SS: on the development build, func setup at SS
   fell from -20.1 to -35.4 ps on `mc*_feed_ready` into the partitions (before the closure RTL moved those gates).
 - The top's scan stage stitches by location, so which APB register ends a chain follows the placement; the crossing
   entry for those ends names the register families seen so far.
-- The eco legalizes its new cells around locked neighbours, so a larger repair moves them far from their nets
-  (`runs/part_rebuild.rst`).
+- The eco legalizes with the cells within 10 um of a new one free and the rest locked. With all locked, or at 5 um, new
+  cells found no room beside the macro columns, and with all free the moved cells' incremental global route had not
+  ended after 35 minutes (`runs/closure_part_rebuild.rst`).
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
   while grants are withheld; both cost macro power, not function.
 - The first lines that open a session are repeated in the partition's route, eco and finish stages; folding them would
