@@ -201,3 +201,9 @@ routed and eco databases are kept only in the build cache, so the figures above 
 
 The finished partition without the grid and fill: the six macros in two columns, the M6 buses across them, the permute
 stages in the west band and the north edge's pins.
+
+The scan shift simulation on the final netlist (``python3 scripts/scan_shift.py part --netlist
+build/part/finish/opb_part.v --report build/part/finish/chains.txt``, Icarus) passed::
+
+    scan-shift: opb_part: 8 chains of 591 to 592 flops, scan_in[0] to scan_in[7]
+    scan-shift: part: PASS

@@ -446,3 +446,14 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - drc passes
      - 4,235.9
      - :doc:`closure_part_rebuild`
+   * - closure: top placed and given its tree on the rebuilt partition
+     - 8c651d7
+     - opb_top
+     - clock tree
+     - -12.4 (mbist SS, flow)
+     - -47.8 (flow)
+     - +10.0 (every mode, after repair)
+     -
+     -
+     -
+     - :doc:`closure_top_cts2`

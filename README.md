@@ -43,20 +43,23 @@ Closed:
   route stage and in the eco (C-18), an eco at both levels that reroutes only the changed nets (C-14), and an eco that
   mends the tree on the routed wires.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
-- On the top, placed and scanned on the rebuilt partition's views: four chains of 625 flops with three lockup latches
-  each (C-3), setup met at placement in every mode.
+- On the top, built through its tree on the rebuilt partition's views (`runs/closure_top_cts2.rst`): four chains of
+  625 flops with three lockup latches each (C-3), the four partitions' clock pins within 1.2 ps, hold met in every
+  mode at both corners.
 
 Open:
 - The partition: hold at FF -5.2 ps from `simd_rd_data[27]` (3 endpoints), because the eco's session, with both corners
   loaded, read +8.2 ps and ran no second pass; the eco now runs another pass below 10 ps (`8c651d7`, not yet run
   through finish and sign-off). One pin at 0.335 ns against 0.32 ns. The tree's own fix for registers on branch nets
   (`25f9d15`) has run only on a copy of the scan database, so the next rebuild starts at the tree.
-- The top: not routed on the closure RTL and partition; its whole sign-off of the first pass is SIGNOFF FAIL (DRC on V6
+- The top: not routed on the closure RTL and partition. After its tree, setup at SS is -12.4 ps in mbist and -5.0 ps in
+  func on the four `mc*_feed_ready` inputs, lost to hold repair at FF, and a table macro's clock pin has 94 ps of slew
+  at SS; its whole sign-off of the first pass is SIGNOFF FAIL (DRC on V6
   spacing, slack, clocks, electrical, levels). The grid with cut pitches, the M8 and M9 mesh and the fixed outline are
   in its flow; its eco stage has not run.
 - Own checks on the first pass's final netlists fail (flat timing, targets, workload IR, `runs/own_checks_final.rst`);
-  they are rerun when both levels are finished. The partition's scan shift simulation ran on its new final netlist
-  (see the record).
+  they are rerun when both levels are finished. The partition's scan shift simulation passes on its new final netlist
+  (eight chains of 591 to 592 flops, `scripts/scan_shift.py part`).
 - A clean `make -k signoff` of both levels has not been run.
 - Known weaknesses are listed at the end of this file.
 
@@ -82,7 +85,7 @@ build (`runs/closure_top_cts.rst`).
 | skew at port registers | 5% of the period (47.2 ps) about the mean | partition, whole sign-off: 39.5 ps at SS, 36.2 ps at TT, 37.6 ps at FF; top development build: the four partitions' clock pins within 0.9 ps; flat, first pass: up to +116.9 ps at FF | `runs/closure_part_rebuild.rst`, `runs/closure_top_cts.rst`, `runs/own_checks_final.rst` |
 | static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, whole sign-off: 0.33% VDD, 0.33% VSS; top first pass, sign-off: 1.30% VDD, 1.39% VSS; own check at the specification's macro power, first pass: partition 1.30%, top 2.21% | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst`, `runs/own_checks_final.rst` |
 | static IR, scan shift with random fill | as above | first pass: 1.71% VDD and 1.78% VSS summed, macros counted active (they are now held idle in shift) | `runs/own_checks_final.rst` |
-| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops (4,733 flops); top development build 609, 609, 609 and 608 flops, three lockup latches each | `runs/closure_top_cts.rst` |
+| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops (4,733 flops), shifted on the rebuilt partition's final netlist; top, closure build through the tree: 4 chains of 625 flops, three lockup latches each | `runs/closure_part_rebuild.rst`, `runs/closure_top_cts2.rst` |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,898 at synthesis; top's own 6,431 at synthesis (closure RTL) | `runs/closure_part_route.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
 | bench, coverage, mutants | pass | pass at both levels on the closure RTL | `runs/closure_rtl.rst` |
