@@ -8,10 +8,12 @@ pattern table, the APB slave, memory BIST control and the clocking. Its ports, r
 in :doc:`interface`, and its floorplan, clocking and power plan in :doc:`specification`. This chapter gives what chip
 integration needs beyond them.
 
-The design is not signed off. The partition has been rebuilt to detailed routing on the closure changes, but the top
-has not yet been rebuilt on them, so the top's figures come from the first full pass or from a development build and
-are marked as such. Figures name the run record (by title, with the commit of its row in the run table) or
-the flow setting that they come from. No figure in this chapter has been measured on the final databases.
+The design is not signed off. The partition has been rebuilt on the closure changes and run whole through the
+sign-off, which passes every check but hold at FF on three inputs and one slew pin (run *Closure: the partition
+rebuilt with the flow timed as the sign-off*, ``25f9d15``). The top has been built only through its clock tree on that
+partition's views, so the top's figures come from the first full pass or from development builds and are marked as
+such. Figures name the run record (by title, with the commit of its row in the run table) or the flow setting that
+they come from. No figure in this chapter has been measured on the final databases.
 
 Outline and layers
 ------------------
@@ -271,11 +273,11 @@ fill. The macro power in both cases is an estimate (6 mW for each active 64x256,
      - VSS
      - share
      - source
-   * - partition, sign-off ir on the routed closure build
-     - 0.42%
-     - 0.44%
+   * - partition, sign-off ir on the rebuilt closure partition
+     - 0.33%
+     - 0.33%
      - 1.0%
-     - run *Closure: the partition rebuilt to routing* (``43aab11``)
+     - run *Closure: the partition rebuilt with the flow timed as the sign-off* (``25f9d15``)
    * - top, current mesh, placed development build at the planned 262 mW (estimate)
      - 0.95%
      - 1.04%
@@ -616,7 +618,7 @@ The partition's ``clk`` is timed at 943 ps in func and mbist and at 10 ns in shi
      - 3.5 ns
      -
 
-The routed closure build of the partition was timed with 300 ps on ``seq_run``, before its budget became 200 ps.
+The first routed closure build of the partition was timed with 300 ps on ``seq_run``; the rebuilt partition with 200 ps.
 
 Timing views
 ------------
@@ -734,10 +736,12 @@ Known limitations
   ``bd80088``) on DRC (35,567 V6 spacing markers in the supply via stacks), slack, clocks, electrical and levels. The
   grid now has a cut pitch on each stacked supply connection, which a DRC clip of a development build's grid shows
   clean, but the sign-off's DRC has not been run on a routed top with it.
-* On the partition's routed closure build the sign-off finds setup at SS of -39.1 ps on the ``seq_run`` feed-through
-  to ``simd_wb_valid`` and -12.4 ps from ``mc_feed_ready``, hold at FF of -7.3 ps on two chain inputs, 19 pins over
-  the slew limit and one register clock pin at 106.6 ps of slew at TT (run *Closure: the partition rebuilt to
-  routing*, ``43aab11``). No whole sign-off has run on it.
+* The partition's whole sign-off on its rebuilt closure database is SIGNOFF FAIL on hold at FF of -5.2 ps from
+  ``simd_rd_data[27]`` (3 endpoints) and one pin at 0.335 ns of slew against 0.32 ns; every other check passes (run
+  *Closure: the partition rebuilt with the flow timed as the sign-off*, ``25f9d15``).
+* After the top's tree on that partition's views, setup at SS is -12.4 ps on the ``mc*_feed_ready`` inputs and a
+  table macro's clock pin has 94 ps of slew at SS (run *Closure: the top placed and given its tree on the rebuilt
+  partition*, ``8c651d7``).
 * Flat timing of the first pass's final netlists fails, and the port registers there spread -68.7 to +116.9 ps about
   their mean at FF against 47.2 ps (run *Own checks on the final netlists*, ``bd80088``). The closure trunk brought
   the four partitions' clock pins within 0.9 ps on a development build, but flat timing has not been rerun.
