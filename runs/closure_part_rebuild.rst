@@ -207,3 +207,10 @@ build/part/finish/opb_part.v --report build/part/finish/chains.txt``, Icarus) pa
 
     scan-shift: opb_part: 8 chains of 591 to 592 flops, scan_in[0] to scan_in[7]
     scan-shift: part: PASS
+
+A further pass, tried on a copy of the eco's output with the eco script of ``8c651d7`` at six threads (the effect of
+the new rule for a second pass), inserted 6 slew buffers and 8 hold buffers, resized 22 cells and rerouted 94 nets in
+24 minutes with 0 violations. Its session then read FF hold +12.0 ps but SS setup -28.7 ps (total -730.9 ps), from
++5.3 ps before it, and it began another pass on 119 setup endpoints, which had not ended when the session closed. So the
+eco's passes do not yet converge on this database: the setup loss after rerouting so few nets is not yet explained,
+and the next rebuild has to look at those paths before relying on a second pass.

@@ -49,8 +49,8 @@ Closed:
 
 Open:
 - The partition: hold at FF -5.2 ps from `simd_rd_data[27]` (3 endpoints), because the eco's session, with both corners
-  loaded, read +8.2 ps and ran no second pass; the eco now runs another pass below 10 ps (`8c651d7`, not yet run
-  through finish and sign-off). One pin at 0.335 ns against 0.32 ns. The tree's own fix for registers on branch nets
+  loaded, read +8.2 ps and ran no second pass; the eco now runs another pass below 10 ps (`8c651d7`), which on a copy of
+  the database met hold but lost setup (-28.7 ps at SS) after rerouting 94 nets, so the passes do not converge yet. One pin at 0.335 ns against 0.32 ns. The tree's own fix for registers on branch nets
   (`25f9d15`) has run only on a copy of the scan database, so the next rebuild starts at the tree.
 - The top: not routed on the closure RTL and partition. After its tree, setup at SS is -12.4 ps in mbist and -5.0 ps in
   func on the four `mc*_feed_ready` inputs, lost to hold repair at FF, and a table macro's clock pin has 94 ps of slew
