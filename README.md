@@ -119,6 +119,10 @@ runs `signoff run` whole on each level (`build/signoff/opb_part`, `build/signoff
 `scan-shift-final`, `four-state-final`, `bist-gatesim`, `flat-timing`, `targets` and `ir-levels` (`signoff.mk`).
 With `-k` every check runs even after one has failed.
 
+The hand-off, after the sign-off: `make handoff` puts each level's final database, GDS, abstract LEF, Liberty at SS,
+TT and FF, netlists, the sign-off's SPEF and SDC, and a manifest with checksums and the commit into `build/handoff/`.
+It has not yet run on final databases.
+
 Other targets: `make route-part`, `make eco-part` (hold and setup repair on the extracted wires, and reroute of the changed nets and of any routing violation), `make finish-part`, `make place-top`, `make cts-top`, `make bumps-top` (the bump map in `signoff/opb_top.power.toml` from the top's grid), `make ir-top` (the top's
 static drop at planned power with the bump map), `make cell-counts`, and `make four-state` (with
 `NETLIST="TOP.v PART.v"` on netlists). A whole sign-off run on an earlier database names it with `-D`, for example
