@@ -476,3 +476,32 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        macro columns, where the placed estimates had none.
      - Slew repaired with the tree's 20% margin at the route stage and again on the extracted wires in the eco.
      - The partition's ``electrical``.
+   * - C-19
+     - medium
+     - Hold at FF -5.2 ps on three partition inputs (``simd_rd_data[27]``) at the sign-off, where the eco's session
+       read +8.2 ps. With both corners loaded, the port budgets' reference register is the one nearest the mean at
+       both corners at once, which at FF stands some picoseconds from the mean that a one-corner session uses; and a
+       further eco pass for it lost 28.7 ps of setup at SS on the nets that it created.
+     - After its passes the eco times hold at FF in each mode, one corner and one mode a session as the sign-off does,
+       and puts delay buffers on the pin of each endpoint under 5 ps where setup at SS pays for them; then slew that
+       the last reroute left is repaired. The nets changed are rerouted alone.
+     - The partition's ``slack`` and ``electrical``; the eco log's fast-corner lines.
+   * - C-20
+     - medium
+     - After the top's tree, setup at SS -12.4 ps on the four ``mc*_feed_ready`` inputs: the hold repair at FF, which
+       sees no slow corner, raised their hold from +5.7 ps to its 10 ps margin with a buffer that costs 30 ps at SS.
+     - The hold repair keeps the nets of an input whose setup into a partition pin has less than 40 ps at SS, from the
+       tree's slow-corner table, where its hold is met.
+     - The top's ``slack``; the tree stage's hold repair lines.
+   * - C-21
+     - low
+     - A table macro's clock pin had 94 ps of slew at SS after the top's tree: its BUFx8 sat at the tap, 62 um from
+       the pin.
+     - A second buffer beside the macro's clock pin drives it.
+     - The top's ``clocks`` (clock slew at TT).
+   * - C-22
+     - medium
+     - After the top's tree, clock slew at TT up to 76.1 ps against 60 ps at spine registers: the tree builder's stock
+       clusters put 36 of them along a channel row 124 um long on one leaf.
+     - The top's leaf clusters are at most 30 um across, as the partition's.
+     - The top's ``clocks``.

@@ -17,3 +17,13 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DF
 export SYNTH_ABC_DRIVER = BUFx2
 export SYNTH_ABC_LOAD_FF = 3.9
 export SYNTH_LANE_WINDOW =
+
+# The eco at both levels, after its passes: hold at FF in each mode, one corner and one mode a session as the sign-off
+# times it (the top with its partition's view at FF). Endpoints under the margin get delay buffers on their own pin, one
+# for each step of the shortfall, where setup at SS pays the cost of each; the rounds end when none is left under it.
+export ECO_FAST_HOLD_MODES = func mbist shift capture
+export ECO_FAST_HOLD_ROUNDS = 2
+export ECO_FAST_HOLD_MARGIN_PS = 5
+export ECO_FAST_HOLD_STEP_PS = 8
+export ECO_FAST_HOLD_SETUP_COST_PS = 30
+export ECO_FAST_HOLD_BUFFER = BUFx2_ASAP7_75t_R

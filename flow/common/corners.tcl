@@ -10,6 +10,16 @@ proc read_corner_libraries {} {
   }
 }
 
+# openroad sessions, THREADS at a time, from a list of commands kept in the folder; each session's own result file
+# tells whether it ran
+proc run_sessions { folder jobs } {
+  set list $folder/jobs.txt
+  set handle [open $list w]
+  puts $handle [join $jobs \n]
+  close $handle
+  catch { exec xargs -P $::env(THREADS) -d \n -I COMMAND sh -c COMMAND < $list }
+}
+
 # Setup and hold of each sign-off mode at each corner, timed as the sign-off times them: one corner and one mode's
 # SDC in a session of their own, since with both corners loaded OpenSTA mixes their clock latencies. The sessions read
 # a saved copy of the database, with wires estimated from placement or, once routed, extracted.
@@ -31,11 +41,7 @@ proc report_modes { stage modes wires } {
       lappend jobs "openroad -exit -no_init -no_splash -threads 1 -log $folder/${mode}_$corner.log $script > /dev/null 2>&1"
     }
   }
-  set list $folder/jobs.txt
-  set handle [open $list w]
-  puts $handle [join $jobs \n]
-  close $handle
-  catch { exec xargs -P $::env(THREADS) -d \n -I COMMAND sh -c COMMAND < $list }
+  run_sessions $folder $jobs
   set failed {}
   foreach corner $::env(CTS_CORNERS) {
     foreach mode $modes {
@@ -113,6 +119,67 @@ proc time_mode { corner mode database wires tree_built result } {
     [sta::endpoint_violation_count max] [expr { 1e12 * [sta::worst_slack_cmd min] }] \
     [expr { 1e12 * [sta::total_negative_slack_cmd min] }] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count]]
+  close $handle
+  file rename -force $result.part $result
+}
+
+# Endpoints whose hold slack at one corner, in any of the modes, lies below the margin, timed as the sign-off times
+# them: one corner and one mode's SDC in a session of their own, on a saved database and its SPEF. Returns a dict of
+# endpoint pin names and their worst slack in ps. Extra Liberty files (a top's partition view) come in views.
+proc corner_hold_endpoints { corner modes database spef margin { views {} } } {
+  set folder $::env(STAGE_DIR)/hold_$corner
+  file mkdir $folder
+  set jobs {}
+  foreach mode $modes {
+    set script $folder/$mode.tcl
+    set handle [open $script w]
+    puts $handle "source $::env(FLOW_ROOT)/flow/common/kit.tcl"
+    puts $handle "source $::env(FLOW_ROOT)/flow/common/corners.tcl"
+    puts $handle [list hold_endpoints_session $corner $mode $database $spef $margin $views $folder/$mode.txt]
+    close $handle
+    file delete -force $folder/$mode.txt
+    lappend jobs "openroad -exit -no_init -no_splash -threads 1 -log $folder/$mode.log $script > /dev/null 2>&1"
+  }
+  run_sessions $folder $jobs
+  set ends {}
+  foreach mode $modes {
+    if { ![file exists $folder/$mode.txt] } {
+      error "hold at $corner in $mode could not be timed, see $folder/$mode.log"
+    }
+    set handle [open $folder/$mode.txt]
+    foreach line [split [string trim [read $handle]] \n] {
+      if { $line eq "" } {
+        continue
+      }
+      lassign $line pin slack
+      if { ![dict exists $ends $pin] || $slack < [dict get $ends $pin] } {
+        dict set ends $pin $slack
+      }
+    }
+    close $handle
+  }
+  return $ends
+}
+
+proc hold_endpoints_session { corner mode database spef margin views result } {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib $::env(LIBERTY_FILES) {
+    set name [string map [list _$::env(LIB_CORNER)_ _${corner}_] [file tail $lib]]
+    read_liberty [lindex [glob -nocomplain [file dirname $lib]/$name $::env(PLATFORM_DIR)/lib/NLDM/$name*] 0]
+  }
+  foreach view $views {
+    read_liberty $view
+  }
+  read_db $database
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_ROOT)/[file dirname $::env(SDC)]/$mode.sdc
+  set_propagated_clock [all_clocks]
+  set handle [open $result.part w]
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint] {
+    puts $handle [format "%s %.1f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
   close $handle
   file rename -force $result.part $result
 }

@@ -5,6 +5,8 @@ source $::env(FLOW_ROOT)/flow/common/macro_clock.tcl
 # setup at the slow corner, hold at both; the top's eco script opens the top with its partitions' views and then
 # sources this one
 if { $::env(LEVEL) eq "part" } {
+  # Liberty views beside the kit's for the fast-corner hold sessions: the top gives its partition's
+  set eco_views {}
   read_corner_libraries
   read_db $::env(UPSTREAM)
   set ::clock_tree_built 1
@@ -165,8 +167,103 @@ proc reroute { names round } {
   return $violations
 }
 
+# legalisation after a repair, given each instance's master before it
+proc legalise_changes { masters } {
+  set block [ord::get_db_block]
+  # Only new and resized cells and their near neighbours may move: a cell moved under the routed wires of other nets
+  # shorts them all, and every moved cell's nets are rerouted. With every unchanged cell locked, three wire buffers
+  # of the slew repair found no room among the macro columns (DPL-0036).
+  # A radius of 0 frees every cell, as legalization at the route stage does.
+  set radius [expr { round($::env(ECO_FREE_RADIUS_UM) * [$block getDbUnitsPerMicron]) }]
+  set near {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      lassign [$inst getLocation] x y
+      if { $radius > 0 } {
+        dict set near [expr { $x / $radius }],[expr { $y / $radius }] 1
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { $radius == 0 || [$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
+         || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set column [expr { $x / $radius }]
+    set row [expr { $y / $radius }]
+    set free 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if { [dict exists $near [expr { $column + $dx }],[expr { $row + $dy }]] } {
+          set free 1
+        }
+      }
+    }
+    if { !$free } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if { $::env(LEVEL) eq "top" } {
+    puts "eco: [clear_strips $::residents] cells moved out of the side strips"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# nets whose pins, masters or places differ from the signatures given
+proc changed_nets { before } {
+  set changed {}
+  dict for {name pins} [net_signatures] {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# the masters of every instance, by name
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Reroute the nets given, in an incremental global route that the caller started, with rounds on the nets of what is
+# left; returns the last round's number, and stops the stage on violations left after the last round.
+proc route_changes { nets round } {
+  set violations [reroute $nets $round]
+  set first $round
+  while { $violations > 0 && $round - $first + 1 < $::env(ECO_ROUTE_ROUNDS) } {
+    set nets [violation_nets $::env(STAGE_DIR)/eco_drc_$round.rpt]
+    incr round
+    if { [llength $nets] == 0 } {
+      break
+    }
+    global_route -start_incremental
+    set violations [reroute $nets $round]
+  }
+  global_connect
+  if { $violations > 0 } {
+    write_db [file rootname $::env(STAGE_OUTPUT)].violations.odb
+    error "$violations routing violations after round $round, see $::env(STAGE_DIR)/eco_drc_$round.rpt"
+  }
+  return $round
+}
+
 # timing on the routed wires
-extract_wires $::env(UPSTREAM) $reports/routed.spef
+set spef $reports/routed.spef
+extract_wires $::env(UPSTREAM) $spef
 set slacks [worst_slacks "routed"]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/setup_routed.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $reports/hold_routed.rpt
@@ -202,10 +299,7 @@ while { 1 } {
   global_route -start_incremental
   if { $missed || $clock_repair } {
     set before [net_signatures]
-    set masters {}
-    foreach inst [$block getInsts] {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
+    set masters [instance_masters]
     if { $clock_repair } {
       set clock_repair 0
       set edits [buffer_branch_registers [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_BUFFER)] eco_register]
@@ -226,60 +320,8 @@ while { 1 } {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
     }
 
-    # Only new and resized cells and their near neighbours may move: a cell moved under the routed wires of other nets
-    # shorts them all, and every moved cell's nets are rerouted. With every unchanged cell locked, three wire buffers
-    # of the slew repair found no room among the macro columns (DPL-0036).
-    # A radius of 0 frees every cell, as legalization at the route stage does.
-    set radius [expr { round($::env(ECO_FREE_RADIUS_UM) * [$block getDbUnitsPerMicron]) }]
-    set near {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-        lassign [$inst getLocation] x y
-        if { $radius > 0 } {
-          dict set near [expr { $x / $radius }],[expr { $y / $radius }] 1
-        }
-      }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if { $radius == 0 || [$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
-           || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set column [expr { $x / $radius }]
-      set row [expr { $y / $radius }]
-      set free 0
-      foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-          if { [dict exists $near [expr { $column + $dx }],[expr { $row + $dy }]] } {
-            set free 1
-          }
-        }
-      }
-      if { !$free } {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    if { $::env(LEVEL) eq "top" } {
-      puts "eco: [clear_strips $residents] cells moved out of the side strips"
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-    set after [net_signatures]
-    set changed {}
-    dict for {name pins} $after {
-      if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-        lappend changed $name
-      }
-    }
+    legalise_changes $masters
+    set changed [changed_nets $before]
     puts "eco: pass $pass, the repair changed [llength $changed] nets"
     set drc_nets [lsort -unique [concat $drc_nets $changed]]
   }
@@ -287,35 +329,79 @@ while { 1 } {
     global_route -end_incremental {*}$global_options
     break
   }
-  set violations [reroute $drc_nets $round]
-
-  # rounds on the nets of what is left
-  set first $round
-  while { $violations > 0 && $round - $first + 1 < $::env(ECO_ROUTE_ROUNDS) } {
-    set nets [violation_nets $reports/eco_drc_$round.rpt]
-    incr round
-    if { [llength $nets] == 0 } {
-      break
-    }
-    global_route -start_incremental
-    set violations [reroute $nets $round]
-  }
-  global_connect
-  if { $violations > 0 } {
-    write_db [file rootname $::env(STAGE_OUTPUT)].violations.odb
-    error "$violations routing violations after round $round, see $reports/eco_drc_$round.rpt"
-  }
+  set round [route_changes $drc_nets $round]
   set drc_nets {}
 
   # timing after the pass
   write_db $::env(STAGE_OUTPUT)
-  extract_wires $::env(STAGE_OUTPUT) $reports/eco_$pass.spef
+  set spef $reports/eco_$pass.spef
+  extract_wires $::env(STAGE_OUTPUT) $spef
   set slacks [worst_slacks "after pass $pass"]
   if { $pass >= $::env(ECO_TIMING_PASSES) } {
     break
   }
   incr pass
 }
+write_db $::env(STAGE_OUTPUT)
+
+# Hold at the fast corner in each mode, timed as the sign-off times it, one corner and one mode a session: this
+# session, with both corners loaded, read FF hold +8.2 ps on three input ports where the sign-off read -5.2 ps
+# (runs/closure_part_rebuild.rst), since the port budgets' reference register is chosen for both corners at once. An
+# endpoint under the margin gets delay buffers on its own pin, as many as the step per buffer asks, where its setup at
+# the slow corner pays for them; the rest stay, and the sign-off judges them.
+set fast [lindex $::env(CTS_CORNERS) end]
+for { set check 1 } { $check <= $::env(ECO_FAST_HOLD_ROUNDS) } { incr check } {
+  set ends [corner_hold_endpoints $fast $::env(ECO_FAST_HOLD_MODES) $::env(STAGE_OUTPUT) $spef \
+    $::env(ECO_FAST_HOLD_MARGIN_PS) $::eco_views]
+  set slews [expr { $::env(ECO_SLEW_MARGIN_PCT) > 0 ? [sta::max_slew_violation_count] : 0 }]
+  puts "eco: fast-corner hold check $check, [dict size $ends] endpoints under $::env(ECO_FAST_HOLD_MARGIN_PS) ps,\
+    $slews pins over the slew limit"
+  if { [dict size $ends] == 0 && $slews == 0 } {
+    break
+  }
+  incr round
+  global_route -start_incremental
+  set before [net_signatures]
+  set masters [instance_masters]
+  # the slew that the last reroute left, where a level repairs slew
+  if { $slews > 0 } {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+  }
+  set inserted 0
+  dict for {name slack} $ends {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      error "fast-corner hold: no single pin $name"
+    }
+    set cells [expr { int(ceil(($::env(ECO_FAST_HOLD_MARGIN_PS) - $slack) / $::env(ECO_FAST_HOLD_STEP_PS))) }]
+    set setup [get_property $pin slack_max]
+    set cost [expr { $cells * $::env(ECO_FAST_HOLD_SETUP_COST_PS) + $::env(ECO_SETUP_MARGIN_PS) }]
+    if { $setup < $cost } {
+      puts [format "eco: %s hold %.1f ps at %s left, since setup %.1f ps pays for no %d buffers" $name $slack $fast $setup $cells]
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    for { set i 0 } { $i < $cells } { incr i } {
+      insert_buffer -buffer_cell $::env(ECO_FAST_HOLD_BUFFER) -load_pins $pin -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_fast_hold_${check}_$inserted -net_name eco_fast_hold_net_${check}_$inserted
+      incr inserted
+    }
+    puts [format "eco: %s hold %.1f ps at %s, setup %.1f ps, %d buffers" $name $slack $fast $setup $cells]
+  }
+  legalise_changes $masters
+  set changed [changed_nets $before]
+  puts "eco: fast-corner hold check $check inserted $inserted buffers and changed [llength $changed] nets"
+  if { [llength $changed] == 0 } {
+    global_route -end_incremental {*}$global_options
+    break
+  }
+  set round [route_changes $changed $round]
+  write_db $::env(STAGE_OUTPUT)
+  set spef $reports/eco_hold_$check.spef
+  extract_wires $::env(STAGE_OUTPUT) $spef
+  set slacks [worst_slacks "after fast-corner hold check $check"]
+}
+
 if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
   error "antenna violations, see $reports/antenna.rpt"
 }

@@ -13,7 +13,10 @@ proc instance_location { inst } {
 # drives another's inputs (the top's table, whose read data returns through the BIST) is left out of the registers.
 # The lead counts from the drivers' mean or earliest arrival, and a macro that lands further than the tolerance from
 # its target stops the stage. The caller gives clock_arrival, the latest arrival of its clock at a pin in ps.
-proc hang_macro { inst taps corner { reference mean } { tolerance "" } } {
+# With a pin buffer's master, a second buffer sits beside the macro's clock pin and drives it, so that the long wire
+# from the tap ends on a small input: at the top, a table macro's clock pin 62 um from its tap's buffer had 94 ps of
+# slew at SS (runs/closure_top_cts2.rst) against the sign-off's 60 ps at TT.
+proc hang_macro { inst taps corner { reference mean } { tolerance "" } { pin_buffer "" } } {
   set block [ord::get_db_block]
   set name [$inst getName]
   set clock_pin [$inst findITerm $::env(CTS_MACRO_CLOCK_PIN)]
@@ -38,7 +41,26 @@ proc hang_macro { inst taps corner { reference mean } { tolerance "" } } {
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
+  if { $pin_buffer eq "" } {
+    $clock_pin connect $net
+  } else {
+    set near [odb::dbInst_create $block [[ord::get_db] findMaster $pin_buffer] ${name}_clock_pin_buffer]
+    set near_net [odb::dbNet_create $block ${name}_clock_pin]
+    $near_net setSigType CLOCK
+    [$near findITerm A] connect $net
+    [$near findITerm Y] connect $near_net
+    $clock_pin connect $near_net
+    # outside the macro, on the side of its edge that holds the pin; legalisation takes it to the nearest free site
+    set macro [$inst getBBox]
+    set width [[$near getMaster] getWidth]
+    if { [dbu $pin_x] - [$macro xMin] < [$macro xMax] - [dbu $pin_x] } {
+      set near_x [expr { [$macro xMin] - 2 * $width }]
+    } else {
+      set near_x [expr { [$macro xMax] + $width }]
+    }
+    $near setLocation $near_x [dbu $pin_y]
+    $near setPlacementStatus PLACED
+  }
   set input [$buffer findITerm A]
 
   # taps ranked by their arrival plus the buffer's delay, and by distance; the delay is measured on each trial

@@ -43,9 +43,10 @@ export ECO_SETUP_MARGIN_PS = 10
 # against -16.3 ps on the rebuilt closure partition), so the margin covers that and little more: at 20 ps it inserted
 # 259 hold buffers, mostly on the scan inputs at the west edge.
 export ECO_HOLD_MARGIN_PS = 12
-# After a pass the eco read FF hold +8.2 ps where the sign-off read -5.2 ps on 3 input ports, so a pass that leaves
-# less than this offset is followed by another.
-export ECO_HOLD_OFFSET_PS = 10
+# After a pass the eco read FF hold +8.2 ps where the sign-off read -5.2 ps on 3 input ports. A further pass for that
+# (an offset of 10 ps) met hold on a copy but lost 28.7 ps of setup at SS on the nets that it created, so the offset is
+# 0 and the fast-corner check below takes those endpoints.
+export ECO_HOLD_OFFSET_PS = 0
 export ECO_ROUTE_ROUNDS = 3
 # the tree mended on the routed wires, with the port registers' window of the tree (0 leaves the tree as it is)
 export ECO_PORT_WINDOW_PS = 40

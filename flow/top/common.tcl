@@ -227,6 +227,21 @@ proc time_top_mode { corner mode database wires tree_built prefix } {
       [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]]
   }
 
+  # at the slow corner, the top's inputs whose setup into a partition pin has less than the guard's slack, for the
+  # hold repair at the fast corner
+  if { $corner eq [lindex $::env(CTS_CORNERS) 0] } {
+    set handle [open ${prefix}_guard.txt w]
+    set pins [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]
+    foreach end [find_timing_paths -to $pins -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max [expr { $::env(CTS_HOLD_SETUP_GUARD_PS) }]] {
+      set start [get_property $end startpoint]
+      if { [$start is_top_level_port] } {
+        puts $handle [format "%s %.1f" [get_full_name $start] [get_property $end slack]]
+      }
+    }
+    close $handle
+  }
+
   set handle [open $prefix.txt.part w]
   puts $handle $line
   close $handle
@@ -235,14 +250,14 @@ proc time_top_mode { corner mode database wires tree_built prefix } {
 
 # Hold repair in one mode at one corner, from one database to another, in a session of its own as for the mode
 # reports, since the stage's own session holds only the functional constraints.
-proc repair_top_mode_hold { mode corner from to margin } {
+proc repair_top_mode_hold { mode corner from to margin { guard "" } } {
   set folder $::env(STAGE_DIR)/modes
   file mkdir $folder
   set name repair_${mode}_$corner
   set handle [open $folder/$name.tcl w]
   puts $handle "source $::env(FLOW_ROOT)/flow/common/kit.tcl"
   puts $handle "source $::env(FLOW_ROOT)/flow/top/common.tcl"
-  puts $handle "hold_session $corner $mode $from $to $margin $folder/$name.txt"
+  puts $handle "hold_session $corner $mode $from $to $margin $folder/$name.txt $guard"
   close $handle
   if { [catch { exec openroad -exit -no_init -no_splash -threads $::env(THREADS) -log $folder/$name.log $folder/$name.tcl \
                   > $folder/$name.out 2>@1 }] || ![file exists $folder/$name.txt] } {
@@ -253,7 +268,11 @@ proc repair_top_mode_hold { mode corner from to margin } {
   close $handle
 }
 
-proc hold_session { corner mode from to margin result } {
+# An input whose path into a partition pin has less setup slack at the slow corner than CTS_HOLD_SETUP_GUARD_PS, in
+# the guard file, and whose hold is met here, keeps its nets: a hold buffer there costs about 30 ps at SS, and the
+# repair at FF, which sees no slow corner, took the four mc*_feed_ready inputs from +18 to -12.4 ps of setup at SS to
+# raise their hold from +5.7 ps to the margin (runs/closure_top_cts2.rst).
+proc hold_session { corner mode from to margin result { guard "" } } {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   foreach lib $::env(LIBERTY_FILES) {
     read_liberty [corner_liberty $lib $corner]
@@ -275,14 +294,42 @@ proc hold_session { corner mode from to margin result } {
   set cells [llength [[ord::get_db_block] getInsts]]
   estimate_parasitics -placement
   set before [list [expr { 1e12 * [sta::worst_slack_cmd min] }] [sta::endpoint_violation_count min]]
+  set kept {}
+  if { $guard ne "" } {
+    set handle [open $guard]
+    set ports [lmap line [split [string trim [read $handle]] \n] { lindex $line 0 }]
+    close $handle
+    foreach port $ports {
+      if { $port eq "" } {
+        continue
+      }
+      set path [find_timing_paths -from [get_ports $port] -path_delay min]
+      if { [llength $path] == 0 || [get_property $path slack] < 0 } {
+        continue
+      }
+      foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if { $net ne "" && $net ne "NULL" } {
+          dict set kept [get_full_name $net] 1
+        }
+      }
+      puts [format "hold: %s keeps its nets, hold %.1f ps" $port [get_property $path slack]]
+    }
+    if { [dict size $kept] > 0 } {
+      set_dont_touch [get_nets [dict keys $kept]]
+    }
+  }
   repair_timing -hold -hold_margin $margin
+  if { [dict size $kept] > 0 } {
+    unset_dont_touch [get_nets [dict keys $kept]]
+  }
   clear_strips $residents
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
-  set line [format "hold repair in %s at %s, %.1f ps (%d failing) before, %.1f ps (%d failing) after, %d cells added, setup %.1f ps" \
+  set line [format "hold repair in %s at %s, %.1f ps (%d failing) before, %.1f ps (%d failing) after, %d cells added, setup %.1f ps, %d nets kept by the guard" \
     $mode $corner {*}$before [expr { 1e12 * [sta::worst_slack_cmd min] }] [sta::endpoint_violation_count min] \
-    [expr { [llength [[ord::get_db_block] getInsts]] - $cells }] [expr { 1e12 * [sta::worst_slack_cmd max] }]]
+    [expr { [llength [[ord::get_db_block] getInsts]] - $cells }] [expr { 1e12 * [sta::worst_slack_cmd max] }] [dict size $kept]]
   write_db $to
   set handle [open $result w]
   puts $handle $line

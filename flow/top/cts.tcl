@@ -294,7 +294,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [clock format [clock seconds] -format %T] tree starts"
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -distance_between_buffers $::env(CTS_BUFFER_DISTANCE_UM)
+  -sink_clustering_enable -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE_UM)
 puts "cts: [clock format [clock seconds] -format %T] tree built"
 write_db $::env(STAGE_DIR)/tree.odb
 set_propagated_clock [all_clocks]
@@ -327,7 +328,7 @@ while { [llength $nets] > 0 } {
   }
 }
 foreach inst $macros {
-  hang_macro $inst $taps $slow
+  hang_macro $inst $taps $slow mean "" $::env(CTS_MACRO_PIN_BUFFER)
 }
 
 # an arrival summed over the corners, for a command that takes the corner last
@@ -460,7 +461,8 @@ report_top_modes "cts, before hold repair" placement $database
 foreach mode $::env(CTS_HOLD_MODES) {
   foreach corner [lreverse $::env(CTS_CORNERS)] {
     set next $::env(STAGE_DIR)/modes/${mode}_$corner.odb
-    repair_top_mode_hold $mode $corner $database $next $::env(CTS_HOLD_MARGIN_PS)
+    set guard $::env(STAGE_DIR)/modes/cts_before_hold_repair_${mode}_[lindex $::env(CTS_CORNERS) 0]_guard.txt
+    repair_top_mode_hold $mode $corner $database $next $::env(CTS_HOLD_MARGIN_PS) $guard
     set database $next
   }
 }

@@ -112,11 +112,16 @@ export CTS_TRUNK_OFFSET_SITES = 4
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFER_DISTANCE_UM = 40
+# Leaf clusters at most 30 um across, as in the partition. At the stock size one leaf took 36 spine registers along a
+# channel row 124 um long, and its far end had 76.1 ps of clock slew at TT against the sign-off's 60 ps.
+export CTS_CLUSTER_DIAMETER_UM = 30
 export CTS_WIRE_LAYERS = M6 M7
 export CTS_MACRO_CLOCK_PIN = clk
 export CTS_MACRO_LEAD_PS = 40
 # a BUFx4f left 75 ps of slew at the table macro's clock pin at the typical corner, over the sign-off's 60
 export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# and a BUFx8 with 62 um of wire to the pin still gave 94 ps at SS; a buffer beside the pin drives it
+export CTS_MACRO_PIN_BUFFER = BUFx4f_ASAP7_75t_L
 # delay buffers of the Vt of the partition's own tree
 export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_BALANCE_STEP_PS = 20
@@ -125,6 +130,8 @@ export CTS_SETUP_MARGIN_PS = 10
 # A margin of 25 ps here, to take up the 15 ps by which hold at FF fell on global route wires, ran into the resizer's
 # buffer limit (RSZ-0060 at 5,531 hold buffers) on a development build.
 export CTS_HOLD_MARGIN_PS = 10
+# inputs into partition pins with less setup slack at SS than this keep their nets in the hold repair where hold is met
+export CTS_HOLD_SETUP_GUARD_PS = 40
 # hold at the partitions' inputs is repaired; a build on unrouted partition views gives 0 and only reports it
 export CTS_PARTITION_HOLD = 1
 # modes whose hold is repaired, each at each corner in a session of its own
