@@ -261,6 +261,40 @@ proc route_changes { nets round } {
   return $round
 }
 
+# A buffer that still drives a pin over the slew limit on the extracted wires becomes the stronger ECO_SLEW_BUFFER.
+# repair_design judges the nets it would buffer on its own estimate, and left _37423_/B at 335 ps against 320 on the
+# rebuilt partition, behind a BUFx2 with 61 um of wire. A pin behind any other driver is left to the sign-off.
+proc strengthen_slew_drivers { check } {
+  set report $::env(STAGE_DIR)/slew_$check.rpt
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      puts "eco: slew at $name, which is no instance pin, left"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      puts "eco: slew at $name, whose net has no single driver pin, left"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_lib_cells -of_objects $inst]
+    if { ![get_property $cell is_buffer] || [get_name $cell] eq $::env(ECO_SLEW_BUFFER) } {
+      puts "eco: slew at $name behind [get_full_name $inst] ([get_name $cell]) left"
+      continue
+    }
+    puts "eco: slew at $name, [get_full_name $inst] from [get_name $cell] to $::env(ECO_SLEW_BUFFER)"
+    replace_cell $inst $::env(ECO_SLEW_BUFFER)
+  }
+}
+
 # timing on the routed wires
 set spef $reports/routed.spef
 extract_wires $::env(UPSTREAM) $spef
@@ -350,13 +384,20 @@ write_db $::env(STAGE_OUTPUT)
 # endpoint under the margin gets delay buffers on its own pin, as many as the step per buffer asks, where its setup at
 # the slow corner pays for them; the rest stay, and the sign-off judges them.
 set fast [lindex $::env(CTS_CORNERS) end]
-for { set check 1 } { $check <= $::env(ECO_FAST_HOLD_ROUNDS) } { incr check } {
+# The last check only reports what is left.
+for { set check 1 } { 1 } { incr check } {
   set ends [corner_hold_endpoints $fast $::env(ECO_FAST_HOLD_MODES) $::env(STAGE_OUTPUT) $spef \
     $::env(ECO_FAST_HOLD_MARGIN_PS) $::eco_views]
   set slews [expr { $::env(ECO_SLEW_MARGIN_PCT) > 0 ? [sta::max_slew_violation_count] : 0 }]
   puts "eco: fast-corner hold check $check, [dict size $ends] endpoints under $::env(ECO_FAST_HOLD_MARGIN_PS) ps,\
     $slews pins over the slew limit"
   if { [dict size $ends] == 0 && $slews == 0 } {
+    break
+  }
+  if { $check > $::env(ECO_FAST_HOLD_ROUNDS) } {
+    dict for {name slack} $ends {
+      puts [format "eco: %s hold %.1f ps at %s left after the last round" $name $slack $fast]
+    }
     break
   }
   incr round
@@ -366,6 +407,7 @@ for { set check 1 } { $check <= $::env(ECO_FAST_HOLD_ROUNDS) } { incr check } {
   # the slew that the last reroute left, where a level repairs slew
   if { $slews > 0 } {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+    strengthen_slew_drivers $check
   }
   set inserted 0
   dict for {name slack} $ends {
@@ -380,7 +422,11 @@ for { set check 1 } { $check <= $::env(ECO_FAST_HOLD_ROUNDS) } { incr check } {
       puts [format "eco: %s hold %.1f ps at %s left, since setup %.1f ps pays for no %d buffers" $name $slack $fast $setup $cells]
       continue
     }
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    # at the pin itself, which at the top may be a partition's, far from the block's origin
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if { !$found } {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    }
     for { set i 0 } { $i < $cells } { incr i } {
       insert_buffer -buffer_cell $::env(ECO_FAST_HOLD_BUFFER) -load_pins $pin -location [list [microns $x] [microns $y]] \
         -buffer_name eco_fast_hold_${check}_$inserted -net_name eco_fast_hold_net_${check}_$inserted
