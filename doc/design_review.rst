@@ -503,5 +503,8 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - medium
      - After the top's tree, clock slew at TT up to 76.1 ps against 60 ps at spine registers: the tree builder's stock
        clusters put 36 of them along a channel row 124 um long on one leaf.
-     - The top's leaf clusters are at most 30 um across, as the partition's.
+     - The top's leaf clusters are asked to be at most 30 um across, as the partition's; the rebuilt tree still had
+       leaves 131 um long (75.2 ps at TT at their far ends), so the top's eco gives the registers more than 40 um from
+       their leaf's driver a buffer of their own, by groups 30 um across (six buffers on the tree's database: worst
+       register 45.9 ps at TT on placement estimates).
      - The top's ``clocks``.

@@ -323,7 +323,7 @@ proc missed { slacks } {
 # port registers clocked earlier than the window, which the tree's placement estimates do not show.
 set round 0
 set pass 1
-set clock_repair [expr { $::env(ECO_PORT_WINDOW_PS) > 0 }]
+set clock_repair [expr { $::env(ECO_PORT_WINDOW_PS) > 0 || $::env(ECO_LEAF_REACH_UM) > 0 }]
 while { 1 } {
   set missed [missed $slacks]
   if { !$missed && !$clock_repair && [llength $drc_nets] == 0 } {
@@ -337,8 +337,14 @@ while { 1 } {
     if { $clock_repair } {
       set clock_repair 0
       set edits [buffer_branch_registers [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_BUFFER)] eco_register]
-      incr edits [delay_early_port_registers [lindex $::env(CTS_CORNERS) 0] $::env(ECO_PORT_WINDOW_PS) \
-        [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_BUFFER)] eco_port]
+      if { $::env(ECO_LEAF_REACH_UM) > 0 } {
+        incr edits [buffer_far_sinks $::env(ECO_LEAF_REACH_UM) $::env(CTS_CLUSTER_DIAMETER_UM) \
+          [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_BUFFER)] eco_clock]
+      }
+      if { $::env(ECO_PORT_WINDOW_PS) > 0 } {
+        incr edits [delay_early_port_registers [lindex $::env(CTS_CORNERS) 0] $::env(ECO_PORT_WINDOW_PS) \
+          [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_BUFFER)] eco_port]
+      }
       puts "eco: $edits clock buffers inserted"
     }
     # Slew first, where a level asks for it, with a margin for the wires still to be routed. At the top, setup repair

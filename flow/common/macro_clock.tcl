@@ -158,6 +158,76 @@ proc buffer_branch_registers { master prefix } {
   return $count
 }
 
+# Register clock pins further than the reach from their clock net's driver, along the wire's Manhattan length, in groups
+# at most the span apart in x and in y, each group on a buffer of its own at its centre, driven by the same net. At
+# the top the tree builder hung spine registers along a channel row on leaves 131 um long, whatever the cluster
+# diameter asked, and the pins at the far end had 75.2 ps of clock slew at TT against 60 ps. Returns the buffer count.
+proc buffer_far_sinks { reach span master prefix } {
+  set block [ord::get_db_block]
+  set reach [dbu $reach]
+  set span [dbu $span]
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { ![[$inst getMaster] isBlock] } {
+      dict set registers [$inst getName]/[get_property $pin lib_pin_name] 1
+    }
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if { !$found } {
+      continue
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if { ![dict exists $registers $name] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { $found && abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    set groups {}
+    foreach sink [lsort -integer -index 0 $far] {
+      lassign $sink x y iterm
+      set placed 0
+      for { set g 0 } { $g < [llength $groups] } { incr g } {
+        lassign [lindex $groups $g] x0 y0 members
+        if { $x - $x0 <= $span && abs($y - $y0) <= $span } {
+          lset groups $g [list $x0 $y0 [concat $members [list $iterm]]]
+          set placed 1
+          break
+        }
+      }
+      if { !$placed } {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      set members [lindex $group 2]
+      puts "clock: [llength $members] registers on [$net getName] beyond [microns $reach] um from its driver get a buffer of their own"
+      insert_clock_buffer $net $members $master ${prefix}_far_$count
+      incr count
+    }
+  }
+  return $count
+}
+
 # Port registers clocked earlier than the window before the mean of every register at a corner get a delay buffer
 # between their leaf and their clock pins, one for each leaf net.
 proc delay_early_port_registers { corner window master prefix } {

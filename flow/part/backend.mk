@@ -50,6 +50,8 @@ export ECO_HOLD_OFFSET_PS = 0
 export ECO_ROUTE_ROUNDS = 3
 # the tree mended on the routed wires, with the port registers' window of the tree (0 leaves the tree as it is)
 export ECO_PORT_WINDOW_PS = 40
+# 0: the partition's capped clusters met the clock slew limit (52.5 ps at TT), so its leaves are left as they are
+export ECO_LEAF_REACH_UM = 0
 export ECO_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
 export ECO_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # Cells within 10 um of a new or resized one are free for legalization and the rest locked. With every unchanged cell

@@ -160,6 +160,9 @@ export ECO_HOLD_OFFSET_PS = 0
 export ECO_ROUTE_ROUNDS = 3
 # the tree mended on the routed wires, with the port registers' window of the tree (0 leaves the tree as it is)
 export ECO_PORT_WINDOW_PS = 0
+# registers further than this from their clock net's driver get a buffer of their own, by groups the tree's cluster
+# diameter across: the tree left spine registers 83 to 92 um from their leaf's driver at 75 ps of clock slew at TT
+export ECO_LEAF_REACH_UM = 40
 export ECO_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
 export ECO_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_FREE_RADIUS_UM = 5
