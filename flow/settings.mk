@@ -3,7 +3,9 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export LIB_CORNER = SS
 export VT_LIST = RVT LVT
 export MACROS = fakeram7_64x256
-export THREADS = 4
+# Every stage runs at this thread count, since a run repeats exactly only at a fixed count; twelve of the
+# machine's fifteen cores leave room for the checks beside it.
+export THREADS = 12
 
 # clock
 export CLOCK_PERIOD_PS = 943
