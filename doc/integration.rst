@@ -738,10 +738,13 @@ Known limitations
   clean, but the sign-off's DRC has not been run on a routed top with it.
 * The partition's whole sign-off on its rebuilt closure database is SIGNOFF FAIL on hold at FF of -5.2 ps from
   ``simd_rd_data[27]`` (3 endpoints) and one pin at 0.335 ns of slew against 0.32 ns; every other check passes (run
-  *Closure: the partition rebuilt with the flow timed as the sign-off*, ``25f9d15``).
-* After the top's tree on that partition's views, setup at SS is -12.4 ps on the ``mc*_feed_ready`` inputs and a
-  table macro's clock pin has 94 ps of slew at SS (run *Closure: the top placed and given its tree on the rebuilt
-  partition*, ``8c651d7``).
+  *Closure: the partition rebuilt with the flow timed as the sign-off*, ``25f9d15``). The eco's fast-corner hold check
+  mended both on that database, and a second whole sign-off recorded hold +5.1 ps, but its verdict was lost with the
+  machine (run *Closure: the partition's eco with the fast-corner hold check*, ``9a393f0``); no SIGNOFF PASS of the
+  partition has been seen.
+* The top rebuilt to its tree on that partition's views met setup at SS (+19.8 ps) and hold; its routing started on
+  global route overflow at the east strip's mouth north of partition 1 and was lost with the machine (run *Closure:
+  the top rebuilt to its tree and routed*, ``47e2647``). No routed top exists on the closure flow.
 * Flat timing of the first pass's final netlists fails, and the port registers there spread -68.7 to +116.9 ps about
   their mean at FF against 47.2 ps (run *Own checks on the final netlists*, ``bd80088``). The closure trunk brought
   the four partitions' clock pins within 0.9 ps on a development build, but flat timing has not been rerun.

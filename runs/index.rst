@@ -457,3 +457,25 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      -
      -
      - :doc:`closure_top_cts2`
+   * - closure: partition eco with the fast-corner hold check, and its whole sign-off (verdict lost with the machine)
+     - 9a393f0
+     - opb_part
+     - sign-off
+     - +15.9 (sign-off's record)
+     -
+     - +5.1 (sign-off's record)
+     -
+     - not read
+     - 4,238.0
+     - :doc:`closure_part_eco_fast`
+   * - closure: top rebuilt to its tree and routed (congested, lost with the machine)
+     - 47e2647
+     - opb_top
+     - detailed routing, unfinished
+     - -7.7 (after global route repair, flow)
+     -
+     - -20.1 (FF, flow)
+     - 121, then 284 after repair
+     - 8,818 after iteration 0
+     -
+     - :doc:`closure_top_route_attempt`

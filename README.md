@@ -16,11 +16,15 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is **not signed off**. The closure work, which takes both levels to a clean sign-off, is under way. The
-partition has been rebuilt through its eco and finish on the closure flow, and its whole sign-off run
-(`runs/closure_part_rebuild.rst`) passes every check but two: hold at FF -5.2 ps on three west inputs and one pin
-0.015 ns over the slew limit. The top has been placed, scanned and given its tree on that partition's views, and not
-yet routed. Figures below name their run, and the run table (`runs/index.rst`) gives each run's commit. Figures of the
-top's final layout are still the first pass's (`bd80088`, `runs/top_pass2.rst`).
+partition's whole sign-off on its rebuilt closure database (`runs/closure_part_rebuild.rst`) passed every check but two:
+hold at FF -5.2 ps on three west inputs and one pin 0.015 ns over the slew limit. The eco's fast-corner hold check
+(`45aeac3`, `9a393f0`) mended both on that database, and a second whole sign-off run recorded hold +5.1 ps and setup
++15.9 ps, but the machine was replaced before its verdict was read (`runs/closure_part_eco_fast.rst`), so it is not
+counted. The top was rebuilt through its tree (setup met at SS, hold met) and its routing started on global route
+overflow at the east strip's mouth; that run was lost with the machine (`runs/closure_top_route_attempt.rst`). A clean
+rebuild of both levels from this repository has not yet been run. Figures below name their run, and the run table
+(`runs/index.rst`) gives each run's commit. Figures of the top's final layout are still the first pass's (`bd80088`,
+`runs/top_pass2.rst`).
 
 RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`) each name their finding. The outline is a
 goal in the locked limits (27,400 um2 for the partition, 126,100 um2 for the top), and the IR shares are 1.0% for the
@@ -48,15 +52,18 @@ Closed:
   mode at both corners.
 
 Open:
-- The partition: hold at FF -5.2 ps from `simd_rd_data[27]` (3 endpoints), because the eco's session, with both corners
-  loaded, read +8.2 ps and ran no second pass; the eco now runs another pass below 10 ps (`8c651d7`), which on a copy of
-  the database met hold but lost setup (-28.7 ps at SS) after rerouting 94 nets, so the passes do not converge yet. One pin at 0.335 ns against 0.32 ns. The tree's own fix for registers on branch nets
-  (`25f9d15`) has run only on a copy of the scan database, so the next rebuild starts at the tree.
-- The top: not routed on the closure RTL and partition. After its tree, setup at SS is -12.4 ps in mbist and -5.0 ps in
-  func on the four `mc*_feed_ready` inputs, lost to hold repair at FF, and a table macro's clock pin has 94 ps of slew
-  at SS; its whole sign-off of the first pass is SIGNOFF FAIL (DRC on V6
-  spacing, slack, clocks, electrical, levels). The grid with cut pitches, the M8 and M9 mesh and the fixed outline are
-  in its flow; its eco stage has not run.
+- The partition: no SIGNOFF PASS has been seen. Its last whole sign-off with a verdict failed on hold at FF -5.2 ps
+  (3 endpoints) and one pin at 0.335 ns against 0.32 ns (`runs/closure_part_rebuild.rst`). The eco's fast-corner hold
+  check and its slew driver fix mended both in the eco's own check on that database, and the next whole sign-off
+  recorded hold +5.1 ps, but its verdict was lost (`runs/closure_part_eco_fast.rst`). That eco ran as two forced runs,
+  not as the stamped stage, and a clean rebuild (`make views-part`, now at twelve threads) has to repeat it.
+- The top: routed once on the closure flow, on global route overflow of 121 (284 after the route stage's repair) at the
+  mouth of the channel north of partition 1, where the repair's buffers on the BIST spine nets fill the east strip;
+  detailed routing started at 8,818 violations and the run was lost with the machine
+  (`runs/closure_top_route_attempt.rst`). The next run keeps the spine's buffers out of the strip's mouth (M7 for the
+  spine's long nets, or a blockage) before it routes. After its tree it met setup at SS (+19.8 ps) and hold (+0.5 ps
+  at FF). Its eco stage and its whole sign-off on the closure flow have not run; its last whole sign-off is the first
+  pass's SIGNOFF FAIL (DRC on V6 spacing, slack, clocks, electrical, levels).
 - Own checks on the first pass's final netlists fail (flat timing, targets, workload IR, `runs/own_checks_final.rst`);
   they are rerun when both levels are finished. The partition's scan shift simulation passes on its new final netlist
   (eight chains of 591 to 592 flops, `scripts/scan_shift.py part`).
@@ -72,7 +79,7 @@ build (`runs/closure_top_cts.rst`).
 | target | required | measured | run |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition, whole sign-off: +16.0 ps in func and mbist, shift and capture met; top first pass: -222.3 ps in func and mbist (BIST result select, fixed in the RTL since), -779.4 ps in shift (`test_mbist`, +1,809 ps with the new constraints on the same database) | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst`, `runs/closure_constraints.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition, whole sign-off: +14.0 ps at SS, -5.2 ps at FF (3 endpoints); top first pass: -45.4 ps at FF (876 endpoints); top development build after the tree: +10 ps in every mode | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst`, `runs/closure_top_cts.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition, whole sign-off: +14.0 ps at SS, -5.2 ps at FF (3 endpoints), +5.1 ps recorded after the eco's fast-corner check with the verdict lost (`runs/closure_part_eco_fast.rst`); top first pass: -45.4 ps at FF (876 endpoints); top development build after the tree: +10 ps in every mode | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst`, `runs/closure_top_cts.rst` |
 | port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes on the partition's routed closure build and on the top's closure netlist | `runs/closure_part_route.rst` |
 | tile latency, uncontended | at most 10 cycles | 7 cycles | bench run latency (`make function-top`) |
 | sustained feed rate | 100% | 100% (lowest partition) | bench run workload |
@@ -90,7 +97,7 @@ build (`runs/closure_top_cts.rst`).
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
 | bench, coverage, mutants | pass | pass at both levels on the closure RTL | `runs/closure_rtl.rst` |
 | DRC, LVS, routing | clean | partition, whole sign-off: DRC, LVS and routing pass; top first pass: DRC fails on V6 spacing | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL on the rebuilt closure database (hold -5.2 ps at FF, one pin at 0.335 ns of slew; every other check passes); top: first pass SIGNOFF FAIL, not rerun | `runs/closure_part_rebuild.rst`, `runs/top_pass2.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL on the rebuilt closure database (hold -5.2 ps at FF, one pin at 0.335 ns of slew; every other check passes); after the eco's fast-corner check a second run recorded hold +5.1 ps, verdict lost; top: first pass SIGNOFF FAIL, not rerun | `runs/closure_part_rebuild.rst`, `runs/closure_part_eco_fast.rst`, `runs/top_pass2.rst` |
 
 ## Tools
 
@@ -167,9 +174,9 @@ cache folder.
 - The tree's port window is judged on placement estimates. On the rebuilt partition the routed wires put one clock
   gate's port registers 23 ps earlier than the estimate, so the eco measures them again and delays them on the routed
   wires.
-- Hold repair in the flow runs in sessions with both corners loaded. There fast-corner hold on the west inputs read
-  8.2 ps where the sign-off read -5.2 ps, so the eco's margin and its rule for a further pass rest on that measured
-  offset rather than on a session of the fast corner alone.
+- Hold repair in the flow runs in sessions with both corners loaded, where fast-corner hold on the west inputs read
+  +8.2 ps against the sign-off's -5.2 ps. The eco therefore checks FF hold one mode and one corner a session after its
+  passes and inserts delay buffers on endpoints under 5 ps; the tree and route stages still rely on their margins.
 - The flow's shift tables leave the registers behind clock gates untimed, since OpenSTA passes no edge through a gate
   whose test enable is held at 1; the sign-off times them, and the repair sessions, where `scan_en` is free, do too.
 - The eco's detailed routing walks the whole partition twice however few nets changed (26 minutes at twelve threads
