@@ -18,6 +18,10 @@ proc open_checkpoint {} {
 
 # every endpoint must be timed
 proc read_constraints {} {
+  # the flow's own margin of hold at the partition's data inputs, which its SDC reads; the sign-off leaves it unset
+  if { [info exists ::env(SDC_INPUT_HOLD_MARGIN_PS)] } {
+    set ::input_hold_margin_ps $::env(SDC_INPUT_HOLD_MARGIN_PS)
+  }
   read_sdc $::env(FLOW_ROOT)/$::env(SDC)
   set report $::env(STAGE_DIR)/check_setup.rpt
   check_setup -verbose > $report

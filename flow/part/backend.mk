@@ -103,3 +103,7 @@ finish-part:
 
 views-part:
 	$(FLOW) part views $(FLOW_ARGS)
+
+# hold margin at the data inputs in the flow's constraints only (sdc/opb_part/functional_ports.tcl): the top's routed
+# closure build missed hold at FF by up to 24.8 ps on 2,071 of these pins, and its strips have no room for the buffers
+export SDC_INPUT_HOLD_MARGIN_PS = 30

@@ -20,6 +20,13 @@ set_input_delay {*}$core -min 0 $east_inputs
 set_output_delay {*}$core -max 380 $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
 
+# The top cannot buffer hold on the read data and result data inputs: the side strips beside the partitions' pins are
+# full. So the flow may ask the partition to take more hold there than the top's budget gives (::input_hold_margin_ps,
+# a flow setting; the sign-off and the views leave it unset, and read the budget above).
+if { [info exists ::input_hold_margin_ps] && $::input_hold_margin_ps > 0 } {
+  set_input_delay {*}$core -min [expr { -$::input_hold_margin_ps }] [get_ports {simd_rd_data* mc_res_data*}]
+}
+
 # the north pins meet the top's spine registers in the channel, which take 300 ps for clock to output and wire
 set north_inputs [get_ports -filter "direction == input" {rst_n seq_* bist_*}]
 set north_outputs [get_ports -filter "direction == output" {seq_* bist_*}]
