@@ -107,3 +107,6 @@ views-part:
 # hold margin at the data inputs in the flow's constraints only (sdc/opb_part/functional_ports.tcl): the top's routed
 # closure build missed hold at FF by up to 24.8 ps on 2,071 of these pins, and its strips have no room for the buffers
 export SDC_INPUT_HOLD_MARGIN_PS = 30
+# the hold repair at the tree may add buffers up to this share of the instances (the resizer's default is 20%): with
+# the data inputs' margin it stopped at 6,121 buffers (RSZ-0060)
+export CTS_HOLD_MAX_BUFFER_PCT = 60

@@ -117,7 +117,7 @@ detailed_placement
 # setup and hold repair, the chains' shift paths included; hold with margin for the flat timing of the top
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_buffer_percent $::env(CTS_HOLD_MAX_BUFFER_PCT)
 detailed_placement
 
 # checks
