@@ -385,13 +385,17 @@ proc route_changes { nets round } {
 
 # A buffer that still drives a pin over the slew limit on the extracted wires becomes the stronger ECO_SLEW_BUFFER.
 # repair_design judges the nets it would buffer on its own estimate, and left _37423_/B at 335 ps against 320 on the
-# rebuilt partition, behind a BUFx2 with 61 um of wire. A pin behind any other driver is left to the sign-off.
+# rebuilt partition, behind a BUFx2 with 61 um of wire. A net behind a logic gate gets an ECO_SLEW_BUFFER beside the
+# gate, which then drives that buffer alone: repair_design had left hold17047/A at 335 ps and the OAI21x1 driving it
+# at 330 ps in the eco of the partition's input hold trial. A net that reaches a port is left to the sign-off.
 proc strengthen_slew_drivers { check } {
   set report $::env(STAGE_DIR)/slew_$check.rpt
   report_check_types -max_slew -violators > $report
   set handle [open $report]
   set lines [split [read $handle] \n]
   close $handle
+  set done {}
+  set inserted 0
   foreach line $lines {
     if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
       continue
@@ -401,19 +405,41 @@ proc strengthen_slew_drivers { check } {
       puts "eco: slew at $name, which is no instance pin, left"
       continue
     }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set net [get_nets -of_objects $pin]
+    if { [dict exists $done [get_full_name $net]] } {
+      continue
+    }
+    dict set done [get_full_name $net] 1
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if { [llength $driver] != 1 } {
       puts "eco: slew at $name, whose net has no single driver pin, left"
       continue
     }
     set inst [get_cells -of_objects $driver]
     set cell [get_lib_cells -of_objects $inst]
-    if { ![get_property $cell is_buffer] || [get_name $cell] eq $::env(ECO_SLEW_BUFFER) } {
+    if { [get_name $cell] eq $::env(ECO_SLEW_BUFFER) } {
       puts "eco: slew at $name behind [get_full_name $inst] ([get_name $cell]) left"
       continue
     }
-    puts "eco: slew at $name, [get_full_name $inst] from [get_name $cell] to $::env(ECO_SLEW_BUFFER)"
-    replace_cell $inst $::env(ECO_SLEW_BUFFER)
+    if { [get_property $cell is_buffer] } {
+      puts "eco: slew at $name, [get_full_name $inst] from [get_name $cell] to $::env(ECO_SLEW_BUFFER)"
+      replace_cell $inst $::env(ECO_SLEW_BUFFER)
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if { [llength [get_ports -quiet -of_objects $net]] > 0 || [llength $loads] == 0 } {
+      puts "eco: slew at $name behind [get_full_name $inst] ([get_name $cell]), whose net reaches a port, left"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    if { !$found } {
+      lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_slew_${check}_$inserted -net_name eco_slew_net_${check}_$inserted
+    incr inserted
+    puts "eco: slew at $name, $::env(ECO_SLEW_BUFFER) behind [get_full_name $inst] ([get_name $cell]) for\
+      [llength $loads] loads"
   }
 }
 
