@@ -556,3 +556,25 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 (router)
      -
      - :doc:`closure_top_rebuild`
+   * - closure: the partition with the input hold margin, first sign-off
+     - 77391e7
+     - opb_part
+     - sign-off (SIGNOFF FAIL: two slew pins, record)
+     - +2.2 (SS)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 4,396.8
+     - :doc:`closure_part_input_hold`
+   * - closure: the partition with the input hold margin, eco again and sign-off
+     - f7e0b95
+     - opb_part
+     - sign-off, SIGNOFF PASS
+     - +2.3 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (DRC on 56 windows)
+     - 4,396.9
+     - :doc:`closure_part_input_hold`
