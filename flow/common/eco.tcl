@@ -608,7 +608,8 @@ set fast [lindex $::env(CTS_CORNERS) end]
 for { set check 1 } { 1 } { incr check } {
   set ends [corner_hold_endpoints $fast $::env(ECO_FAST_HOLD_MODES) $::env(STAGE_OUTPUT) $spef \
     $::env(ECO_FAST_HOLD_MARGIN_PS) $::eco_views]
-  set slews [expr { $::env(ECO_SLEW_MARGIN_PCT) > 0 ? [sta::max_slew_violation_count] : 0 }]
+  # a level that repairs slew, by sizing or by splitting wires, counts what the last reroute left
+  set slews [expr { $::env(ECO_SLEW_MARGIN_PCT) > 0 || $::env(ECO_SLEW_SPLIT) ? [sta::max_slew_violation_count] : 0 }]
   puts "eco: fast-corner hold check $check, [dict size $ends] endpoints under $::env(ECO_FAST_HOLD_MARGIN_PS) ps,\
     $slews pins over the slew limit"
   if { [dict size $ends] == 0 && $slews == 0 } {
@@ -625,7 +626,12 @@ for { set check 1 } { 1 } { incr check } {
   set before [net_signatures]
   set masters [instance_masters]
   # the slew that the last reroute left, where a level repairs slew
-  if { $slews > 0 } {
+  # The top splits the wires again: its finish read two pins over the limit after the eco's last reroute, one of them
+  # the input of a halfway buffer whose first half was still too slow (runs/closure_top_input_hold.rst).
+  if { $slews > 0 && $::env(ECO_SLEW_SPLIT) } {
+    puts "eco: [split_slow_wires $reports/slew_split_check_$check.rpt] buffers halfway along wires over the slew limit"
+  }
+  if { $slews > 0 && $::env(ECO_SLEW_MARGIN_PCT) > 0 } {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
     strengthen_slew_drivers $check
   }
