@@ -93,9 +93,9 @@ uncertainty_ns = [0.008, 0.028]
 [[crossing]]
 scheme = "other"
 modes = ["func", "mbist"]
-from = ["request_addr", "apb_prdata"]
+from = ["*"]
 to = ["scan_out"]
-reason = "scan_out carries the last register of a top chain, and the chip reads it only in shift and capture"
+reason = "scan_out carries the last register of a top chain, which the scan stage picks by location (APB registers of either domain's side have ended chains), and the chip reads it only in shift and capture"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -123,10 +123,6 @@ scheme = "reset"
 from = ["u_clocking.u_reset_sync_apb.stage2_q"]
 reason = "the apb reset clears the core side's request synchronizer, whose input is low during that reset"
 
-[[crossing]]
-scheme = "other"
-from = ["u_clocking.g_reset_sync_part[0].u_reset_sync.stage2_q"]
-reason = "synthesis merges the core reset synchronizer with partition 0's, which has the same input and clock; the core reset clears the apb side's synchronizers of the acknowledge and run flag and sets the core reset flag asynchronously"
 
 [[crossing]]
 scheme = "static"
