@@ -10,6 +10,7 @@ read_top_constraints
 set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 set residents [strip_cells]
 set eco_views [list [partition_view [lindex $::env(CTS_CORNERS) end]]]
+set eco_slow_views [list [partition_view [lindex $::env(CTS_CORNERS) 0]]]
 
 # The tree stage levels each channel's group of registers with its partition on placement estimates. On the routed
 # wires of the first closure top the partitions' clock pins came 55 ps later at FF than estimated and the groups'

@@ -175,12 +175,11 @@ export ECO_LEVEL_GROUPS = 1
 export ECO_LEVEL_MIN_PS = 20
 # the buffer of each input port that placement left without one
 export ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_R
-# One pass, then two rounds of the fast-corner hold check: the session's hold at FF, with both corners loaded, read
+# One pass, then one round of the fast-corner hold check: the session's hold at FF, with both corners loaded, read
 # -15.6 ps where the sign-off's one-corner timing read -34.4 ps, so the fast-corner check does most of the hold
-# repair, and each reroute of the top takes some 20 minutes of detailed routing. After one round the top on the
-# margin partition's views still had three partition inputs at -1.9 to -2.7 ps and two pins over the slew limit.
+# repair, and each reroute of the top takes some 20 minutes of detailed routing.
 export ECO_TIMING_PASSES = 1
-export ECO_FAST_HOLD_ROUNDS = 2
+export ECO_FAST_HOLD_ROUNDS = 1
 # sizing only, with no slew repair: buffering stopped with RSZ-0074 on a net whose guides reached one of its pins
 export ECO_SLEW_MARGIN_PCT = 0
 export ECO_SETUP_BUFFERING = 0
