@@ -691,6 +691,9 @@ for { set check 1 } { 1 } { incr check } {
       error "fast-corner hold: no single pin $name, or no setup slack at $slow"
     }
     set cells [expr { int(ceil(($::env(ECO_FAST_HOLD_MARGIN_PS) - $slack) / $::env(ECO_FAST_HOLD_STEP_PS))) }]
+    if { $cells <= 0 } {
+      continue
+    }
     set least [expr { max(1, int(ceil(-$slack / $::env(ECO_FAST_HOLD_STEP_PS)))) }]
     set setup [dict get $setups $name]
     while { $cells >= $least && $setup < $cells * $::env(ECO_FAST_HOLD_SETUP_COST_PS) + $::env(ECO_SETUP_MARGIN_PS) } {
