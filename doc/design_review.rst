@@ -588,7 +588,65 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        strips, where the west strip holds 3,394 hold buffers and 4,119 port buffers, and the eco's reroute kept 441
        violations after three rounds. The input budgets count from the mean port register, whose clock path gets no
        reconvergence credit against the partition's, so the derates count the shared trunk at both ends.
-     - Open. Tried: a flow-only hold margin of 30 ps at the partition's data inputs (branch ``part-input-hold``),
-       which met hold at the partition's tree with 2,078 more buffers but took mbist setup at SS there to -64.5 ps.
-       Next: buffers ahead of the mux that the BIST's write data shares, and a trunk with less insertion delay.
-     - The top's ``slack`` (runs/closure_top_rebuild.rst).
+     - The partition's flow asks for 30 ps more hold at ``simd_rd_data`` and ``mc_res_data`` than the top's budget
+       gives (``SDC_INPUT_HOLD_MARGIN_PS``, a flow-only minimum input delay; the sign-off and the views read the
+       budget), and its tree's hold repair may add buffers up to 60% of the instances. Its FF view's hold arcs fell
+       from 102.1 to 61.3 ps (``simd_rd_data[392]``) and from 84.9 to 25.9 ps (``mc_res_data[79]``); the partition
+       passed its sign-off with setup +2.3 ps at SS. The trunk was not changed.
+     - The partition's sign-off (runs/closure_part_input_hold.rst); the top rebuilt on its views: FF hold after routing
+       -20.6 ps on 160 endpoints, against -34.4 ps on 2,138, and its eco's reroute converged with 0 violations
+       (runs/closure_top_input_hold.rst).
+   * - C-32
+     - medium
+     - The first sign-off of the partition with the input hold margin failed ``electrical`` on two pins at SS:
+       ``hold17047/A`` 0.335 ns and the ``OAI21x1`` driving it 0.330 ns. The eco had seen both after its last
+       reroute and left them, since it strengthened only buffers, and ``repair_design`` judges the nets on its own
+       estimate.
+     - The eco puts a ``BUFx4f`` beside a logic gate that drives a net over the limit, so that the gate drives only
+       that buffer.
+     - The eco log (``BUFx4f_ASAP7_75t_L behind _28392_``, then 0 pins over the limit) and the partition's second
+       sign-off: ``electrical`` passes (runs/closure_part_input_hold.rst).
+   * - C-33
+     - medium
+     - The partition's worst path, ``simd_wb_grant`` to the write-back assembly registers (+2.3 ps at SS in its
+       sign-off), runs through three ``BUFx3`` in a row, each driving only the next (70 ps at SS), with 85.6 ps of hold
+       at FF at their outputs; ``repair_timing`` left them. The top, built on these views, misses setup at SS on the
+       four ``simd*_wb_grant`` inputs (-7.4 ps after its tree).
+     - The eco removes, on each path under the setup margin at SS, a buffer that another buffer drives alone, where
+       the hold at its output keeps 50 ps (``ECO_UNCHAIN_HOLD_PS``, partition only).
+     - A flow session on the signed-off partition's database removed exactly the two later buffers of that chain and
+       gave ``assembly[152]`` 36.6 ps (runs/closure_part_unchain.rst).
+   * - C-34
+     - medium
+     - The top's eco left three partition inputs at -2.4 to -3.2 ps of hold at FF (``mc_feed_ready``,
+       ``simd_rd_valid``): its fast-corner check took their setup from the eco's own session with both corners loaded,
+       15 to 21 ps, which paid for no delay buffer, where one-corner sessions read 49.6 to 55.0 ps at SS. It also asked
+       for buffers up to a 5 ps margin or none.
+     - The fast-corner check times setup at the slow corner one mode a session, as for hold, and inserts fewer
+       buffers, down to those that bring hold to zero, where setup pays for no more.
+     - A session on the finished top gave the three pins 49.7, 55.0 and 49.6 ps through the new procedure, equal to a
+       session at SS alone; the top's eco run with it (runs/closure_top_input_hold.rst).
+   * - C-35
+     - medium
+     - The top's ``crossings`` failed on the chain ends: the scan stage picks each chain's last register by
+       location, and this build ended all four on APB registers (``apb_pslverr``, ``status_wait_q``,
+       ``request_wdata``) that the entry for crossings into ``scan_out`` did not name; an entry for the merged core
+       reset synchronizer matched no crossing since the APB side's reset hold (C-4).
+     - The entry for crossings into ``scan_out`` in func and mbist takes any register (``from = ["*"]``, ``to =
+       ["scan_out"]``), since the chip reads ``scan_out`` only in shift and capture; the stale entry is removed.
+     - ``crossings`` on the finished top: 15 of 15 (runs/closure_top_input_hold.rst).
+   * - C-36
+     - high
+     - The sign-off's BIST gate simulation of the finished top fails its mbist run from the all-ones initial state,
+       and, in a rerun of the same simulation, from one of twelve random ones (seed 7); the synthesis netlist passes
+       all of them. After the BIST results are unloaded by scan with ``test_mbist`` high, pattern entry 127 reads
+       ``f3b97fbf``/``c4cbfe37`` instead of the march's zeros. A copy of the simulation with a write monitor in the
+       table macro's model shows both table macros written at address 127 with ``c4cbfe37f3b97fbf`` at 7.081 us, in
+       the core reset that starts the next run (``rst_core_n``, ``test_mode``, ``test_mbist`` and ``scan_en`` all
+       low): the table's functional chip and write enables follow registers that still hold scanned data until the
+       synchronous resets clear them. The RTL and the synthesis netlist have no scan path, so their registers keep
+       the march's end state.
+     - Open. The fix is in the RTL of both levels: each macro's chip enable held low while the core reset is asserted
+       (it asserts asynchronously, ahead of the first edge), with a bench check that no macro is enabled during a
+       core reset; both levels are then rebuilt.
+     - The sign-off's ``gatesim`` on the finished top (runs/closure_top_input_hold.rst).

@@ -578,3 +578,25 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 (DRC on 56 windows)
      - 4,396.9
      - :doc:`closure_part_input_hold`
+   * - closure: the partition's eco removes buffer chains (branch unchain), sign-off
+     - b13ab74
+     - opb_part
+     - sign-off, SIGNOFF PASS
+     - +14.7 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (DRC on 56 windows)
+     - 4,393.4
+     - :doc:`closure_part_unchain`
+   * - closure: the top on the input hold partition's views, first whole sign-off
+     - f7e0b95
+     - opb_top
+     - sign-off (SIGNOFF FAIL: gatesim, crossings, slack, clocks, electrical)
+     - +4.6 (SS)
+     - 0
+     - -3.2 (FF, mbist)
+     - 0
+     - pass (258 windows)
+     - 2,197.9 (top's own)
+     - :doc:`closure_top_input_hold`
