@@ -499,6 +499,55 @@ proc split_slow_wires { report } {
   return $inserted
 }
 
+# Buffers in series on a slow path, each driving only the next, add delay and no drive. The partition's worst path
+# (simd_wb_grant to the write-back assembly registers) ran through three BUFx3 in a row, 70 ps at SS, with 94 ps of
+# hold at FF through them, after repair_timing had left them (runs/closure_part_input_hold.rst); removing two of them
+# gave that path 36 ps in a trial session. On the worst path of each endpoint under the margin at the given corner, a
+# buffer that another buffer drives alone is removed where the hold slack at its output, the worst over the corners,
+# is at least hold_ps. Returns the number removed.
+proc remove_buffer_chains { corner margin_ps hold_ps } {
+  # the paths' output pins first: a slack query updates the timing and frees the paths found
+  set outputs {}
+  foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { ![get_property $pin is_port] && [get_property $pin direction] eq "output" } {
+        dict set outputs [get_full_name $pin] 1
+      }
+    }
+  }
+  set names {}
+  foreach pin_name [dict keys $outputs] {
+    set pin [get_pins $pin_name]
+    set inst [get_cells -of_objects $pin]
+    if { ![get_property [get_lib_cells -of_objects $inst] is_buffer] } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    if { [llength $net] != 1 || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1
+         || [llength [get_ports -quiet -of_objects $net]] > 0 } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 || ![get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_buffer] } {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    if { $hold >= $hold_ps } {
+      dict set names [get_full_name $inst] $hold
+    }
+  }
+  # remove_buffers with no names would remove every buffer
+  if { [dict size $names] > 0 } {
+    dict for {name hold} $names {
+      puts [format "eco: buffer %s removed from a chain, hold %.1f ps at its output" $name $hold]
+    }
+    remove_buffers {*}[dict keys $names]
+  }
+  return [dict size $names]
+}
+
 # timing on the routed wires
 set spef $reports/routed.spef
 extract_wires $::env(UPSTREAM) $spef
@@ -557,6 +606,10 @@ while { 1 } {
     }
     if { $::env(ECO_SLEW_SPLIT) } {
       puts "eco: [split_slow_wires $reports/slew_split_$pass.rpt] buffers halfway along wires over the slew limit"
+    }
+    if { $missed && $::env(ECO_UNCHAIN_HOLD_PS) > 0 } {
+      puts "eco: [remove_buffer_chains [lindex $::env(CTS_CORNERS) 0] $::env(ECO_SETUP_MARGIN_PS)\
+        $::env(ECO_UNCHAIN_HOLD_PS)] buffers removed from chains"
     }
     # Slew first, where a level asks for it, with a margin for the wires still to be routed. At the top, setup repair
     # sizes and swaps cells only: rebuffering builds a net's tree from its global route, which the session has only

@@ -52,6 +52,8 @@ export ECO_ROUTE_ROUNDS = 3
 export ECO_ACCESS_RETRIES = 2
 # 1: a buffer halfway along each wire whose load is over the slew limit on the extracted wires, in the first pass
 export ECO_SLEW_SPLIT = 0
+# buffers in series on slow paths are removed where the hold at their output keeps this much (0: none)
+export ECO_UNCHAIN_HOLD_PS = 50
 # the tree mended on the routed wires, with the port registers' window of the tree (0 leaves the tree as it is)
 export ECO_PORT_WINDOW_PS = 40
 # 0: the partition's capped clusters met the clock slew limit (52.5 ps at TT), so its leaves are left as they are
