@@ -538,10 +538,18 @@ proc remove_buffer_chains { corner margin_ps hold_ps } {
       dict set names [get_full_name $inst] $hold
     }
   }
-  # remove_buffers with no names would remove every buffer
+  # remove_buffers with no names would remove every buffer. The wires of the nets on either side go first: with them,
+  # the incremental global route stopped on the merged net (GRT-0703, no segment reaches the pin).
   if { [dict size $names] > 0 } {
+    set block [ord::get_db_block]
     dict for {name hold} $names {
       puts [format "eco: buffer %s removed from a chain, hold %.1f ps at its output" $name $hold]
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
     }
     remove_buffers {*}[dict keys $names]
   }
@@ -583,10 +591,22 @@ while { 1 } {
     break
   }
   incr round
-  global_route -start_incremental
-  if { $missed || $clock_repair } {
+  # Buffer chains go ahead of the incremental global route, which stopped on a net that remove_buffers had merged
+  # (GRT-0703); the merged nets count as changed, and the global route gives them guides.
+  set unchained 0
+  if { $missed && $::env(ECO_UNCHAIN_HOLD_PS) > 0 } {
     set before [net_signatures]
     set masters [instance_masters]
+    set unchained 1
+    puts "eco: [remove_buffer_chains [lindex $::env(CTS_CORNERS) 0] $::env(ECO_SETUP_MARGIN_PS)\
+      $::env(ECO_UNCHAIN_HOLD_PS)] buffers removed from chains"
+  }
+  global_route -start_incremental
+  if { $missed || $clock_repair } {
+    if { !$unchained } {
+      set before [net_signatures]
+      set masters [instance_masters]
+    }
     if { $clock_repair } {
       set clock_repair 0
       set edits [buffer_branch_registers [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_BUFFER)] eco_register]
@@ -606,10 +626,6 @@ while { 1 } {
     }
     if { $::env(ECO_SLEW_SPLIT) } {
       puts "eco: [split_slow_wires $reports/slew_split_$pass.rpt] buffers halfway along wires over the slew limit"
-    }
-    if { $missed && $::env(ECO_UNCHAIN_HOLD_PS) > 0 } {
-      puts "eco: [remove_buffer_chains [lindex $::env(CTS_CORNERS) 0] $::env(ECO_SETUP_MARGIN_PS)\
-        $::env(ECO_UNCHAIN_HOLD_PS)] buffers removed from chains"
     }
     # Slew first, where a level asks for it, with a margin for the wires still to be routed. At the top, setup repair
     # sizes and swaps cells only: rebuffering builds a net's tree from its global route, which the session has only
