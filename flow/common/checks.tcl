@@ -76,3 +76,18 @@ proc report_placed_slack { reports } {
   report_worst_slack -max > $reports/setup.rpt
   report_tns >> $reports/setup.rpt
 }
+
+# Worst and total setup and hold slack at each corner of CTS_CORNERS, one line a corner after the label given, and the
+# worst paths of each group (count of them) into setup_CORNER.rpt and hold_CORNER.rpt of the folder given.
+proc report_corner_slacks { label reports count } {
+  foreach corner $::env(CTS_CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $label $corner \
+      [expr { 1e12 * [sta::worst_slack_scene $scene max] }] [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+      [expr { 1e12 * [sta::worst_slack_scene $scene min] }] [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene min] }]]
+    report_checks -path_delay max -scenes $corner -group_path_count $count -fields {slew cap fanout} -digits 1 \
+      > $reports/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count $count -fields {slew cap fanout} -digits 1 \
+      > $reports/hold_$corner.rpt
+  }
+}

@@ -52,3 +52,23 @@ proc nearest_track { layer_name coordinate } {
   set index [expr { max(0, min($count - 1, $index)) }]
   return [microns [expr { $origin + $index * $step }]]
 }
+
+# Latest arrival of a rising clock edge at a pin at one corner, in ps: of the clock that CTS_CORE_CLOCK names where a
+# level names one (the top, whose test clocks reach the same pins), else of any clock.
+proc clock_arrival { pin corner } {
+  sta::worst_slack_cmd max
+  set latest {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> path_corner clock] && $path_corner eq $corner
+         && (![info exists ::env(CTS_CORE_CLOCK)] || $clock eq $::env(CTS_CORE_CLOCK)) } {
+      lappend latest [$path arrival]
+    }
+  }
+  $paths finish
+  if { [llength $latest] == 0 } {
+    error "no clock arrives at [get_full_name $pin]"
+  }
+  return [expr { 1e12 * [tcl::mathfunc::max {*}$latest] }]
+}

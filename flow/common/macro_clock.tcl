@@ -12,7 +12,7 @@ proc instance_location { inst } {
 # sits beside the tap's driver and drives the wire to the macro, so the tap carries one small load more. A macro that
 # drives another's inputs (the top's table, whose read data returns through the BIST) is left out of the registers.
 # The lead counts from the drivers' mean or earliest arrival, and a macro that lands further than the tolerance from
-# its target stops the stage. The caller gives clock_arrival, the latest arrival of its clock at a pin in ps.
+# its target stops the stage. clock_arrival (flow/common/kit.tcl) gives the latest arrival of its clock at a pin in ps.
 # With a pin buffer's master, a second buffer sits beside the macro's clock pin and drives it, so that the long wire
 # from the tap ends on a small input: at the top, a table macro's clock pin 62 um from its tap's buffer had 94 ps of
 # slew at SS (runs/closure_top_cts2.rst) against the sign-off's 60 ps at TT.

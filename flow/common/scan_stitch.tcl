@@ -157,8 +157,9 @@ proc remove_unloaded_tie { net } {
   odb::dbNet_destroy $net
 }
 
-# what a net reaches through buffers: the SI pins of flops and the output ports
-proc scan_loads { net } {
+# what a net reaches through buffers: the SI pins of flops, the output ports, and with a lockup latch family (a cell
+# name pattern: the latches may have been resized) the D pins of those latches
+proc scan_loads { net { latches "" } } {
   set found {}
   foreach bterm [$net getBTerms] {
     if { [$bterm getIoType] eq "OUTPUT" } {
@@ -170,15 +171,20 @@ proc scan_loads { net } {
       continue
     }
     set inst [$iterm getInst]
-    if { [[$iterm getMTerm] getName] eq "SI" } {
+    set pin [[$iterm getMTerm] getName]
+    if { $pin eq "SI" } {
       lappend found [list flop $inst]
+      continue
+    }
+    if { $latches ne "" && $pin eq "D" && [string match $latches [[$inst getMaster] getName]] } {
+      lappend found [list latch $inst]
       continue
     }
     set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
     if { $cell ne "NULL" && [$cell is_buffer] } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lappend found {*}[scan_loads [$output getNet]]
+          lappend found {*}[scan_loads [$output getNet] $latches]
         }
       }
     }
@@ -186,33 +192,43 @@ proc scan_loads { net } {
   return $found
 }
 
-# the chains as the netlist holds them, traced from each scan_in through buffers to scan_out
-proc trace_scan_chains { chains report } {
+# The chains as the netlist holds them, traced from each scan_in through buffers (and lockup latches of the family
+# given) to scan_out; chain k runs from port first_port + k. The report gives each chain's ports and flop count, then
+# its flops in order, each lockup latch on a line of its own.
+proc trace_scan_chains { chains report { first_port 0 } { latches "" } } {
   set handle [open $report w]
   for { set chain 0 } { $chain < $chains } { incr chain } {
-    set net [port_net "scan_in\[$chain\]"]
-    set order {}
+    set port [expr { $first_port + $chain }]
+    set net [port_net "scan_in\[$port\]"]
+    set lines {}
+    set count 0
     while { 1 } {
-      set loads [scan_loads $net]
+      set loads [scan_loads $net $latches]
       if { [llength $loads] != 1 } {
         error "chain $chain reaches [llength $loads] scan inputs or ports from net [$net getName]"
       }
       lassign [lindex $loads 0] kind target
       if { $kind eq "port" } {
-        if { $target ne "scan_out\[$chain\]" } {
+        if { $target ne "scan_out\[$port\]" } {
           error "chain $chain ends at $target"
         }
         break
       }
-      if { [llength $order] > 100000 } {
+      if { [llength $lines] > 100000 } {
         error "chain $chain does not end"
       }
-      lappend order $target
-      set net [[$target findITerm QN] getNet]
+      if { $kind eq "latch" } {
+        lappend lines "# lockup latch [plain_name $target]"
+        set net [[$target findITerm Q] getNet]
+      } else {
+        lappend lines [plain_name $target]
+        incr count
+        set net [[$target findITerm QN] getNet]
+      }
     }
-    puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
-    foreach inst $order {
-      puts $handle [plain_name $inst]
+    puts $handle "chain $chain scan_in\[$port\] scan_out\[$port\] $count"
+    foreach line $lines {
+      puts $handle $line
     }
   }
   close $handle

@@ -312,73 +312,7 @@ proc stitch_top_chains { plan first_port latch_master port_buffer report } {
   close $handle
 }
 
-# what a net reaches through buffers and lockup latches: the SI pins of flops, the latches and the output ports. The
-# latches may have been resized.
-proc top_scan_loads { net } {
-  set family [regsub {x[0-9].*$} $::env(SCAN_LOCKUP_CELL) {x*}]
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if { [$bterm getIoType] eq "OUTPUT" } {
-      lappend found [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set cell [liberty_cell $inst]
-    if { $pin eq "SI" } {
-      lappend found [list flop $inst]
-    } elseif { [string match $family [[$inst getMaster] getName]] && $pin eq "D" } {
-      lappend found [list latch $inst]
-    } elseif { $cell ne "NULL" && [$cell is_buffer] } {
-      set output [[$inst findITerm Y] getNet]
-      if { $output ne "NULL" } {
-        lappend found {*}[top_scan_loads $output]
-      }
-    }
-  }
-  return $found
-}
-
-# the chains as the netlist holds them, traced from each scan_in through buffers and latches to scan_out
+# the chains as the netlist holds them, traced from each scan_in through buffers and lockup latches to scan_out
 proc trace_top_chains { chains first_port report } {
-  set handle [open $report w]
-  for { set chain 0 } { $chain < $chains } { incr chain } {
-    set port [expr { $first_port + $chain }]
-    set net [port_net "scan_in\[$port\]"]
-    set lines {}
-    set count 0
-    while { 1 } {
-      set loads [top_scan_loads $net]
-      if { [llength $loads] != 1 } {
-        error "chain $chain reaches [llength $loads] scan inputs or ports from net [$net getName]"
-      }
-      lassign [lindex $loads 0] kind target
-      if { $kind eq "port" } {
-        if { $target ne "scan_out\[$port\]" } {
-          error "chain $chain ends at $target"
-        }
-        break
-      }
-      if { [llength $lines] > 100000 } {
-        error "chain $chain does not end"
-      }
-      if { $kind eq "latch" } {
-        lappend lines "# lockup latch [plain_name $target]"
-        set net [[$target findITerm Q] getNet]
-      } else {
-        lappend lines [plain_name $target]
-        incr count
-        set net [[$target findITerm QN] getNet]
-      }
-    }
-    puts $handle "chain $chain scan_in\[$port\] scan_out\[$port\] $count"
-    foreach line $lines {
-      puts $handle $line
-    }
-  }
-  close $handle
+  trace_scan_chains $chains $report $first_port [regsub {x[0-9].*$} $::env(SCAN_LOCKUP_CELL) {x*}]
 }

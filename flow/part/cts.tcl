@@ -12,24 +12,6 @@ set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
 set slow [lindex $::env(CTS_CORNERS) 0]
 set fast [lindex $::env(CTS_CORNERS) end]
 
-# latest arrival of a rising clock edge at a pin, in ps
-proc clock_arrival { pin corner } {
-  sta::worst_slack_cmd max
-  set latest {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { [lindex [$path tag] 1] eq $corner } {
-      lappend latest [$path arrival]
-    }
-  }
-  $paths finish
-  if { [llength $latest] == 0 } {
-    error "no clock arrives at [get_full_name $pin]"
-  }
-  return [expr { 1e12 * [tcl::mathfunc::max {*}$latest] }]
-}
-
 # the clock arrivals of the registers at one corner, without the macros
 proc register_arrivals { corner } {
   set arrivals {}

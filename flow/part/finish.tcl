@@ -32,19 +32,8 @@ write_spef $stem.spef
 foreach corner $::env(CTS_CORNERS) {
   read_spef -corner $corner $stem.spef
 }
-set summary {}
-foreach corner $::env(CTS_CORNERS) {
-  set scene [sta::find_scene $corner]
-  lappend summary [format "%s setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $corner \
-    [expr { 1e12 * [sta::worst_slack_scene $scene max] }] [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }] \
-    [expr { 1e12 * [sta::worst_slack_scene $scene min] }] [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene min] }]]
-  report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/hold_$corner.rpt
-}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-foreach line $summary {
-  puts "final: $line"
-}
+report_corner_slacks final $reports 10
 
 # every mode at each corner as the sign-off times it, to compare with its figures
 report_modes final {func mbist shift capture} extracted

@@ -55,18 +55,7 @@ if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
 puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
 
 # timing on the global route's parasitics; the final stage extracts the routed wires
-set summary {}
-foreach corner $::env(CTS_CORNERS) {
-  set scene [sta::find_scene $corner]
-  lappend summary [format "%s setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $corner \
-    [expr { 1e12 * [sta::worst_slack_scene $scene max] }] [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }] \
-    [expr { 1e12 * [sta::worst_slack_scene $scene min] }] [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene min] }]]
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_$corner.rpt
-}
-foreach line $summary {
-  puts "route: $line"
-}
+report_corner_slacks route $reports 5
 report_modes route {func mbist shift capture} extracted
 
 write_db $::env(STAGE_OUTPUT)

@@ -13,25 +13,6 @@ proc balance_parasitics {} {
   }
 }
 
-# latest arrival of a rising edge of the core clock at a pin, in ps
-proc clock_arrival { pin corner } {
-  sta::worst_slack_cmd max
-  set latest {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { [regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> path_corner clock] && $path_corner eq $corner
-         && $clock eq $::env(CTS_CORE_CLOCK) } {
-      lappend latest [$path arrival]
-    }
-  }
-  $paths finish
-  if { [llength $latest] == 0 } {
-    error "no clock arrives at [get_full_name $pin]"
-  }
-  return [expr { 1e12 * [tcl::mathfunc::max {*}$latest] }]
-}
-
 proc mux_output { name } {
   return [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
 }
