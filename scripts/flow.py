@@ -235,8 +235,10 @@ def stage_inputs(stage, settings, build, files):
         if not upstream.exists():
             raise SystemExit(f"flow: {stage.name} needs {upstream}")
         inputs[label(upstream)] = digest(upstream)
+    # a setting that names files in this checkout (the kit's Liberty copies under build/) counts from the checkout, so
+    # that a build made in one checkout or worktree is up to date in another with the same content
     for name, value in read.items():
-        inputs[f"setting {name}"] = value
+        inputs[f"setting {name}"] = value.replace(f"{ROOT}/", "")
     return inputs
 
 
