@@ -123,11 +123,12 @@ proc time_mode { corner mode database wires tree_built result } {
   file rename -force $result.part $result
 }
 
-# Endpoints whose hold slack at one corner, in any of the modes, lies below the margin, timed as the sign-off times
-# them: one corner and one mode's SDC in a session of their own, on a saved database and its SPEF. Returns a dict of
-# endpoint pin names and their worst slack in ps. Extra Liberty files (a top's partition view) come in views.
-proc corner_hold_endpoints { corner modes database spef margin { views {} } } {
-  set folder $::env(STAGE_DIR)/hold_$corner
+# Slack at one corner in each of the modes, timed as the sign-off times it: one corner and one mode's SDC in a session
+# of their own, on a saved database and its SPEF. With kind hold, the endpoints whose hold slack lies below the
+# margin given; with kind setup, the setup slack of the pins given. Returns a dict of pin names and their worst slack
+# over the modes in ps. Extra Liberty files (a top's partition view) come in views.
+proc corner_pin_slacks { corner modes database spef kind given { views {} } } {
+  set folder $::env(STAGE_DIR)/${kind}_$corner
   file mkdir $folder
   set jobs {}
   foreach mode $modes {
@@ -135,16 +136,16 @@ proc corner_hold_endpoints { corner modes database spef margin { views {} } } {
     set handle [open $script w]
     puts $handle "source $::env(FLOW_ROOT)/flow/common/kit.tcl"
     puts $handle "source $::env(FLOW_ROOT)/flow/common/corners.tcl"
-    puts $handle [list hold_endpoints_session $corner $mode $database $spef $margin $views $folder/$mode.txt]
+    puts $handle [list pin_slacks_session $corner $mode $database $spef $kind $given $views $folder/$mode.txt]
     close $handle
     file delete -force $folder/$mode.txt
     lappend jobs "openroad -exit -no_init -no_splash -threads 1 -log $folder/$mode.log $script > /dev/null 2>&1"
   }
   run_sessions $folder $jobs
-  set ends {}
+  set slacks {}
   foreach mode $modes {
     if { ![file exists $folder/$mode.txt] } {
-      error "hold at $corner in $mode could not be timed, see $folder/$mode.log"
+      error "$kind at $corner in $mode could not be timed, see $folder/$mode.log"
     }
     set handle [open $folder/$mode.txt]
     foreach line [split [string trim [read $handle]] \n] {
@@ -152,16 +153,21 @@ proc corner_hold_endpoints { corner modes database spef margin { views {} } } {
         continue
       }
       lassign $line pin slack
-      if { ![dict exists $ends $pin] || $slack < [dict get $ends $pin] } {
-        dict set ends $pin $slack
+      if { ![dict exists $slacks $pin] || $slack < [dict get $slacks $pin] } {
+        dict set slacks $pin $slack
       }
     }
     close $handle
   }
-  return $ends
+  return $slacks
 }
 
-proc hold_endpoints_session { corner mode database spef margin views result } {
+# endpoints under the hold margin at one corner, in any of the modes
+proc corner_hold_endpoints { corner modes database spef margin { views {} } } {
+  return [corner_pin_slacks $corner $modes $database $spef hold $margin $views]
+}
+
+proc pin_slacks_session { corner mode database spef kind given views result } {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   foreach lib $::env(LIBERTY_FILES) {
     set name [string map [list _$::env(LIB_CORNER)_ _${corner}_] [file tail $lib]]
@@ -176,9 +182,15 @@ proc hold_endpoints_session { corner mode database spef margin views result } {
   read_sdc $::env(FLOW_ROOT)/[file dirname $::env(SDC)]/$mode.sdc
   set_propagated_clock [all_clocks]
   set handle [open $result.part w]
-  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
-                 -unique_paths_to_endpoint] {
-    puts $handle [format "%s %.1f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  if { $kind eq "hold" } {
+    foreach end [find_timing_paths -path_delay min -slack_max $given -group_path_count 100000 -endpoint_path_count 1 \
+                   -unique_paths_to_endpoint] {
+      puts $handle [format "%s %.1f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+  } else {
+    foreach name $given {
+      puts $handle [format "%s %.1f" $name [get_property [get_pins $name] slack_max]]
+    }
   }
   close $handle
   file rename -force $result.part $result

@@ -668,50 +668,6 @@ while { 1 } {
 }
 write_db $::env(STAGE_OUTPUT)
 
-# Setup at the slow corner of the given pins, the worst over the modes, one mode a session as the sign-off times it.
-# The eco's own session, with both corners loaded, read 16.4 ps at u_part2/mc_feed_ready of the top where a session
-# at SS alone read 49.7 ps, and so its fast-corner check left that pin's hold (-3.2 ps) unrepaired.
-proc slow_setup_slacks { corner modes database spef pins views } {
-  set folder $::env(STAGE_DIR)/setup_$corner
-  file mkdir $folder
-  set jobs {}
-  foreach mode $modes {
-    set script $folder/$mode.tcl
-    set handle [open $script w]
-    puts $handle "source $::env(FLOW_ROOT)/flow/common/kit.tcl"
-    puts $handle "source $::env(FLOW_ROOT)/flow/common/corners.tcl"
-    # the hold session's loading, with a margin that finds no endpoint, then the pins' setup slack
-    puts $handle [list hold_endpoints_session $corner $mode $database $spef -1e9 $views $folder/$mode.none]
-    puts $handle [list set pins $pins]
-    puts $handle [list set result $folder/$mode.txt]
-    puts $handle {set handle [open $result.part w]
-foreach name $pins {
-  puts $handle [format "%s %.1f" $name [get_property [get_pins $name] slack_max]]
-}
-close $handle
-file rename -force $result.part $result}
-    close $handle
-    file delete -force $folder/$mode.txt
-    lappend jobs "openroad -exit -no_init -no_splash -threads 1 -log $folder/$mode.log $script > /dev/null 2>&1"
-  }
-  run_sessions $folder $jobs
-  set slacks {}
-  foreach mode $modes {
-    if { ![file exists $folder/$mode.txt] } {
-      error "setup at $corner in $mode could not be timed, see $folder/$mode.log"
-    }
-    set handle [open $folder/$mode.txt]
-    foreach line [split [string trim [read $handle]] \n] {
-      lassign $line pin slack
-      if { $pin ne "" && (![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]) } {
-        dict set slacks $pin $slack
-      }
-    }
-    close $handle
-  }
-  return $slacks
-}
-
 # Hold at the fast corner in each mode, timed as the sign-off times it, one corner and one mode a session: this
 # session, with both corners loaded, read FF hold +8.2 ps on three input ports where the sign-off read -5.2 ps
 # (runs/closure_part_rebuild.rst), since the port budgets' reference register is chosen for both corners at once. An
@@ -752,7 +708,10 @@ for { set check 1 } { 1 } { incr check } {
     strengthen_slew_drivers $check
   }
   set inserted 0
-  set setups [slow_setup_slacks $slow $::env(ECO_FAST_HOLD_MODES) $::env(STAGE_OUTPUT) $spef [dict keys $ends] \
+  # Setup at the slow corner of those endpoints, one mode a session: the eco's own session, with both corners loaded,
+  # read 16.4 ps at the top's u_part2/mc_feed_ready where a session at SS alone read 49.7 ps, and so left that pin's
+  # hold (-3.2 ps) unrepaired (C-34).
+  set setups [corner_pin_slacks $slow $::env(ECO_FAST_HOLD_MODES) $::env(STAGE_OUTPUT) $spef setup [dict keys $ends] \
     $::eco_slow_views]
   dict for {name slack} $ends {
     set pin [get_pins -quiet $name]
