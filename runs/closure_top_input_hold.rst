@@ -46,3 +46,166 @@ extracted wires as the sign-off times them.
 
 The eco's reroute converged for the first time at the top: the side strips held far fewer hold buffers, since the
 partition now takes the read data's and result data's hold itself.
+
+The first whole sign-off
+------------------------
+
+``signoff run signoff/opb_top.toml -j 7 --record --out build/signoff/top_final`` on ``build/top`` (the pending rows of
+the earlier top still listed), 30 minutes. The verdict, as printed::
+
+    SIGNOFF FAIL opb_top (not signed off): 22 passed; failed: gatesim, crossings, drc, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``drc`` and ``levels`` failed only since they passed under pending rows ("nothing fails under the pending row: remove
+the row"): the top's DRC passes on its 258 drawn windows, with the cut pitch on each stacked supply connection (C-13),
+and so do ``levels``, ``lvs``, ``routing``, ``ir``, ``equiv``, ``rtl``, ``bench``, ``coverage``, ``mutants``,
+``power``, ``sdc``, ``exceptions`` and ``constrained``. The rest:
+
+- ``crossings``: the chain ends (C-35); the configuration was mended, and ``crossings`` alone on the same database
+  then passed, 15 of 15 (``--only crossings``).
+- ``slack``: hold at FF on the three partition inputs the eco had left (-2.7 ps in func, -3.2 ps in mbist); setup met.
+- ``electrical``: the two slew pins.
+- ``clocks``: port registers at SS, ``u_clocking.g_reset_sync_part[1].u_reset_sync.stage2_q`` 48.5 ps after the mean
+  (limit 47.2 ps), in func and mbist.
+- ``gatesim``: the mbist run on the final netlist from the all-ones initial state (C-36, below).
+
+The flow against the sign-off on this database, WNS in ps (the finish stage's one-corner tables; the flow does not
+time TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - flow setup SS
+     - sign-off setup SS (output)
+     - sign-off setup TT
+     - flow hold SS / FF
+     - sign-off hold SS / TT / FF
+   * - func
+     - +4.6
+     - +4.6 (+10.9)
+     - +105.9
+     - +29.2 / -2.7
+     - +29.2 / +9.5 / -2.7
+   * - mbist
+     - +4.8
+     - +4.8 (+9.6)
+     - +105.9
+     - +27.9 / -3.2
+     - +27.9 / +10.9 / -3.2
+   * - shift
+     - +1,979.5
+     - +1,979.5
+     - +2,136.3
+     - +36.2 / +2.8
+     - +36.2 / +17.2 / +2.8
+   * - capture
+     - +549.9
+     - +549.9
+     - +651.9
+     - +36.2 / +2.8
+     - +36.2 / +17.2 / +2.8
+
+The BIST gate simulation (C-36)
+-------------------------------
+
+The sign-off's ``gatesim`` failed ``final/test=mbist`` from the all-ones initial state (``+verilator+rand+reset+1``):
+after the BIST results are unloaded by scan with ``test_mbist`` high, pattern entry 127 read ``f3b97fbf`` and
+``c4cbfe37`` instead of zeros. The sign-off's compiled benches, run again by hand: the synthesis netlist passes from
+zeros, from ones and from random states with seeds 5 to 12; the final netlist passes from zeros and from seven of
+those eight seeds, and fails from seed 7. A copy of the final netlist's simulation, built with a write monitor added
+to the table macro's model (``$display`` of each write to address 127), shows both table macros written at address
+127 with ``c4cbfe37f3b97fbf`` at 7.081 us, while ``rst_core_n``, ``test_mode``, ``test_mbist`` and ``scan_en`` are all
+low: in the core reset that starts the next run, the table's functional enables still follow registers that hold
+scanned data, until the synchronous resets clear them. The RTL and the synthesis netlist have no scan path, so their
+registers keep the march's end state. The fix, for the next RTL change: hold each macro's chip enable low while the
+core reset is asserted, at both levels.
+
+The eco again (``build/top2``)
+------------------------------
+
+The eco with the fast-corner check of ``92664f4`` (C-34: setup from one-mode sessions at SS, as few buffers as bring
+hold to zero; slow wires split again in the round), from the same routed database in a copy of the build folder
+(``build/top2``, stamps moved to its path), then finish and views: 52 minutes in all.
+
+- Pass 1 as before; the fast-corner check gave ``u_part2/mc_feed_ready`` (-4.0 ps, setup 49.7 ps at SS),
+  ``u_part0/simd_rd_valid`` (-3.1 ps, 54.2 ps) and ``u_part1/mc_feed_ready`` (-2.4 ps, 48.5 ps) one delay buffer
+  each, 227 buffers in all; round 2 rerouted 536 nets with 0 violations.
+- The last check: 3 endpoints between 1.6 and 4.8 ps, none under 0; 0 pins over the slew limit.
+- The finish stage's one-corner tables: func SS +4.5 ps, mbist SS +3.3 ps, FF hold +2.2 ps (func) and +1.6 ps
+  (mbist), shift and capture met, 0 pins over the slew limit.
+
+The finished top (the finish stage's picture of ``build/top2``):
+
+.. image:: closure_top_input_hold.png
+   :width: 20%
+
+The whole sign-off of ``build/top2``
+------------------------------------
+
+``signoff run signoff/opb_top.toml -j 7 -D top_build=build/top2 --record --out build/signoff/top2_final`` on the tree
+of ``92664f4`` (the crossings entry mended, the pending rows of slack and electrical removed, rows for gatesim and
+clocks kept), 32 minutes. The verdict, as printed::
+
+    SIGNOFF OPEN opb_top (not signed off): 27 passed; open: gatesim, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes but two: ``gatesim`` (the mbist run on the final netlist, now from seeds 2 and 3 as well as from
+ones; C-36) and ``clocks`` (port registers at SS in func and mbist: the partition 1 reset synchronizer's second
+stage 48.7 ps after the mean, against 47.2 ps; 40.9 ps at TT, 34.6 ps at FF). ``slack``, ``electrical`` (worst slew at
+SS 0.319 ns), ``crossings``, ``drc`` (258 windows drawn), ``lvs``, ``levels``, ``ir``, ``routing`` and the rest pass.
+
+The flow against the sign-off, WNS in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - flow setup SS
+     - sign-off setup SS (output)
+     - sign-off setup TT
+     - flow hold SS / FF
+     - sign-off hold SS / TT / FF
+   * - func
+     - +4.5
+     - +4.5 (+11.1)
+     - +105.6
+     - +37.2 / +2.2
+     - +37.2 / +19.7 / +2.2
+   * - mbist
+     - +3.3
+     - +3.3 (+12.4)
+     - +105.6
+     - +37.2 / +1.6
+     - +37.2 / +19.1 / +1.6
+   * - shift
+     - +1,979.5
+     - +1,979.6
+     - +2,136.4
+     - +37.2 / +5.2
+     - +37.2 / +19.7 / +5.2
+   * - capture
+     - +550.0
+     - +550.0
+     - +651.9
+     - +37.2 / +5.2
+     - +37.2 / +19.7 / +5.2
+
+The worst setup at SS: ``scan_lockup_chain0_phase1/Q`` to ``u_spine_stage1.up_done[2]`` (+4.5 ps); the worst hold at
+FF: ``simd2_rd_valid`` to ``u_part2/simd_rd_valid`` (+2.2 ps in func, +1.6 ps in mbist).
+
+Own checks on the finished databases
+------------------------------------
+
+On ``build/top2/finish`` with the margin partition's final netlist and SPEF (``build/part/finish``):
+
+- ``python3 scripts/scan_shift.py top`` (on ``build/top``, whose chains ``build/top2`` keeps): 4 top chains of 625
+  flops with 12 lockup latches and 32 partition chains of 591 to 592 flops, each output following its random
+  pattern after exactly as many shift edges as it has flops: PASS.
+- ``python3 scripts/four_state.py --netlist`` (on ``build/top``): 28 control outputs known in all 1,313 samples: PASS.
+- ``python3 scripts/flat_timing.py`` (top netlist and SPEF of ``build/top2``): FAIL. Setup at SS -28.7 ps in func
+  (688 endpoints) and -26.8 ps in mbist (547); hold at FF +3.4 ps in func and mbist, -5.2 ps in shift and capture (6
+  endpoints); flat timing takes up to 58.4 ps of hold from a partition endpoint (``u_part2/stage_wdata[201]``)
+  against the partition timed alone. Which paths fail setup flat was not read.
+- ``python3 scripts/targets.py`` (``build/top2``): FAIL on the flat port skew at SS, -45.5 to +49.1 ps about the mean
+  (limit 47.2 ps; the first pass read up to +116.9 ps); SLVT share 0%, starting utilization 48.5%, edge ratio 1.401,
+  channels 4.32 um pass.
+- ``python3 scripts/ir_levels.py`` (``build/top2``): IR_LEVELS_RESULT

@@ -600,3 +600,14 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - pass (258 windows)
      - 2,197.9 (top's own)
      - :doc:`closure_top_input_hold`
+   * - closure: the top's eco again (build/top2), whole sign-off
+     - 92664f4
+     - opb_top
+     - sign-off (SIGNOFF OPEN: gatesim, clocks)
+     - +3.3 (SS, mbist)
+     - 0
+     - +1.6 (FF, mbist)
+     - 0
+     - pass (258 windows)
+     - 2,198.5 (top's own)
+     - :doc:`closure_top_input_hold`
