@@ -208,4 +208,10 @@ On ``build/top2/finish`` with the margin partition's final netlist and SPEF (``b
 - ``python3 scripts/targets.py`` (``build/top2``): FAIL on the flat port skew at SS, -45.5 to +49.1 ps about the mean
   (limit 47.2 ps; the first pass read up to +116.9 ps); SLVT share 0%, starting utilization 48.5%, edge ratio 1.401,
   channels 4.32 um pass.
-- ``python3 scripts/ir_levels.py`` (``build/top2``): IR_LEVELS_RESULT
+- ``python3 scripts/ir_levels.py`` (``build/top2``, after ``python3 scripts/bumps.py build/top/pdn/opb_top.def`` for
+  the feed points): FAIL before any figure. The workload simulation ran (window of 400 core cycles, 783 to 792 feed
+  words a partition); the shift simulation stopped on the bench's interface checks (``test_mode changed 0.400 ns
+  after an edge of clk_core``, ``clk_scan rose within 10 ns after test_mbist changed in test mode``), which the
+  script's forces on the bench's clocks and test pins break. A change that stopped the clocks 20 ns before test mode
+  and held ``test_mbist`` still drew ``clk_scan`` edges from the checks with ``clk_scan`` forced low, and was not
+  kept.

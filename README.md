@@ -8,102 +8,122 @@ order, staged, and written back whenever the register file grants a write port. 
 copies of the hardened partition `opb_part` (one per SIMD, six `fakeram7_64x256` each), the wave-op sequencer, a
 128-entry pattern table in two `fakeram7_128x64` loaded over APB, memory BIST at speed, and staggered-clock scan.
 
-<img src="runs/top_final.png" alt="The routed top level (runs/top_pass2.rst): the top strip with the two table macros, and the four partitions crossed by the top's M7 wires" width="110">
+<img src="runs/top_closure_small.png" alt="The finished top level (runs/closure_top_input_hold.rst): the top strip with the two table macros above the four partitions" width="110">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. The partition, rebuilt from RTL in this folder's
-stamped stages, got **SIGNOFF PASS** from its whole sign-off run (`runs/closure_part_signoff.rst`: flow of `62a2b88`,
-sign-off on `ba9e36f`), with setup +17.2 ps at SS, hold +5.0 ps at FF, port registers within 37.9 ps of their mean and
-IR 0.32%. The top was rebuilt from its floorplan on that partition's final views (`runs/closure_top_rebuild.rst`:
-flow of `c0abf86` to routing, eco of `3413c4c`) and routed with no global route overflow and no detailed route
-violations. Its route stage now times every mode as the sign-off does, to 0.1 ps on the same routed database (C-26):
-setup met at SS but for 2.3 ps of output setup in func and 6.7 ps in mbist, and hold at FF -34.4 ps on 2,138 of the
-partitions' inputs. The eco that repairs them did not converge: its hold buffers stand in the side strips beside the
-partitions' input pins, where the west strip already holds 3,394 hold buffers and 4,119 port buffers, and its reroute
-kept 441 violations after three rounds. The top's finish, its whole sign-off and the own checks on its final netlist
-have not run. A clean `make -k signoff` from an empty build folder has not been run. Figures below name their run, and
-the run table (`runs/index.rst`) gives each run's commit. Figures of the top's final layout are still the first
-pass's (`bd80088`, `runs/top_pass2.rst`).
+The design is **not signed off**: the partition is, the top is not. Figures below name their run, and the run table
+(`runs/index.rst`) gives each run's commit.
 
-RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`) each name their finding. The outline is a
-goal in the locked limits (27,400 um2 for the partition, 126,100 um2 for the top), and the IR shares are 1.0% for the
-partition and 1.4% for the top.
+- The partition, rebuilt in this folder's stamped stages with a flow-only hold margin of 30 ps at its read data and
+  result data inputs (C-31), got **SIGNOFF PASS** from its whole sign-off (`runs/closure_part_input_hold.rst`: flow
+  and sign-off of `f7e0b95`): setup +2.3 ps at SS, hold +7.5 ps at FF, port registers within 38.9 ps of their mean,
+  IR 0.33%. Its FF view's hold arcs at those inputs are some 40 to 60 ps smaller than the earlier signed-off
+  partition's. `build/part` holds this partition, and the top below was built on its views.
+- The same partition with the eco's removal of buffer chains on slow paths (C-33, `runs/closure_part_unchain.rst`:
+  branch `unchain`, merged at `daa706a`) also got **SIGNOFF PASS**, with setup +14.7 ps at SS and hold +7.9 ps at
+  FF. No top has been built on its views yet.
+- The top, rebuilt from its floorplan on the margin partition's views (`runs/closure_top_input_hold.rst`: flow of
+  `f7e0b95`; the eco, finish and views again with `92664f4` in a second build folder), routed with no overflow and
+  no violations, and its eco converged for the first time (0 violations after two rounds): hold at FF after routing
+  fell from -34.4 ps on 2,138 endpoints to -20.6 ps on 160, and the finished top's one-corner tables met setup and
+  hold in every mode. Its whole sign-off (`build/top2`, on the tree of `92664f4`) read
+  **SIGNOFF OPEN**: 27 checks passed, among them DRC, LVS, levels, slack, electrical, crossings and IR; open are
+  `gatesim` (C-36) and `clocks` (the partition 1 reset synchronizer 48.7 ps after the port registers' mean at SS,
+  against 47.2 ps).
+- The own checks on the finished top and partition: scan shift through all 36 chains and the four-state check on the
+  final netlists pass; flat timing fails (func SS setup -28.7 ps on 688 endpoints, shift and capture FF hold -5.2 ps
+  on 6, `runs/closure_top_input_hold.rst`); targets fails only on the flat port skew at SS (-45.5 to +49.1 ps
+  against 47.2 ps); the IR check stopped in its scan shift simulation, on the bench's interface checks (below), so it
+  gave no figures.
+- A clean `make -k signoff` from an empty build folder, `make handoff` on final databases, `signoff run --release`
+  and release 1.0 have not been done.
+
+RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`) each name their finding; C-36 asks for one
+more (the macros' chip enables held low in the core reset). The outline is a goal in the locked limits (27,400 um2
+for the partition, 126,100 um2 for the top), and the IR shares are 1.0% for the partition and 1.4% for the top.
 
 Closed:
 - Specification, interface, design review: two reviews of the plan, one of the partition's floorplan changes, one of
-  the changes after the first pass and one of the closure RTL changes; the closure findings C-1 to C-31 (C-31 open).
+  the changes after the first pass and one of the closure RTL changes; the closure findings C-1 to C-36 (C-36 open).
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL, and bench, coverage, mutants and the gate-level BIST runs pass in the partition's whole sign-off.
-- The partition: SIGNOFF PASS, every check that applies passing (`runs/closure_part_signoff.rst`). Its eco converged
-  once its slew repair took a 5% margin (C-24, `runs/closure_part_eco_retry.rst`).
-- The flow times as the sign-off does (C-9, C-26): the partition's finish table read func SS +11.3 ps and FF hold
-  +5.0 ps, the sign-off +17.2 ps (output setup +11.3 ps) and +5.0 ps; the top's route stage and the sign-off agree to
-  0.1 ps in every mode and corner that the flow times (`runs/closure_top_rebuild.rst`).
-- The top's congestion: a second global placement around the registers held in their channels (C-23) and the clock
-  taps in the east strip (C-25) took the global route overflow from 121 to 0; the route stage stops before detailed
-  routing while any overflow remains (`runs/closure_top_congestion.rst`).
-- `seq_run`'s own budget (C-16), the tree's leaf clusters and the registers on branch nets (C-17), slew repair at the
-  route stage and in the eco (C-18), an eco at both levels that reroutes only the changed nets (C-14), an eco that
-  mends the tree on the routed wires and levels the top's groups with their partitions there (C-30), buffers for the
-  ports that placement leaves bare (C-28), slew buffers halfway along the wires down the side strips (C-27) and a
-  reroute that survives a pin without access point (C-29).
+- The partition: SIGNOFF PASS, every check that applies passing, with the input hold margin and again with the
+  buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
+- Hold at the partitions' inputs at the top (C-31): the partition takes the read data's and result data's hold
+  itself, and the top's eco converges with the rest (`runs/closure_top_input_hold.rst`).
+- The top's DRC (C-13): the cut pitch on every stacked supply connection; the top's whole sign-off passes `drc` on
+  its 258 drawn windows, and `levels`, `lvs`, `routing` and `ir` pass.
+- The flow times as the sign-off does (C-9, C-26): the finish stages' one-corner tables equal the sign-off's WNS in
+  every mode and corner that the flow times, at both levels (tables in the run records).
+- The eco: a net over the slew limit behind a logic gate gets a buffer (C-32); buffer chains on slow paths are removed
+  in the partition (C-33); the fast-corner check takes setup from one-mode sessions at the slow corner and inserts as
+  few buffers as bring hold to zero (C-34); the top's fast-corner round splits slow wires again.
+- The top's crossings entry for the chain ends, whatever register the scan stage puts last (C-35).
+- The top's congestion (C-23, C-25), `seq_run`'s own budget (C-16), the tree's leaf clusters (C-17), slew repair
+  (C-18, C-27), an eco at both levels that reroutes only the changed nets (C-14), the tree mended on the routed wires
+  (C-30), bare ports buffered (C-28), a reroute that survives a pin without access point (C-29).
+- The repeated flow code of issue 12 folded: the stage openings of the partition's route, eco and finish
+  (`open_routed_part`), `check_placed`, `report_placed_slack`, `top_estimates`, `draw_through_sinks`, one chain
+  tracer for both levels, one `clock_arrival`, `report_corner_slacks` and `corner_pin_slacks`; the flow's stamps count
+  paths from the checkout, so a worktree's build is up to date in main. The partition's route, eco and finish and the
+  top's eco and finish ran with the first five; the last four were compared with what they replace on this session's
+  databases (same chain reports, clock arrivals and slacks) but have not run in a stage.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
+- CI: `.ci/run` on a clean clone with an empty HOME passed on `3917abf`.
 
 Open:
-- The top: hold at FF at the partitions' inputs (-34.4 ps on 2,138 endpoints, -23.2 ps at TT, -10.9 ps at SS) cannot be
-  repaired where the flow puts it, since the side strips are full, and the partition's tightest input paths
-  (`simd_wb_grant`) have only +4.2 ps of setup at SS, so it cannot take the delay at every input either. Most of the
-  miss comes from the clock: the input budgets count from the mean port register, whose clock path gets no
-  reconvergence credit against the partition's, so the 5% derates count the shared trunk (about 230 ps at FF) at both
-  ends, and the tree leaves each partition 14 ps behind its group at FF. 2,071 of the 2,138 failing pins are the
-  partitions' read data and result data inputs; the next attempt lets the partition repair hold at those inputs with a
-  flow margin of its own where its setup pays for it, and shortens the trunk's insertion delay
-  (`runs/closure_top_rebuild.rst`). A first trial of the partition's margin, on the branch `part-input-hold`, met hold
-  at its tree with 2,078 more hold buffers but took mbist setup at SS there from -23.1 to -64.5 ps, since the buffers
-  sit behind the mux that the BIST's write data shares; after routing it read mbist setup at SS -6.7 ps and FF hold
-  -11.2 ps, against +7.3 and -10.8 ps for the signed-off partition's route stage. Slew over 0.32 ns on 86 pins, clock slew at TT 67.2 ps on the
-  partitions' reset synchronizers and two bare ports are addressed by the eco, which did not finish.
-- Own checks on the first pass's final netlists fail (flat timing, targets, workload IR, `runs/own_checks_final.rst`);
-  they have not been rerun on the closure databases, since the top is not finished.
-- A clean `make -k signoff` of both levels has not been run, and neither has `make handoff` on final databases nor
-  `signoff run --release`; release 1.0 has not been made. The procedures folded from repeated flow code in this
-  session change the stamped stages' inputs of both levels, so the next build reruns both.
+- The top's sign-off: `gatesim` and `clocks` stay open under pending rows (above); the top on the partition without
+  buffer chains has not been built.
+- The top's BIST gate simulation (C-36): after the BIST results are unloaded by scan, the next run's core reset
+  writes the table macros from registers that still hold scanned data, so pattern entry 127 reads scanned data; the
+  RTL and synthesis netlist have no scan path and pass. The fix is an RTL change at both levels and a rebuild of
+  both.
+- Flat timing of the finished top (own check): func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift and
+  capture FF hold -5.2 ps on 6 endpoints; the top was timed on the partition's views, not flat.
+- The IR own check (`scripts/ir_levels.py`): its scan shift case forces the bench's clocks and test pins, and the
+  bench's interface checks, added since (C-5, C-7), then report `test_mode` changing beside `clk_scan` edges, although
+  the script holds `clk_scan`; the simulation stops and no drop is computed. A try that stopped the clocks 20 ns
+  before test mode failed the same way and was not kept.
+- The top on the partition without buffer chains, a clean `make -k signoff`, `make handoff` on final databases,
+  `signoff run --release` and release 1.0.
 - Known weaknesses are listed at the end of this file.
 
 ## Targets and results
 
-Partition figures are from its whole sign-off run with SIGNOFF PASS (`runs/closure_part_signoff.rst`, flow of
-`62a2b88`, sign-off on `ba9e36f`); top figures from its rebuilt routed database before the eco where a row names
-`runs/closure_top_rebuild.rst` (flow of `c0abf86`; the route stage's tables and the sign-off's `--only` timing agree to
-0.1 ps), and otherwise from the first pass's final databases (`bd80088`).
+Partition figures are from the whole sign-off of the partition with the input hold margin, SIGNOFF PASS
+(`runs/closure_part_input_hold.rst`, flow and sign-off of `f7e0b95`), with the unchained partition's in brackets (`runs/closure_part_unchain.rst`, `b13ab74`); top figures from
+the whole sign-off of the finished top on the margin partition's views, SIGNOFF OPEN (`runs/closure_top_input_hold.rst`: `build/top2`, flow of
+`f7e0b95`, eco and finish of `92664f4`, sign-off on `92664f4`), and own checks on the same databases. Rows that
+name an older record keep its figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition, sign-off: +17.2 ps in func and mbist (output setup +11.3 ps), shift and capture met; top, rebuilt and routed, before its eco: +2.6 ps, output setup -2.3 ps (func) and -6.7 ps (mbist), shift and capture met; top first pass sign-off: -222.3 ps | `runs/closure_part_signoff.rst`, `runs/closure_top_rebuild.rst`, `runs/top_pass2.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition, sign-off: +8.7 ps at SS, +5.0 ps at FF; top, rebuilt and routed, before its eco: -10.9 ps at SS, -23.2 ps at TT, -34.4 ps at FF on 2,138 partition inputs (func) | `runs/closure_part_signoff.rst`, `runs/closure_top_rebuild.rst` |
-| port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes on the partition's routed closure build and on the top's closure netlist | `runs/closure_part_route.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition: +2.3 ps in func and mbist (+15.5 and +14.7 ps); top: +4.5 ps in func, +3.3 ps in mbist, shift and capture met; flat: -28.7 ps in func, -26.8 ps in mbist | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition: +13.9 ps at SS, +7.5 ps at FF (+12.0, +7.9 ps); top: +37.2 ps at SS, +19.1 ps at TT, +1.6 ps at FF; flat: -5.2 ps at FF in shift and capture | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
+| port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes at both levels | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | tile latency, uncontended | at most 10 cycles | 7 cycles | bench run latency (`make function-top`) |
 | sustained feed rate | 100% | 100% (lowest partition) | bench run workload |
 | sustained result rate | 100% | 100% | bench run workload |
-| SLVT share | at most 32% of cells | 0% at both levels (first pass's final databases) | `runs/own_checks_final.rst` |
-| starting utilization, partition | 48% | 48.0% (cells, taps and macros over the core at the floorplan) | `runs/closure_part_route.rst` |
-| partition outline | goal at most 27,400 um2, edge ratio 1.4 | 139.374 x 194.400 um, 27,094 um2, fixed from the first pass | `make check-floorplan` |
-| top outline | goal at most 126,100 um2 | first pass 147.150 x 830.520 um, 122,211 um2 | `runs/top_pass2.rst` |
-| channels between partitions | at most 10 um | 4.32 um (first pass) | `runs/own_checks_final.rst` |
-| skew at port registers | 5% of the period (47.2 ps) about the mean | partition, sign-off: 37.9 ps at SS, 35.5 ps at TT, 36.8 ps at FF; top, rebuilt and routed, before its eco: met at every corner (sign-off `--only`), the four partitions' clock pins 449.2 to 475.6 ps at SS; flat, first pass: up to +116.9 ps at FF | `runs/closure_part_signoff.rst`, `runs/closure_top_rebuild.rst`, `runs/own_checks_final.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.32% VDD, 0.32% VSS; top first pass, sign-off: 1.30% VDD, 1.39% VSS; own check at the specification's macro power, first pass: partition 1.30%, top 2.21% | `runs/closure_part_signoff.rst`, `runs/top_pass2.rst`, `runs/own_checks_final.rst` |
-| static IR, scan shift with random fill | as above | first pass: 1.71% VDD and 1.78% VSS summed, macros counted active (they are now held idle in shift) | `runs/own_checks_final.rst` |
-| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops (4,733 flops), shifted on the rebuilt partition's final netlist; top, closure build through the tree: 4 chains of 625 flops, three lockup latches each | `runs/closure_part_rebuild.rst`, `runs/closure_top_cts2.rst` |
-| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,431 at synthesis (closure RTL) | `runs/closure_part_signoff.rst`, `runs/closure_part_route.rst` |
+| SLVT share | at most 32% of cells | 0% at both levels | `runs/closure_top_input_hold.rst` (targets) |
+| starting utilization, partition | 48% | 48.5% (the targets check on the floorplan) | `runs/closure_top_input_hold.rst` (targets) |
+| partition outline | goal at most 27,400 um2, edge ratio 1.4 | 139.374 x 194.400 um, 27,094 um2; edge ratio 1.401 | `runs/closure_part_input_hold.rst`, `make check-floorplan` |
+| top outline | goal at most 126,100 um2 | 126,040 um2 (the sign-off's die area) | `runs/closure_top_input_hold.rst` |
+| channels between partitions | at most 10 um | 4.32 um | `runs/closure_top_input_hold.rst` (targets) |
+| skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 48.7 ps at SS (the partition 1 reset synchronizer, 1 of 48), 40.9 ps at TT, 34.6 ps at FF; flat: -45.5 to +49.1 ps at SS | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: the ir check passes; own check: not measured (it stopped in its shift case) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| static IR, scan shift with random fill | as above | own check: not measured; its simulation stops on the bench's interface checks of `test_mode` and `clk_scan` | `runs/closure_top_input_hold.rst` |
+| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,425 at synthesis | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels on the closure RTL | `runs/closure_rtl.rst` |
-| DRC, LVS, routing | clean | partition, sign-off: DRC (56 windows drawn), LVS and routing pass; top rebuilt: 0 router violations after the route stage, 441 after its eco's reroute, sign-off DRC not run; top first pass: DRC fails on V6 spacing | `runs/closure_part_signoff.rst`, `runs/closure_top_rebuild.rst`, `runs/top_pass2.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: first pass SIGNOFF FAIL, the closure top not yet signed off | `runs/closure_part_signoff.rst`, `runs/top_pass2.rst` |
+| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| BIST at speed on the final netlists | pass | partition: pass; top: the mbist run fails from some initial states (C-36) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: pass (258 windows drawn) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (twice); top: SIGNOFF OPEN, gatesim and clocks | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
 
 ## Tools
 
@@ -187,8 +207,6 @@ cache folder.
   whose test enable is held at 1; the sign-off times them, and the repair sessions, where `scan_en` is free, do too.
 - The eco's detailed routing walks the whole partition twice however few nets changed (26 minutes at twelve threads
   for 1,236 nets).
-- The top's grid's cut pitches have not been through the sign-off's DRC on a routed top; they were checked only by a
-  DRC clip of a development build's grid. The top's eco has run once on a routed top and did not converge.
 - The drop analysis of the top's own IR estimate now draws each block's current along its supply pins, one sink a
   5.4 um piece, where the solver alone drew it at the middle of each pin shape. Most of the fall from the first pass's
   2.2% comes from this change of model, not from the wider mesh (the specification's power section compares the two);
@@ -208,22 +226,29 @@ cache folder.
 - The top's tree levels each channel's group with its partition on placement estimates, which put the four
   partitions' clock pins within 0.8 ps at SS; on the routed wires they spread over 26.4 ps (449.2 to 475.6 ps), and
   the eco levels only the groups, not the partitions' pins, again.
-- Hold at the partitions' inputs and setup into them leave no window at the top: the partition's `simd_*` input paths
-  have +4.2 ps of setup at SS, while hold at FF needs some 40 ps more delay on the same paths, most of it the derates
-  counted twice on the clock trunk that the inputs' reference register shares with the partitions
-  (`runs/closure_top_rebuild.rst`).
-- The eco's halfway slew buffers on the wires down the side strips (C-27) stand in strips that the port and hold
-  buffers already crowd; the one eco run with them did not converge, and which of its 441 violations they cause is not
-  known.
+- Hold at the partitions' inputs rests on a flow-only margin in the partition (C-31): the derates still count the
+  clock trunk that the inputs' reference register shares with the partitions twice, and the top's control inputs
+  into the partitions (`simd_rd_valid`, `mc_feed_ready`) keep only 1.6 to 5 ps of hold at FF after one delay buffer
+  each (`runs/closure_top_input_hold.rst`). The trunk's insertion delay (some 700 ps at SS) was not shortened.
+- The eco's halfway slew buffers on the wires down the side strips (C-27) stand in strips that the port buffers
+  crowd; with the partition taking the read data's hold, the top's eco converged with them (0 violations).
 - The eco's own timing session loads both corners, where the port budgets' reference register differs from a
-  one-corner session's: it read FF hold -24.3 ps where the sign-off read -34.4 ps on the same wires; the fast-corner
-  check that follows its pass times as the sign-off does.
+  one-corner session's: it read FF hold -24.3 ps where the sign-off read -34.4 ps on the same wires, and setup at SS
+  -29.6 ps where the sign-off read +4.6 ps; its repair passes work on those figures. The fast-corner check that
+  follows times hold and setup one mode and one corner a session, as the sign-off does (C-34).
 - During one of the partition's eco tries the global router's incremental route wrote two congestion reports with
   unreadable names into the working directory, not to the file the eco named; they were deleted.
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
   while grants are withheld; both cost macro power, not function.
-- Repeated flow code that is left: the chain tracing of `flow/common/scan_stitch.tcl` and `flow/common/top_scan.tcl`,
-  and the clock arrival procedure of the partition's tree stage and `flow/top/balance.tcl` (the partition's takes any
-  clock). The folded procedures (`open_routed_part`, `check_placed`, `report_placed_slack`, `top_estimates`,
-  `draw_through_sinks`) ran in the top's stages through its tree and the partition's through its tree on a test
-  build only; the partition's route, eco and finish and the top's eco and finish have not run with them.
+- Repeated code that the duplicates tool still lists in the flow: settings files of the same shape at both levels,
+  the opening `source` lines of the stage scripts, and the clock gates' test enable handling of the partition's and
+  the top's scan stages, which connect and disconnect differently. The procedures folded last (one chain tracer,
+  `clock_arrival` in `kit.tcl`, `report_corner_slacks`, `corner_pin_slacks`) were compared with what they replace on
+  this session's databases, not run in a stage: the next build is their first.
+- The flow's stamps name the upstream checkpoint by its path under the build folder, so a copy of a build folder
+  reruns every stage unless its stamps are moved to the copy's path; the second eco of the top (`build/top2`) ran so,
+  with its stamps moved by hand.
+- The top's BIST gate simulation fails from some initial states (C-36): after a scan unload, the next core reset
+  writes the table macros from scanned registers. Only the gate-level runs can show it, since the RTL has no scan.
+- The partition's eco removes buffer chains only where 50 ps of hold stays at their output; the tree and route stages
+  still build such chains.
