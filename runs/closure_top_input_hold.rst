@@ -151,7 +151,8 @@ clocks kept), 32 minutes. The verdict, as printed::
 Every check passes but two: ``gatesim`` (the mbist run on the final netlist, now from seeds 2 and 3 as well as from
 ones; C-36) and ``clocks`` (port registers at SS in func and mbist: the partition 1 reset synchronizer's second
 stage 48.7 ps after the mean, against 47.2 ps; 40.9 ps at TT, 34.6 ps at FF). ``slack``, ``electrical`` (worst slew at
-SS 0.319 ns), ``crossings``, ``drc`` (258 windows drawn), ``lvs``, ``levels``, ``ir``, ``routing`` and the rest pass.
+SS 0.319 ns), ``crossings``, ``drc`` (258 windows drawn), ``lvs``, ``levels``, ``ir`` (1.12% VDD, 1.13% VSS at
+the specification's macro power, limit 1.4%), ``routing`` and the rest pass.
 
 The flow against the sign-off, WNS in ps:
 

@@ -115,7 +115,7 @@ name an older record keep its figures.
 | top outline | goal at most 126,100 um2 | 126,040 um2 (the sign-off's die area) | `runs/closure_top_input_hold.rst` |
 | channels between partitions | at most 10 um | 4.32 um | `runs/closure_top_input_hold.rst` (targets) |
 | skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 48.7 ps at SS (the partition 1 reset synchronizer, 1 of 48), 40.9 ps at TT, 34.6 ps at FF; flat: -45.5 to +49.1 ps at SS | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: the ir check passes; own check: not measured (it stopped in its shift case) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: 1.12% VDD, 1.13% VSS (limit 1.4%); own check: not measured (it stopped in its shift case) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | static IR, scan shift with random fill | as above | own check: not measured; its simulation stops on the bench's interface checks of `test_mode` and `clk_scan` | `runs/closure_top_input_hold.rst` |
 | scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,425 at synthesis | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
