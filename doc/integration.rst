@@ -731,19 +731,20 @@ unchanged.
 Known limitations
 -----------------
 
-* The design is not signed off. The partition has SIGNOFF PASS from its whole sign-off on the rebuilt closure
-  database (run *Closure: SIGNOFF PASS of the rebuilt partition*, flow of ``62a2b88``): setup +17.2 ps at SS, hold
-  +5.0 ps at FF, port registers within 37.9 ps of their mean, IR 0.32%.
-* The top was rebuilt on the partition's final views and routed with no overflow and no violations (run *Closure: the
-  top rebuilt on the partition's final views*, flow of ``c0abf86``). On its extracted wires, timed as the sign-off
-  times them, it missed output setup at SS by 2.3 ps (func) and 6.7 ps (mbist) and hold at FF by up to 34.4 ps on
-  2,138 of the partitions' input pins, most of them read data and result data. Its eco did not converge (441 routing
-  violations, the side strips full of port and hold buffers), so no whole sign-off of the closure top has a verdict.
-  Its last verdict is the first pass's SIGNOFF FAIL (run *Top second pass: routed to GDS*, ``bd80088``). The grid has
-  a cut pitch on each stacked supply connection, but the sign-off's DRC has not been run on a routed closure top.
-* Flat timing of the first pass's final netlists fails, and the port registers there spread -68.7 to +116.9 ps about
-  their mean at FF against 47.2 ps (run *Own checks on the final netlists*, ``bd80088``). The closure trunk brought
-  the four partitions' clock pins within 0.9 ps on a development build, but flat timing has not been rerun.
+* The design is not signed off. The partition has SIGNOFF PASS from its whole sign-off with a hold margin at its
+  read data and result data inputs (run *Closure: the partition with a hold margin at its data inputs*, ``f7e0b95``):
+  setup +2.3 ps at SS, hold +7.5 ps at FF, port registers within 38.9 ps of their mean, IR 0.33%; its views are the
+  ones the top was built on. The same partition with buffer chains removed by its eco also passed (setup +14.7 ps;
+  run *Closure: the partition's eco removes buffer chains*), but no top has been built on its views.
+* The top's whole sign-off reads SIGNOFF OPEN (run *Closure: the top on the views of the partition with the input
+  hold margin*, eco of ``92664f4``): DRC, LVS, slack (setup +3.3 ps at SS, hold +1.6 ps at FF), electrical, crossings,
+  levels and IR (1.12% VDD, 1.13% VSS) pass; the BIST gate simulation and one port register's skew (the partition 1
+  reset synchronizer, 48.7 ps from the mean at SS against 47.2 ps) are open.
+* After a scan unload, the next core reset can write the table macros from registers that still hold scanned data
+  (seen in the gate-level BIST run of the final netlist at address 127), so the macros' contents after scan are not
+  kept until that is fixed in the RTL. The partition's macros share the gating and have not been shown safe.
+* Flat timing of the finished netlists fails: setup at SS -28.7 ps in func, hold at FF -5.2 ps in shift and capture,
+  and the port registers spread -45.5 to +49.1 ps about their mean at SS against 47.2 ps.
 * The clock muxes are combinational ``AO22`` cells, so ``test_mode`` may change only with the clocks stopped as
   described under Test mode. RTL simulation cannot show that the muxes make no glitch.
 * The core side's request synchronizer is still cleared by the APB reset. The sign-off does not judge reset domain
