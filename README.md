@@ -74,7 +74,8 @@ Closed:
   top's eco and finish ran with the first five; the last four were compared with what they replace on this session's
   databases (same chain reports, clock arrivals and slacks) but have not run in a stage.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone with an empty HOME passed on `3917abf`.
+- CI: `.ci/run` on a clean clone with an empty HOME passed on `3917abf` and on `b198674` (later commits change only
+  docs and records).
 
 Open:
 - The top's sign-off: `gatesim` and `clocks` stay open under pending rows (above); the top on the partition without
