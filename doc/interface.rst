@@ -637,8 +637,18 @@ to read-only registers are ignored without an error.
 The table is two 128x64 macros, low (bits 63:0) and high (bits 127:64). A write of word 0 or 2 is held in a register;
 the write of word 1 or 3 then writes the held word and itself to the low or high macro. A read returns the macro's
 word. A sequencer read and an APB access to the table in the same cycle: the sequencer reads first and the APB access
-takes the next free cycle, so a read returns the old pattern when both name one index. In mbist, APB accesses to the
-table end with ``apb_pslverr`` high and have no effect.
+takes the next free cycle, so a read returns the old pattern when both name one index. A table read and a write of
+word 1 or 3 are acknowledged two core cycles after their macro edge, so a table access that ends without
+``apb_pslverr`` has been performed. In mbist, APB accesses to the table end with ``apb_pslverr`` high and have no
+effect.
+
+No table macro is enabled at a core edge while ``rst_core_n`` is low, except at the first edge after it fell, which
+still makes an access issued before it. After shift or capture the table's pin registers hold the chains' values until
+the core reset clears them; a register that test mode clears keeps them off the macros, so a core reset that follows
+scan with the clocks stopped keeps the table's contents. The table's BIST engine is not gated that way, so that a
+program and start state loaded by scan run from the first edge: after scan with ``test_mbist`` high, lower
+``test_mbist`` in the core reset before the clocks run, or the engine's scanned state can reach the table macros
+before the reset clears it.
 
 APB crossing
 ~~~~~~~~~~~~
@@ -661,7 +671,8 @@ new request starts only once the acknowledge is seen low. Data and address are h
      - nothing
      - ends with ``apb_pslverr`` high
    * - core reset after the core sees the request
-     - the access is performed; a register written is then reset, a table write stays
+     - the access is performed; a register written is then reset, a table write stays. A table write whose macro
+       edge had not come by the core's first edge after ``rst_core_n`` fell is not performed
      - ends with ``apb_pslverr`` high, or low when the acknowledge had already entered the APB side's synchronizer
        (the reset came less than three APB cycles before ``apb_pready``)
    * - access to a core register while CORE_RESET is set

@@ -16,6 +16,11 @@ package fakeram_faults;
   int    enabled_in_shift = 0;
   string enabled_path = "";
 
+  // table macro enables while rst_core_n is low
+  bit    reset_watching = 1'b0;
+  int    enabled_in_reset = 0;
+  string reset_path = "";
+
   // each dot-separated name of part must end a name of text, in order, so that the prefix a netlist writer puts
   // on a flattened name (u_part1.u_u_bank_q_hi) still matches
   function automatic bit names_match(string text, string part);
@@ -65,7 +70,7 @@ package fakeram_faults;
   function automatic void clear_faults();
     for (int i = 0; i < MAX_FAULTS; i++)
       fault_active[i] = 1'b0;
-    fault_count = int'(watching);
+    fault_count = int'(watching) + int'(reset_watching);
   endfunction
 
   // The models consult this package only while fault_count is not zero, so a watch counts as one entry. Every
@@ -85,12 +90,31 @@ package fakeram_faults;
     end
   endfunction
 
-  function automatic int macro_group(string path);
+  // The top's core reset clears the table macros' enables as it asserts, so from the bench's assertion of rst_core_n
+  // to its release no table macro may be enabled at an edge. A partition's macros are not watched: its reset comes
+  // later through the spine and empties its banks.
+  function automatic void watch_reset(bit on);
+    if (on && !reset_watching) begin
+      fault_count = fault_count + 1;
+      enabled_in_reset = 0;
+      reset_path = "";
+    end
+    if (!on && reset_watching)
+      fault_count = fault_count - 1;
+    reset_watching = on;
+  endfunction
+
+  // the partition whose macro path names, or -1 for the top's table
+  function automatic int macro_partition(string path);
     for (int i = 0; i + 6 < path.len(); i++) begin
       if (path.substr(i, i + 5) == "u_part" && path[i + 6] >= 8'h30 && path[i + 6] <= 8'h33)
         return int'(path[i + 6]) - 8'h30;
     end
-    return 0;
+    return -1;
+  endfunction
+
+  function automatic int macro_group(string path);
+    return macro_partition(path) < 0 ? 0 : macro_partition(path);
   endfunction
 
   function automatic void note_access(string path);
@@ -116,6 +140,11 @@ package fakeram_faults;
   function automatic bit applies(int index, string path, int address);
     if (index == 0 && watching)
       note_access(path);
+    if (index == 0 && reset_watching && macro_partition(path) < 0) begin
+      enabled_in_reset++;
+      if (enabled_in_reset == 1)
+        reset_path = path;
+    end
     return fault_active[index] && fault_address[index] == address && names_match(path, fault_path[index]);
   endfunction
 

@@ -380,6 +380,45 @@ module opb_tb;
   end
 
   // assertions
+  // No table macro is enabled at an edge while rst_core_n is low, so that a core reset keeps the table's contents.
+  // The one exception is the core's first edge after the reset fell, if the core ran before it: that edge still makes
+  // an access issued before the reset. After test mode the core has not run, and the scanned values in the table's
+  // pin registers must reach no macro at that edge either. At power-up the registers' state is unknown, as after a
+  // run.
+  bit core_ran = 1'b1;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b1 && test_mode === 1'b0)
+      core_ran = 1'b1;
+  end
+
+  always @(posedge test_mode) begin
+    core_ran = 1'b0;
+  end
+
+  always @(rst_core_n) begin
+    if (rst_core_n === 1'b0) begin
+      if (core_ran) begin
+        core_ran = 1'b0;
+        fork
+          begin
+            @(posedge clk_core);
+            #0.05;
+            if (rst_core_n === 1'b0)
+              fakeram_faults::watch_reset(1'b1);
+          end
+        join_none
+      end else begin
+        fakeram_faults::watch_reset(1'b1);
+      end
+    end else if (fakeram_faults::reset_watching) begin
+      if (fakeram_faults::enabled_in_reset != 0)
+        fail($sformatf("%0d table macro accesses while rst_core_n was low, the first in %s",
+                       fakeram_faults::enabled_in_reset, fakeram_faults::reset_path));
+      fakeram_faults::watch_reset(1'b0);
+    end
+  end
+
   always @(test_mbist) begin
     assert (rst_core_n === 1'b0)
     else

@@ -19,7 +19,7 @@ module opb_apb_core (
   output logic [6:0]  table_index,
   output logic [1:0]  table_word,
   output logic [31:0] table_wdata,
-  input  logic        table_read_done,
+  input  logic        table_done,
   input  logic [31:0] table_rdata,
 
   // register writes
@@ -53,6 +53,7 @@ module opb_apb_core (
   logic        command_write_q;
   logic [31:0] command_wdata_q;
   logic        command_table;
+  logic        command_table_wait;
   logic        register_write;
   logic [31:0] register_rdata;
   logic        register_wait;
@@ -77,6 +78,10 @@ module opb_apb_core (
   end
 
   assign command_table = command_addr_q[11];
+
+  // a table read waits for its data, and a write of word 1 or 3 for its macro edge, so that an access acknowledged
+  // without an error has been performed; a write of word 0 or 2 is only held
+  assign command_table_wait = command_table && !test_mbist && (!command_write_q || command_addr_q[2]);
 
   // access, performed in the cycle after the request is seen
   assign table_access = state_q == PERFORM && command_table && !test_mbist;
@@ -132,7 +137,7 @@ module opb_apb_core (
         PERFORM: begin
           if (register_wait) begin
             state_q <= PERFORM;
-          end else if (command_table && !test_mbist && !command_write_q) begin
+          end else if (command_table_wait) begin
             state_q <= TABLE;
           end else begin
             state_q <= ACK;
@@ -141,7 +146,7 @@ module opb_apb_core (
           end
         end
         TABLE: begin
-          if (table_read_done) begin
+          if (table_done) begin
             state_q <= ACK;
             acknowledge <= 1'b1;
             acknowledge_error <= 1'b0;
@@ -161,7 +166,7 @@ module opb_apb_core (
     if (state_q == PERFORM && !register_wait) begin
       acknowledge_rdata <= command_write_q || command_table ? 32'd0 : register_rdata;
     end else if (state_q == TABLE) begin
-      acknowledge_rdata <= table_rdata;
+      acknowledge_rdata <= command_write_q ? 32'd0 : table_rdata;
     end
   end
 

@@ -1,6 +1,9 @@
 module opb_pattern_table (
   input  logic         clk,
   input  logic         rst_n,
+  // the core reset synchronizer's output, which the pin clears asynchronously
+  input  logic         reset_n,
+  input  logic         test_mode,
   input  logic         scan_en,
   input  logic         test_mbist,
 
@@ -15,7 +18,7 @@ module opb_pattern_table (
   input  logic [6:0]   access_index,
   input  logic [1:0]   access_word,
   input  logic [31:0]  access_wdata,
-  output logic         access_read_done,
+  output logic         access_done,
   output logic [31:0]  access_rdata,
 
   // table engine
@@ -50,6 +53,7 @@ module opb_pattern_table (
   logic         bist_we;
   logic [6:0]   bist_addr;
   logic [63:0]  bist_wdata;
+  logic         pin_enable_q;
   logic         macro_ce_lo;
   logic         macro_ce_hi;
   logic         macro_we;
@@ -89,11 +93,12 @@ module opb_pattern_table (
   end
 
   // macro pins, the sequencer first
-  // a write taken before a core reset is still made during it, so a pattern write seen by the core always lands
+  // A core reset drops a write that has not reached the macro pins, and the crossing acknowledges a write only after
+  // its macro edge. The pin registers are scanned, so after scan they hold the chains' values until the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pin_ce_lo_q <= pending_q && pending_write_q && !pending_high_q;
-      pin_ce_hi_q <= pending_q && pending_write_q && pending_high_q;
+      pin_ce_lo_q <= 1'b0;
+      pin_ce_hi_q <= 1'b0;
       seq_issue_q <= 1'b0;
       access_issue_q <= 1'b0;
     end else if (seq_read) begin
@@ -105,7 +110,7 @@ module opb_pattern_table (
       pin_ce_lo_q <= pending_q && !(pending_write_q && pending_high_q);
       pin_ce_hi_q <= pending_q && !(pending_write_q && !pending_high_q);
       seq_issue_q <= 1'b0;
-      access_issue_q <= pending_q && !pending_write_q;
+      access_issue_q <= pending_q;
     end
   end
 
@@ -120,16 +125,16 @@ module opb_pattern_table (
     pin_wdata_q <= pending_wdata_q;
   end
 
-  // read data, one cycle after the read edge
+  // read data, one cycle after the macro edge; an access is done in the cycle after that, a write too
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_data_q <= 1'b0;
       access_data_q <= 1'b0;
-      access_read_done <= 1'b0;
+      access_done <= 1'b0;
     end else begin
       seq_data_q <= seq_issue_q;
       access_data_q <= access_issue_q;
-      access_read_done <= access_data_q;
+      access_done <= access_data_q;
     end
   end
 
@@ -150,9 +155,21 @@ module opb_pattern_table (
     end
   end
 
+  // The pin registers' enables reach the macros only while this register is high. Test mode clears it, and it samples
+  // the core reset, so after scan it keeps the chains' values in the pin registers off the macros until the core
+  // reset has cleared them. In functional use a core reset lowers it at the reset's first edge, so an access issued
+  // before that edge is still made and none after it; the run flag clears the pin registers one edge later.
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      pin_enable_q <= 1'b0;
+    end else begin
+      pin_enable_q <= reset_n;
+    end
+  end
+
   // the engine owns the macros in mbist, and neither owns them while scan shifts
-  assign macro_ce_lo = !scan_en && (test_mbist ? bist_ce : pin_ce_lo_q);
-  assign macro_ce_hi = !scan_en && (test_mbist ? bist_ce : pin_ce_hi_q);
+  assign macro_ce_lo = !scan_en && (test_mbist ? bist_ce : pin_enable_q && pin_ce_lo_q);
+  assign macro_ce_hi = !scan_en && (test_mbist ? bist_ce : pin_enable_q && pin_ce_hi_q);
   assign macro_we = test_mbist ? bist_we : pin_we_q;
   assign macro_addr = test_mbist ? bist_addr : pin_addr_q;
   assign macro_wdata = test_mbist ? bist_wdata : pin_wdata_q;

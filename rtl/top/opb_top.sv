@@ -141,7 +141,7 @@ module opb_top (
   logic [6:0]   table_access_index;
   logic [1:0]   table_word;
   logic [31:0]  table_wdata;
-  logic         table_read_done;
+  logic         table_done;
   logic [31:0]  table_rdata;
   logic         write_ctrl;
   logic         write_select;
@@ -256,6 +256,8 @@ module opb_top (
   opb_pattern_table u_pattern_table (
     .clk              (clk_group[0]),
     .rst_n            (core_run),
+    .reset_n          (rst_core_sync_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en_phase[0]),
     .test_mbist       (test_mbist),
     .seq_read         (table_read),
@@ -266,7 +268,7 @@ module opb_top (
     .access_index     (table_access_index),
     .access_word      (table_word),
     .access_wdata     (table_wdata),
-    .access_read_done (table_read_done),
+    .access_done      (table_done),
     .access_rdata     (table_rdata),
     .bist_start       (bist_table_start),
     .bist_program     (bist_program),
@@ -316,7 +318,7 @@ module opb_top (
     .table_index       (table_access_index),
     .table_word        (table_word),
     .table_wdata       (table_wdata),
-    .table_read_done   (table_read_done),
+    .table_done        (table_done),
     .table_rdata       (table_rdata),
     .write_ctrl        (write_ctrl),
     .write_select      (write_select),
