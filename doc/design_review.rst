@@ -345,6 +345,67 @@ The review found no failing case in the BIST result pipeline (11 cycles for part
 enable hold in shift, or the partitions' own gating of their handshakes (the feed-through from ``seq_run`` leaves
 185 ps to the west edge and 235 ps to the east edge inside the partition's budgets).
 
+Review of the pattern table's reset change
+------------------------------------------
+
+The fix of C-36 changes the interface of a table write across a core reset, so it was written up as a change plan
+(the cause, the current behaviour, the change, the bench's checks) and reviewed against the requirements and that plan
+alone before the RTL was committed. The plan as reviewed gated the chip enables with the reset synchronizer's output;
+the reviewer's first finding replaced that with the register below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R-1
+     - high
+     - A chip enable gated by the asynchronously asserted reset falls at any moment, also inside the macro's setup
+       and hold window at an edge where a read or write is under way, so a runt enable can corrupt the addressed row.
+     - The gate is a register clocked with the table: test mode clears it, and it samples the reset synchronizer's
+       output, so in functional use it falls cleanly after the reset's first edge, which still makes an access issued
+       before the reset.
+     - ``reset_core`` (the crossing sweep: a core reset at 16 points of a pattern write) and the new bench check of
+       table accesses in reset.
+   * - R-2
+     - high
+     - The scanned pin registers reach the macros in capture and between scan and the next reset, not only in the
+       reset.
+     - In shift the enables were already held off by scan enable. After scan the new register is low until a
+       functional edge samples the reset released; capture cycles with ``test_mbist`` low reach no table macro. The
+       interface requires both resets before functional use after scan.
+     - The sign-off's ``gatesim`` (``mbist`` from all-ones and random states, with a scan unload and the next reset).
+   * - R-3
+     - medium
+     - A table write acknowledged after its macro edge waits behind sequencer reads, so sustained reads could hold
+       ``apb_pready`` off.
+     - Not changed: the sequencer reads the table once for each op it sends, and a table read already waited in the
+       same way; the bench's watchdog fails a run that hangs.
+     - ``apb`` and ``workload`` (table accesses in traffic).
+   * - R-4
+     - medium
+     - A core reset between the word 0 and the word 1 write of a pattern could store a cleared held word.
+     - No change: the held word register has no reset, so the word 1 write after a reset stores the word held
+       before it.
+     - ``reset_core`` (``core_reset_crossing_sweep`` writes word 0, then word 1 across the reset).
+   * - R-5
+     - medium
+     - The BIST side is not gated, so after a scan with ``test_mbist`` high the engine's scanned state can reach the
+       table macros if the clocks run in the reset with ``test_mbist`` still high.
+     - Kept, so that a program and start state loaded by scan runs from its first edge; the interface says to lower
+       ``test_mbist`` in the reset before the clocks run after such a scan.
+     - The bench check counts every table access in a reset, BIST ones too.
+   * - R-6
+     - medium
+     - Zero-delay simulation cannot show a runt enable, and the outcome counts of the sweep were two, not three.
+     - No gate simulation with delays is run (the kit's models have none); with R-1 no enable derives from the
+       asynchronous reset, so the case does not arise.
+     - Not covered by a timed simulation; listed here.
+
 Closure findings
 ----------------
 
@@ -646,7 +707,27 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        low): the table's functional chip and write enables follow registers that still hold scanned data until the
        synchronous resets clear them. The RTL and the synthesis netlist have no scan path, so their registers keep
        the march's end state.
-     - Open. The fix is in the RTL of both levels: each macro's chip enable held low while the core reset is asserted
-       (it asserts asynchronously, ahead of the first edge), with a bench check that no macro is enabled during a
-       core reset; both levels are then rebuilt.
-     - The sign-off's ``gatesim`` on the finished top (runs/closure_top_input_hold.rst).
+     - The top's table only (a partition reset empties its banks, so the interface promises nothing of a
+       partition's macros after a reset). A register that test mode clears asynchronously and that samples the core
+       reset synchronizer's output passes the table's functional chip enables; after scan it is low, so the scanned pin
+       registers reach no macro until the core reset has cleared them, and in functional use it falls at a reset's
+       first edge. The table no longer makes a pending write during a core reset, and the crossing acknowledges a
+       table write two cycles after its macro edge, so an access that ends without ``apb_pslverr`` has been performed
+       (doc/interface.rst). The bench fails on any table macro access while ``rst_core_n`` is low, except at the first
+       edge after it fell when the core ran before it. The changed plan was reviewed first (below).
+     - ``bench``, ``coverage`` and ``mutants`` at the top on the new RTL; the new bench check fails 3 times on the
+       finished top of runs/closure_top_input_hold.rst (``mbist`` from all ones, the first at 7.125 us, where the
+       table read-back then fails as before); the sign-off's ``gatesim`` on the rebuilt top.
+   * - C-37
+     - medium
+     - The top's ``clocks`` failed on one port register in both eco builds on the margin partition:
+       ``u_clocking.g_reset_sync_part[1].u_reset_sync.stage2_q`` 48.5 ps after the port registers' mean at SS
+       (limit 47.2 ps). Its clock path on the finished top: leaf ``clkbuf_leaf_10_clk_group1`` at 726.3 ps, then the
+       eco's far-sink buffer ``eco_clock_far_1`` (52.8 ps with the 94 um wire to the west strip), which the eco added
+       for the synchronizers' clock slew (67.2 ps at TT against 60 ps before it).
+     - A far-sink group with a register named in ``ECO_FAR_PARENT_SINKS`` (at the top, the partitions' reset
+       synchronizers) takes its buffer's input from the net ahead of the leaf driver.
+     - A session on the routed top of runs/closure_top_input_hold.rst before its eco, with the eco's far-sink step
+       and placement-estimated wires: partition 1's synchronizer at 1,086.8 ps behind the leaf and 1,068.0 ps from the
+       net ahead of it, against 1,036.8 to 1,042.4 ps for the other three; the sign-off's ``clocks`` on the rebuilt
+       top.

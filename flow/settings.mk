@@ -31,3 +31,5 @@ export ECO_FAST_HOLD_SETUP_COST_PS = 30
 export ECO_FAST_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # a buffer that drives a pin over the slew limit after the passes, where a level repairs slew, becomes this one
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# registers whose far-sink buffer takes its input ahead of their leaf driver (flow/common/macro_clock.tcl)
+export ECO_FAR_PARENT_SINKS =

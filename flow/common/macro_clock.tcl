@@ -218,10 +218,29 @@ proc buffer_far_sinks { reach span master prefix } {
         lappend groups [list $x $y [list $iterm]]
       }
     }
+    # A group with a register named in ECO_FAR_PARENT_SINKS takes its buffer's input from the net ahead of the leaf
+    # driver: at the top the partitions' reset synchronizers stand in the west strip 94 um from their leaf's driver,
+    # and a far buffer behind the leaf clocked them 48.5 ps after the port registers' mean at SS (limit 47.2 ps).
+    set parent ""
+    set input [[$driver getInst] findITerm A]
+    if { $input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK" } {
+      set parent [$input getNet]
+    }
     foreach group $groups {
       set members [lindex $group 2]
-      puts "clock: [llength $members] registers on [$net getName] beyond [microns $reach] um from its driver get a buffer of their own"
-      insert_clock_buffer $net $members $master ${prefix}_far_$count
+      set tap $net
+      if { $parent ne "" } {
+        foreach iterm $members {
+          foreach pattern $::env(ECO_FAR_PARENT_SINKS) {
+            if { [string match $pattern [[$iterm getInst] getName]] } {
+              set tap $parent
+            }
+          }
+        }
+      }
+      puts "clock: [llength $members] registers on [$net getName] beyond [microns $reach] um from its driver get a buffer\
+        of their own, on [$tap getName]"
+      insert_clock_buffer $tap $members $master ${prefix}_far_$count
       incr count
     }
   }

@@ -170,6 +170,11 @@ export ECO_PORT_WINDOW_PS = 0
 # diameter across: the tree left spine registers 83 to 92 um from their leaf's driver at 75 ps of clock slew at TT
 export ECO_LEAF_REACH_UM = 40
 export ECO_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+# The partitions' reset synchronizers are port registers in the west strip, 94 um from their leaf's driver; their far
+# buffer behind the leaf clocked partition 1's 48.5 ps after the mean at SS (limit 47.2 ps, both eco builds of the
+# margin partition), so it takes its input from the net ahead of the leaf driver, 18.8 ps earlier there on the
+# routed top's placement estimates (doc/design_review.rst, C-37).
+export ECO_FAR_PARENT_SINKS = u_clocking.g_reset_sync_part*
 export ECO_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_FREE_RADIUS_UM = 5
 # 1: the groups of registers are levelled with their partitions again on the routed wires (flow/top/eco.tcl)
