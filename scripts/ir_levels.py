@@ -230,9 +230,9 @@ def count_cells(netlist, module, pattern):
 
 
 def activity_bench(partitions, window, fill_rounds, shift_rounds):
-    """The bench around the netlists for both cases. In the shift case the bench's own stimulus is overridden: its
-    core and APB clocks and resets are forced inactive, test mode and scan enable high (test_mbist stays low), and
-    random bits enter every chain at each scan clock edge."""
+    """The bench around the netlists for both cases. The workload case runs the bench's workload run; the shift case
+    runs its shift_fill run, which enters test mode by the interface's rules and shifts random bits into every chain
+    at each scan clock edge, with scan enable high and test_mbist low. The window opens once the chains have filled."""
     fed = " && ".join(f"fed[{k}] >= {SETTLE_WORDS}" for k in range(partitions))
     words = ", ".join(f"fed[{k}]" for k in range(partitions))
     lines = [
@@ -241,9 +241,7 @@ def activity_bench(partitions, window, fill_rounds, shift_rounds):
         "  opb_tb u_bench ();", "",
         "  string ir_case;",
         "  string vcd;",
-        f"  int fed [{partitions}];",
-        "  logic scan_clock;",
-        "  logic [35:0] fill;", "",
+        f"  int fed [{partitions}];", "",
         "  // feed words taken at the east pins",
         "  always @(posedge u_bench.clk_core) begin"]
     for k in range(partitions):
@@ -261,37 +259,19 @@ def activity_bench(partitions, window, fill_rounds, shift_rounds):
         f"      repeat ({window}) @(posedge u_bench.clk_core);",
         f"      $display(\"activity: window closes at %0t, feed words{' %0d' * partitions}\", $realtime, {words});",
         "    end else if (ir_case == \"shift\") begin",
-        "      // after the bench's own settings at time 0, which its checks watch",
-        "      #0.5;",
-        "      force u_bench.clk_core = 1'b1;",
-        "      force u_bench.clk_apb = 1'b1;",
-        "      force u_bench.rst_core_n = 1'b1;",
-        "      force u_bench.rst_apb_n = 1'b1;",
-        "      force u_bench.test_mode = 1'b1;",
-        "      force u_bench.scan_en = 1'b1;",
-        "      force u_bench.clk_scan = scan_clock;",
-        "      force u_bench.scan_in = fill;",
-        f"      repeat ({4 * fill_rounds}) @(posedge scan_clock);",
+        "      wait (u_bench.test_mode === 1'b1 && u_bench.scan_en === 1'b1);",
+        "      // four scan clock edges make one shift cycle of each phase",
+        f"      repeat ({4 * fill_rounds}) @(posedge u_bench.clk_scan);",
         "      $display(\"activity: window opens at %0t\", $realtime);",
         "      $dumpfile(vcd);",
         "      $dumpvars(0, u_bench.dut);",
-        f"      repeat ({4 * shift_rounds}) @(posedge scan_clock);",
+        f"      repeat ({4 * shift_rounds}) @(posedge u_bench.clk_scan);",
         "      $display(\"activity: window closes at %0t\", $realtime);",
         "    end else begin",
         "      $fatal(1, \"unknown case %s\", ir_case);",
         "    end",
         "    $finish;",
         "  end", "",
-        "  // 400 MHz scan clock, whose four 100 MHz shift phases are made inside",
-        "  initial begin",
-        "    scan_clock = 1'b0;",
-        "    fill = '0;",
-        "    #1.0;",
-        "    forever #1.25 scan_clock = !scan_clock;",
-        "  end", "",
-        "  // random fill: every chain takes a new random bit at every shift edge",
-        "  always @(negedge scan_clock)",
-        "    fill = {$urandom, $urandom};", "",
         "endmodule", ""]
     return "\n".join(lines)
 
@@ -589,8 +569,12 @@ def check(args, build):
     # signals are traced only where its instance is. Only the packages are left out.
     packages = [ROOT / path for path in BENCH_FILES[:-1]]
     image = build_bench(bench, [ROOT / path for path in BENCH_FILES] + design, packages, build, args.threads)
-    plusargs = workload_args + ["+verilator+rand+reset+2", f"+verilator+seed+{SEED}"]
-    vcd = {case: simulate(case, image, plusargs, build) for case in args.cases}
+    # the shift case runs the bench's shift_fill run, long enough for the chains to fill and the window to close
+    shift_args = [word for word in workload_args if not word.startswith("+test=")]
+    shift_args += ["+test=shift_fill", f"+shift_cycles={fill_rounds + args.shift_rounds + 8}"]
+    plusargs = {"workload": workload_args, "shift": shift_args}
+    vcd = {case: simulate(case, image, plusargs[case] + ["+verilator+rand+reset+2", f"+verilator+seed+{SEED}"], build)
+           for case in args.cases}
 
     rows = []
     for case in args.cases:

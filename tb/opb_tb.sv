@@ -2259,6 +2259,18 @@ module opb_tb;
     finish_run();
   endtask
 
+  // Scan shift with the bench's random fill, entered and left by the interface's rules, for the shift case of the IR
+  // check (scripts/ir_levels.py): +shift_cycles=N shift cycles of each phase. It checks nothing of its own.
+  task automatic run_shift_fill();
+    int cycles;
+    if (!$value$plusargs("shift_cycles=%d", cycles))
+      cycles = 100;
+    start_run();
+    shift_scan(4 * cycles);
+    leave_test_mode(1'b1, 0.0);
+    finish_bench();
+  endtask
+
   // random stalls on every link
   task automatic run_random();
     int patterns [8];
@@ -2350,6 +2362,7 @@ module opb_tb;
       "mbist": run_mbist();
       "mbist_faults": run_mbist_faults();
       "shift": run_shift();
+      "shift_fill": run_shift_fill();
       "random": run_random();
       default: begin
         fail($sformatf("unknown run %s", test_name));
