@@ -132,9 +132,11 @@ def kit_files(settings, lib_dir):
         if lib.suffix == ".gz":
             copy = lib_dir / lib.stem
             if not copy.exists():
-                with gzip.open(lib, "rb") as source, open(f"{copy}.part", "wb") as target:
+                # a part file of this process's own, since both levels' runs may unpack the same view at once
+                part = f"{copy}.{os.getpid()}.part"
+                with gzip.open(lib, "rb") as source, open(part, "wb") as target:
                     shutil.copyfileobj(source, target)
-                os.replace(f"{copy}.part", copy)
+                os.replace(part, copy)
             lib = copy
         unzipped.append(lib)
     missing = [str(path) for path in unzipped + lefs if not path.exists()]
