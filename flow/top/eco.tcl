@@ -18,6 +18,68 @@ set eco_slow_views [list [partition_view [lindex $::env(CTS_CORNERS) 0]]]
 # 29 ps apart in the sum of the corners' arrivals where the tree stage had left them 9 to 10 ps apart. The eco levels the
 # groups again on the routed wires with more delay buffers behind each group's mux, by the tree stage's rule, before
 # its repairs, where a channel is further apart than ECO_LEVEL_MIN_PS: one buffer adds about 28 ps to the sum.
+# The tree stage also balances the partitions' clock pins on placement estimates, 1.0 ps apart at SS on the top of
+# runs/closure_top_input_hold.rst; on its finished database they came 470.3, 479.5, 480.0 and 463.1 ps at SS and 322.7
+# to 337.8 ps at FF, and that spread is in flat timing (partition 3's grant inputs, the earliest partition, -28.7 ps)
+# and in the flat port skew (+49.1 ps against 47.2 ps). So the eco first levels the pins: where a pin is further than
+# ECO_LEVEL_MIN_PS from the latest in the sum of the corners, delay buffers go between its partition's mux and the pin,
+# one at a time while each brings the pin's worst distance from the latest pin at any corner down, and the last is
+# taken out again where it did not. The groups are then levelled to the partitions. On that database partition 3's
+# first buffer took its worst distance from 16.9 to 8.3 ps, and a second would have left it 11.4 ps (SS 491.4 against
+# 480.0 ps), since a buffer adds 9.8 to 18.5 ps at SS and 6.7 to 10.2 ps at FF.
+# the worst distance at any corner, early or late, between partition k's clock pin and the latest of the others
+proc pin_distance { pins k } {
+  set worst 0.0
+  foreach corner $::env(CTS_CORNERS) {
+    set others [lmap pin [lreplace $pins $k $k] { clock_arrival $pin $corner }]
+    set worst [expr { max($worst, abs([clock_arrival [lindex $pins $k] $corner] - [tcl::mathfunc::max {*}$others])) }]
+  }
+  return $worst
+}
+
+proc level_partition_pins {} {
+  set block [ord::get_db_block]
+  set name $::env(CTS_PART_CLOCK_PIN)
+  set pins [lmap k {0 1 2 3} { get_pins u_part$k/$name }]
+  set sums [lmap pin $pins { corner_sum clock_arrival $pin }]
+  set latest [tcl::mathfunc::max {*}$sums]
+  set edits 0
+  for { set k 0 } { $k < 4 } { incr k } {
+    if { $latest - [lindex $sums $k] <= $::env(ECO_LEVEL_MIN_PS) } {
+      continue
+    }
+    set pin [lindex $pins $k]
+    set iterm [[$block findInst u_part$k] findITerm $name]
+    set location [instance_location [$block findInst [string map [list @ $k] $::env(CTS_PART_MUX)]]]
+    set start [pin_distance $pins $k]
+    set distance $start
+    set count 0
+    while { $count < $::env(CTS_BALANCE_MAX_BUFFERS) } {
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $pin -location $location \
+        -buffer_name eco_part${k}_delay -net_name eco_part${k}_delay_net
+      set after [pin_distance $pins $k]
+      if { $after < $distance } {
+        incr count
+        set distance $after
+        continue
+      }
+      # the last buffer did not help: its loads go back to its input net
+      set net [$iterm getNet]
+      set buffer [lindex [lmap driver [$net getITerms] { if { ![$driver isOutputSignal] } continue; $driver getInst }] 0]
+      set input [[$buffer findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      break
+    }
+    puts [format "eco: partition %d clock pin %.1f ps from the latest other at worst, %.1f ps with %d delay buffers" $k \
+      $start $distance $count]
+    incr edits $count
+  }
+  return $edits
+}
+
 proc level_clock_repair {} {
   if { !$::env(ECO_LEVEL_GROUPS) } {
     return 0
@@ -25,9 +87,11 @@ proc level_clock_repair {} {
   set block [ord::get_db_block]
   set ::balance_stage eco
   set ::balance_wires routed
+  report_partition_pins "routed, before levelling"
+  set edits [level_partition_pins]
+  report_partition_pins "routed, partition pins levelled"
   set ::members [registers_by_mux]
   report_channels "routed, before levelling"
-  set edits 0
   for { set k 0 } { $k < 4 } { incr k } {
     set group_mux [lindex $::env(SCAN_GROUP_MUXES) $k]
     set registers [sample_pins [dict get $::members $group_mux]]
