@@ -424,7 +424,11 @@ Reset
 3. Before accessing a core register, read APB_STATUS (three wait states) until CORE_RESET is 0. An access to a core
    register while CORE_RESET is set ends with ``apb_pslverr`` high.
 
-A core reset keeps the pattern table, resets the BIST programs to March C- and clears the BIST results.
+A core reset keeps the pattern table, resets the BIST programs to March C- and clears the BIST results. No table
+macro is enabled at a core edge while ``rst_core_n`` is low, except at the first edge after it falls, which still
+makes an access issued before it. A table write is acknowledged two core cycles after its macro edge, so a table
+access that ends without ``apb_pslverr`` has been performed; one overtaken by a core reset ends with ``apb_pslverr``
+and may or may not have been performed, so read the entry back.
 
 Test mode
 ~~~~~~~~~
@@ -502,7 +506,9 @@ The results can also be unloaded by scan without a reset, since they are cleared
 2. Shift the chains out with ``scan_en`` high. Capture is not used, because it is timed with ``test_mbist`` low.
 3. Either stop ``clk_scan`` in the divider's first state and ``clk_core`` and ``clk_apb`` low and lower ``test_mode``,
    which returns to mbist without a reset (a program and start state loaded by scan can then be run), or leave test
-   mode with both resets as after scan.
+   mode with both resets as after scan. In that reset, lower ``test_mbist`` before the clocks run: the table's BIST
+   engine is not held off the macros after scan, so that a state loaded by scan runs from its first edge, and until
+   the reset clears it its scanned state could write the table.
 
 Port budgets
 ------------
@@ -740,9 +746,11 @@ Known limitations
   hold margin*, eco of ``92664f4``): DRC, LVS, slack (setup +3.3 ps at SS, hold +1.6 ps at FF), electrical, crossings,
   levels and IR (1.12% VDD, 1.13% VSS) pass; the BIST gate simulation and one port register's skew (the partition 1
   reset synchronizer, 48.7 ps from the mean at SS against 47.2 ps) are open.
-* After a scan unload, the next core reset can write the table macros from registers that still hold scanned data
-  (seen in the gate-level BIST run of the final netlist at address 127), so the macros' contents after scan are not
-  kept until that is fixed in the RTL. The partition's macros share the gating and have not been shown safe.
+* After scan, the table's functional pin registers hold the chains' values until the core reset clears them; a
+  register that test mode clears keeps them off the macros (C-36, fixed in the RTL after the gate-level BIST run of
+  the first finished top wrote address 127 from them). The table's BIST engine is not gated that way (see Memory BIST
+  results by scan). The partitions' macros are not gated either: a partition reset empties its banks, so their
+  contents after a reset are not part of the interface.
 * Flat timing of the finished netlists fails: setup at SS -28.7 ps in func, hold at FF -5.2 ps in shift and capture,
   and the port registers spread -45.5 to +49.1 ps about their mean at SS against 47.2 ps.
 * The clock muxes are combinational ``AO22`` cells, so ``test_mode`` may change only with the clocks stopped as
