@@ -729,5 +729,16 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        synchronizers) takes its buffer's input from the net ahead of the leaf driver.
      - A session on the routed top of runs/closure_top_input_hold.rst before its eco, with the eco's far-sink step
        and placement-estimated wires: partition 1's synchronizer at 1,086.8 ps behind the leaf and 1,068.0 ps from the
-       net ahead of it, against 1,036.8 to 1,042.4 ps for the other three; the sign-off's ``clocks`` on the rebuilt
-       top.
+       net ahead of it, against 1,036.8 to 1,042.4 ps for the other three; the sign-off's ``clocks`` on a rebuilt top
+       (not yet run: runs/closure_clean_rebuild.rst).
+   * - C-38
+     - high
+     - The top at the RTL of C-36, built from a clean checkout, stopped at its global route with 200 overflow (148 on
+       M6), all of it at x 0 to 15 um and y 760 to 790 um: the west side strip at the north end of partition 0, beside
+       the top strip, where partition 0's ``simd_rd_data`` and ``simd_wb_data`` pins stand. Global placement put more of
+       partition 0's port buffers in the top strip than in the top before (97 connections of partition 0's ``simd``
+       pins end there, against 66), and left 41 fewer cells in the side strips. A global route with 50 congestion
+       iterations read 433.
+     - Open: the port buffers of partition 0's pins near the corner are to be kept in the west strip beside their
+       pins, or the corner given room; not yet tried.
+     - runs/closure_clean_rebuild.rst.

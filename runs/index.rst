@@ -611,3 +611,25 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - pass (258 windows)
      - 2,198.5 (top's own)
      - :doc:`closure_top_input_hold`
+   * - closure: the partition from a clean checkout, whole sign-off
+     - 01ed3d5 (flow), 9db9ca5 (sign-off)
+     - opb_part
+     - sign-off (SIGNOFF PASS)
+     - +14.7 (SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - pass
+     - 4,393.4
+     - :doc:`closure_clean_rebuild`
+   * - closure: the top from a clean checkout on that partition
+     - 9db9ca5
+     - opb_top
+     - global route (overflow 200; stopped)
+     - +5.2 (SS, tree stage)
+     - 0
+     - +6.8 (FF, tree stage)
+     - 200
+     -
+     -
+     - :doc:`closure_clean_rebuild`

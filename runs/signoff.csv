@@ -3,18 +3,18 @@ opb_part,bench_cycles,4251
 opb_part,bench_feed_rate_pct,100
 opb_part,bench_result_rate_pct,100
 opb_part,bench_tile_latency_cycles,7
-opb_part,cell_area_um2,4396.88
+opb_part,cell_area_um2,4393.45
 opb_part,core_area_um2,26378
 opb_part,die_area_um2,27094.3
 opb_part,excepted_endpoints,0
 opb_part,exceptions,8
-opb_part,hold_slack_ns,0.007546
+opb_part,hold_slack_ns,0.007923
 opb_part,period_ns,0.943
-opb_part,power_mw,33.1742
-opb_part,setup_slack_ns,0.002256
+opb_part,power_mw,33.1621
+opb_part,setup_slack_ns,0.014728
 opb_part,synth_cells,22892
 opb_part,timed_endpoints,52270
-opb_part,wire_length_um,439364
+opb_part,wire_length_um,439229
 opb_top,bench_cycles,4251
 opb_top,bench_feed_rate_pct,100
 opb_top,bench_result_rate_pct,100

@@ -85,7 +85,9 @@ check_antennas -report_file $reports/antenna_global.rpt
 # the globally routed and repaired database, from which detailed routing can be tried again
 write_db [file rootname $::env(STAGE_OUTPUT)].global.odb
 if { $overflow > 0 } {
-  error "global route ends with an overflow of $overflow, see $reports/congestion_timing.rpt: no detailed route"
+  # the incremental routes after the repairs write no congestion report, so the first global route's is named
+  error "global route ends with an overflow of $overflow, see $reports/congestion_global.rpt for the first global\
+    route's: no detailed route"
 }
 
 # detailed route, which takes its layers from set_routing_layers: the global router's empty top layer is left out

@@ -16,88 +16,77 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is **not signed off**: the partition is, the top is not. Figures below name their run, and the run table
-(`runs/index.rst`) gives each run's commit.
+(`runs/index.rst`) gives each run's commit. This section describes `6277f53` and the runs of
+`runs/closure_clean_rebuild.rst`.
 
-- The partition, rebuilt in this folder's stamped stages with a flow-only hold margin of 30 ps at its read data and
-  result data inputs (C-31), got **SIGNOFF PASS** from its whole sign-off (`runs/closure_part_input_hold.rst`: flow
-  and sign-off of `f7e0b95`): setup +2.3 ps at SS, hold +7.5 ps at FF, port registers within 38.9 ps of their mean,
-  IR 0.33%. Its FF view's hold arcs at those inputs are some 40 to 60 ps smaller than the earlier signed-off
-  partition's. `build/part` holds this partition, and the top below was built on its views.
-- The same partition with the eco's removal of buffer chains on slow paths (C-33, `runs/closure_part_unchain.rst`:
-  branch `unchain`, merged at `daa706a`) also got **SIGNOFF PASS**, with setup +14.7 ps at SS and hold +7.9 ps at
-  FF. No top has been built on its views yet.
-- The top, rebuilt from its floorplan on the margin partition's views (`runs/closure_top_input_hold.rst`: flow of
-  `f7e0b95`; the eco, finish and views again with `92664f4` in a second build folder), routed with no overflow and
-  no violations, and its eco converged for the first time (0 violations after two rounds): hold at FF after routing
-  fell from -34.4 ps on 2,138 endpoints to -20.6 ps on 160, and the finished top's one-corner tables met setup and
-  hold in every mode. Its whole sign-off (`build/top2`, on the tree of `92664f4`) read
-  **SIGNOFF OPEN**: 27 checks passed, among them DRC, LVS, levels, slack, electrical, crossings and IR; open are
-  `gatesim` (C-36) and `clocks` (the partition 1 reset synchronizer 48.7 ps after the port registers' mean at SS,
-  against 47.2 ps).
-- The own checks on the finished top and partition: scan shift through all 36 chains and the four-state check on the
-  final netlists pass; flat timing fails (func SS setup -28.7 ps on 688 endpoints, shift and capture FF hold -5.2 ps
-  on 6, `runs/closure_top_input_hold.rst`); targets fails only on the flat port skew at SS (-45.5 to +49.1 ps
-  against 47.2 ps); the IR check stopped in its scan shift simulation, on the bench's interface checks (below), so it
-  gave no figures.
-- A clean `make -k signoff` from an empty build folder, `make handoff` on final databases, `signoff run --release`
-  and release 1.0 have not been done.
+- The partition, rebuilt from a clean checkout with an empty build folder (flow of `01ed3d5`, sign-off started at
+  `9db9ca5`), got **SIGNOFF PASS** from its whole sign-off (27 checks passed): setup +14.7 ps at SS, hold +7.9 ps at
+  FF, port registers within 38.8 ps of their mean, IR 0.33% VDD and 0.31% VSS, gatesim 24 of 24 with the current
+  bench. Its databases and views are byte for byte those of the earlier unchained partition
+  (`runs/closure_part_unchain.rst`), so the flow repeats exactly at its thread count.
+- The top at this RTL stopped at its global route in the same clean build: 200 overflow (148 on M6), all of it in the
+  west side strip beside the north end of partition 0, where more of partition 0's port buffers were placed in the top
+  strip than in the earlier top (97 connections against 66). Its tree stage met setup (+5.2 ps at SS) and hold
+  (+6.8 ps at FF) on estimates. No top of this RTL has been routed or signed off, and the own checks did not run.
+- The last finished top is that of `runs/closure_top_input_hold.rst` (eco and finish of `92664f4`, before the RTL
+  change of C-36), whose whole sign-off read **SIGNOFF OPEN** on `gatesim` (C-36) and `clocks` (the partition 1 reset
+  synchronizer 48.7 ps after the port registers' mean at SS, against 47.2 ps); 27 checks passed, among them DRC, LVS,
+  levels, slack, electrical, crossings and IR. Its top-level figures in the table below are that top's.
+- C-36 is fixed in the RTL (the table's functional chip enables pass only through a register that test mode clears and
+  that samples the core reset; a table write is acknowledged after its macro edge), reviewed first as a changed plan,
+  with a bench check that fails on the old netlist; the sign-off's `gatesim` passed on the new RTL's scan-stage top
+  netlist. C-37 (the reset synchronizers' far-sink buffer fed ahead of the leaf driver) and the eco's levelling of the
+  partitions' clock pins (for flat timing and flat port skew) are in the flow but have not run in a top's eco.
+- The IR own check's shift case now runs the bench's own `shift_fill` run; on the databases of
+  `runs/closure_top_input_hold.rst` it passes (workload sum 1.48% VDD, shift sum 0.39%).
+- `make handoff` on final databases, `signoff run --release` and release 1.0 have not been done.
 
-RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`) each name their finding; C-36 asks for one
-more (the macros' chip enables held low in the core reset). The outline is a goal in the locked limits (27,400 um2
-for the partition, 126,100 um2 for the top), and the IR shares are 1.0% for the partition and 1.4% for the top.
+RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`, `67a2627`) each name their finding. The
+outline is a goal in the locked limits (27,400 um2 for the partition, 126,100 um2 for the top), and the IR shares are
+1.0% for the partition and 1.4% for the top.
 
 Closed:
 - Specification, interface, design review: two reviews of the plan, one of the partition's floorplan changes, one of
-  the changes after the first pass and one of the closure RTL changes; the closure findings C-1 to C-36 (C-36 open).
+  the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
+  findings C-1 to C-38 (C-38, the top's global route overflow, open; C-37 not yet shown in a finished top).
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
-  the RTL, and bench, coverage, mutants and the gate-level BIST runs pass in the partition's whole sign-off.
-- The partition: SIGNOFF PASS, every check that applies passing, with the input hold margin and again with the
-  buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
-- Hold at the partitions' inputs at the top (C-31): the partition takes the read data's and result data's hold
-  itself, and the top's eco converges with the rest (`runs/closure_top_input_hold.rst`).
-- The top's DRC (C-13): the cut pitch on every stacked supply connection; the top's whole sign-off passes `drc` on
-  its 258 drawn windows, and `levels`, `lvs`, `routing` and `ir` pass.
-- The flow times as the sign-off does (C-9, C-26): the finish stages' one-corner tables equal the sign-off's WNS in
-  every mode and corner that the flow times, at both levels (tables in the run records).
-- The eco: a net over the slew limit behind a logic gate gets a buffer (C-32); buffer chains on slow paths are removed
-  in the partition (C-33); the fast-corner check takes setup from one-mode sessions at the slow corner and inserts as
-  few buffers as bring hold to zero (C-34); the top's fast-corner round splits slow wires again.
-- The top's crossings entry for the chain ends, whatever register the scan stage puts last (C-35).
-- The top's congestion (C-23, C-25), `seq_run`'s own budget (C-16), the tree's leaf clusters (C-17), slew repair
-  (C-18, C-27), an eco at both levels that reroutes only the changed nets (C-14), the tree mended on the routed wires
-  (C-30), bare ports buffered (C-28), a reroute that survives a pin without access point (C-29).
-- The repeated flow code of issue 12 folded: the stage openings of the partition's route, eco and finish
+  the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
+- The partition: SIGNOFF PASS from a clean checkout (`runs/closure_clean_rebuild.rst`), as before with the input hold
+  margin and with the buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
+- The table across a core reset and after scan (C-36): RTL, interface, bench check, and `gatesim` on the scan-stage
+  top netlist.
+- Hold at the partitions' inputs at the top (C-31), the top's DRC cut pitch (C-13), the flow timing as the sign-off
+  does (C-9, C-26), the eco's slew buffers, buffer chains and fast-corner check (C-32 to C-34), the chain ends'
+  crossings entry (C-35), and the earlier closure items (C-14, C-16 to C-18, C-23, C-25, C-27 to C-30), each with its
+  run in `doc/design_review.rst`.
+- The repeated flow code of issue 12 folded in part: the stage openings of the partition's route, eco and finish
   (`open_routed_part`), `check_placed`, `report_placed_slack`, `top_estimates`, `draw_through_sinks`, one chain
-  tracer for both levels, one `clock_arrival`, `report_corner_slacks` and `corner_pin_slacks`; the flow's stamps count
-  paths from the checkout, so a worktree's build is up to date in main. The partition's route, eco and finish and the
-  top's eco and finish ran with the first five; the last four were compared with what they replace on this session's
-  databases (same chain reports, clock arrivals and slacks) but have not run in a stage.
+  tracer for both levels, one `clock_arrival`, `report_corner_slacks` and `corner_pin_slacks`; the stamps count paths
+  from the checkout. The clean build ran the partition's stages with all of them.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone with an empty HOME passed on `3917abf` and on `b198674` (later commits change only
-  docs and records).
+- CI: `.ci/run` on a clean clone with an empty HOME passed on `6277f53`.
 
 Open:
-- The top's sign-off: `gatesim` and `clocks` stay open under pending rows (above); the top on the partition without
-  buffer chains has not been built.
-- The top's BIST gate simulation (C-36): after the BIST results are unloaded by scan, the next run's core reset
-  writes the table macros from registers that still hold scanned data, so pattern entry 127 reads scanned data; the
-  RTL and synthesis netlist have no scan path and pass. The fix is an RTL change at both levels and a rebuild of
-  both.
-- Flat timing of the finished top (own check): func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift and
-  capture FF hold -5.2 ps on 6 endpoints; the top was timed on the partition's views, not flat.
-- The IR own check (`scripts/ir_levels.py`): its scan shift case forces the bench's clocks and test pins, and the
-  bench's interface checks, added since (C-5, C-7), then report `test_mode` changing beside `clk_scan` edges, although
-  the script holds `clk_scan`; the simulation stops and no drop is computed. A try that stopped the clocks 20 ns
-  before test mode failed the same way and was not kept.
-- The top on the partition without buffer chains, a clean `make -k signoff`, `make handoff` on final databases,
-  `signoff run --release` and release 1.0.
+- The top at this RTL: its global route overflow at partition 0's north-west corner (above), then its eco, finish and
+  whole sign-off; `clocks` (C-37) and flat timing and flat port skew (the pin levelling) wait for that build.
+- Flat timing (own check) on the last finished top: func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift
+  and capture FF hold -5.2 ps on 6 endpoints. Part of the setup miss is the budget reference: flat timing takes the
+  mean clock arrival over every register, which the partitions' registers set some 16 to 20 ps later than the top's
+  own registers that the top's sign-off on views averages (`runs/closure_clean_rebuild.rst`).
+- Targets (own check) on the last finished top: flat port skew at SS -45.5 to +49.1 ps against 47.2 ps.
+- The rest of the folding (the stage openings of the top's flow scripts, the settings files' repeated shapes, the ICG
+  handling of `scan.tcl` and `top_scan.tcl`), to be done with a rebuild before the release run.
+- A clean `make -k signoff` through the top, `make handoff` on final databases, `signoff run --release` and
+  release 1.0.
 - Known weaknesses are listed at the end of this file.
 
 ## Targets and results
 
 Partition figures are from the whole sign-off of the partition with the input hold margin, SIGNOFF PASS
-(`runs/closure_part_input_hold.rst`, flow and sign-off of `f7e0b95`), with the unchained partition's in brackets (`runs/closure_part_unchain.rst`, `b13ab74`); top figures from
+(`runs/closure_part_input_hold.rst`, flow and sign-off of `f7e0b95`), with the unchained partition's in brackets
+(`runs/closure_part_unchain.rst`, `b13ab74`; the clean rebuild of `runs/closure_clean_rebuild.rst` gave the same
+databases and the same figures within 0.1 ps, SIGNOFF PASS); top figures from
 the whole sign-off of the finished top on the margin partition's views, SIGNOFF OPEN (`runs/closure_top_input_hold.rst`: `build/top2`, flow of
 `f7e0b95`, eco and finish of `92664f4`, sign-off on `92664f4`), and own checks on the same databases. Rows that
 name an older record keep its figures.
@@ -116,15 +105,15 @@ name an older record keep its figures.
 | top outline | goal at most 126,100 um2 | 126,040 um2 (the sign-off's die area) | `runs/closure_top_input_hold.rst` |
 | channels between partitions | at most 10 um | 4.32 um | `runs/closure_top_input_hold.rst` (targets) |
 | skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 48.7 ps at SS (the partition 1 reset synchronizer, 1 of 48), 40.9 ps at TT, 34.6 ps at FF; flat: -45.5 to +49.1 ps at SS | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: 1.12% VDD, 1.13% VSS (limit 1.4%); own check: not measured (it stopped in its shift case) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| static IR, scan shift with random fill | as above | own check: not measured; its simulation stops on the bench's interface checks of `test_mode` and `clk_scan` | `runs/closure_top_input_hold.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: 1.12% VDD, 1.13% VSS (limit 1.4%); own check: partition 0.382%, top 1.096%, sum 1.478% VDD (VSS 1.453%) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst`, `runs/closure_clean_rebuild.rst` (own check) |
+| static IR, scan shift with random fill | as above | own check: partition 0.056%, top 0.331%, sum 0.387% VDD (VSS 0.349%) | `runs/closure_clean_rebuild.rst` (own check on the databases of `runs/closure_top_input_hold.rst`) |
 | scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,425 at synthesis | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
 | bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| BIST at speed on the final netlists | pass | partition: pass; top: the mbist run fails from some initial states (C-36) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| BIST at speed on the final netlists | pass | partition: pass; top: the mbist run fails from some initial states on the last finished top (C-36, fixed since in the RTL; `gatesim` passes on the new RTL's scan-stage top netlist) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: pass (258 windows drawn) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (twice); top: SIGNOFF OPEN, gatesim and clocks | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (three builds, the last from a clean checkout); top: SIGNOFF OPEN on the last finished top (gatesim and clocks); the top at the current RTL stopped at global route | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
 
 ## Tools
 
@@ -225,8 +214,9 @@ cache folder.
   try), so the eco's figures are a forecast; the partition's converged only at a 5% slew margin
   (`runs/closure_part_eco_retry.rst`).
 - The top's tree levels each channel's group with its partition on placement estimates, which put the four
-  partitions' clock pins within 0.8 ps at SS; on the routed wires they spread over 26.4 ps (449.2 to 475.6 ps), and
-  the eco levels only the groups, not the partitions' pins, again.
+  partitions' clock pins within 0.8 ps at SS; on the routed wires they spread over 26.4 ps (449.2 to 475.6 ps). The
+  eco now levels the pins again on the routed wires, one delay buffer at a time (a session on the last finished top
+  took 16.9 ps to 9.7 ps at SS), before it levels the groups; no top has yet run that eco.
 - Hold at the partitions' inputs rests on a flow-only margin in the partition (C-31): the derates still count the
   clock trunk that the inputs' reference register shares with the partitions twice, and the top's control inputs
   into the partitions (`simd_rd_valid`, `mc_feed_ready`) keep only 1.6 to 5 ps of hold at FF after one delay buffer
@@ -244,12 +234,22 @@ cache folder.
 - Repeated code that the duplicates tool still lists in the flow: settings files of the same shape at both levels,
   the opening `source` lines of the stage scripts, and the clock gates' test enable handling of the partition's and
   the top's scan stages, which connect and disconnect differently. The procedures folded last (one chain tracer,
-  `clock_arrival` in `kit.tcl`, `report_corner_slacks`, `corner_pin_slacks`) were compared with what they replace on
-  this session's databases, not run in a stage: the next build is their first.
+  `clock_arrival` in `kit.tcl`, `report_corner_slacks`, `corner_pin_slacks`) have run in the clean build's partition
+  stages; the top's eco, which uses `corner_pin_slacks`, has not run with them.
 - The flow's stamps name the upstream checkpoint by its path under the build folder, so a copy of a build folder
   reruns every stage unless its stamps are moved to the copy's path; the second eco of the top (`build/top2`) ran so,
   with its stamps moved by hand.
-- The top's BIST gate simulation fails from some initial states (C-36): after a scan unload, the next core reset
-  writes the table macros from scanned registers. Only the gate-level runs can show it, since the RTL has no scan.
+- The table's BIST engine is not held off the macros after scan (C-36, review R-5), so that a state loaded by scan
+  runs from its first edge; after a scan with `test_mbist` high, `test_mbist` must fall in the core reset before the
+  clocks run. The partitions' macros are not gated after scan either; a partition reset empties its banks.
+- A table write is now acknowledged two core cycles after its macro edge, behind any sequencer read of the same
+  cycle, so its wait states follow the sequencer's reads as a table read's already did (review R-3).
+- No gate-level simulation with delays is run, so a runt chip enable or a race at an asynchronous reset assertion is
+  not simulated (review R-6).
+- The top's placement left more of partition 0's port buffers in the top strip in the clean build than in the one
+  before, and its global route overflowed at that corner of the west strip (`runs/closure_clean_rebuild.rst`): the
+  side strips have little margin, and a small netlist change moved the top over it.
+- The partition's flow and the top's synthesis, run side by side, raced on unpacking one kit view; each process now
+  has a part file of its own.
 - The partition's eco removes buffer chains only where 50 ps of hold stays at their output; the tree and route stages
   still build such chains.
