@@ -739,6 +739,8 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        partition 0's port buffers in the top strip than in the top before (97 connections of partition 0's ``simd``
        pins end there, against 66), and left 41 fewer cells in the side strips. A global route with 50 congestion
        iterations read 433.
-     - Open: the port buffers of partition 0's pins near the corner are to be kept in the west strip beside their
-       pins, or the corner given room; not yet tried.
-     - runs/closure_clean_rebuild.rst.
+     - After global placement, the placement stage moves each port buffer of a side-edge port that stands in the
+       top strip back beside its port, where it stays a resident of the strip (106 moved in the run below).
+     - A scratch run of placement, scan, tree and route from the clean build's grid database: global route overflow 0
+       (200 before), also after both repairs; M6 demand 21,655 against 26,200 (runs/closure_clean_rebuild.rst). The
+       top's detailed routing, eco and sign-off on it have not run.

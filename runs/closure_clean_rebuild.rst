@@ -66,8 +66,16 @@ port buffers were placed in the top strip and their wires converge on the strip'
 by the table's change (one register and the enable and acknowledge logic in the top strip).
 
 One probe on the tree stage's database, a global route with 50 congestion iterations in place of 10 (a scratch run
-of ``flow/top/route.tcl``, stopped after its global route): overflow 433, so more iterations are not the remedy. The
-cause to work on is the placement of partition 0's port buffers at the corner; no fix has been tried yet.
+of ``flow/top/route.tcl``, stopped after its global route): overflow 433, so more iterations are not the remedy.
+
+The fix (C-38, ``flow/top/place.tcl``): after global placement, each port buffer of a port on a side edge that stands
+in the top strip goes back beside its port, and stays there as a resident of the strip. A scratch run of the top's
+placement, scan, tree and route stages with it, from this build's grid database, outside the build folder
+(``/var/cache``, with the flow's settings): 106 port buffers moved; placement and tree figures as in this build
+(func SS setup +1.9 ps placed, +5.2 ps after the tree; FF hold +6.8 ps); global route overflow 0, after the design
+repair 0 and after the timing repair 0; M6 demand 21,655 against 26,200 here. Setup at SS on the global route's
+estimates before repair read -99.6 ps. Its detailed route was started; the session ended before it finished, so its
+result is not recorded here.
 
 The top's eco, finish and sign-off and the own checks did not run at this commit.
 

@@ -138,6 +138,37 @@ foreach k {0 1 2 3} {
   }
 }
 puts "place: $gates handshake gates moved beside their partitions' pins"
+# Port buffers of ports on the side edges that global placement drew up into the top strip go back beside their ports.
+# In the clean build of runs/closure_clean_rebuild.rst 71 buffers of the 156 west ports beside partition 0's north
+# end stood in the top strip (51 in the build before it), and their wires back down to partition 0's pins converged on
+# the corner of the west strip, where the global route overflowed by 200 (C-38).
+set strip_low [[[$block findInst u_part0] getBBox] yMax]
+set returned 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $net eq "NULL" || [$net isSpecial] || $port_y >= $strip_low } {
+    continue
+  }
+  set west [expr { [$box xMax] < ([$die xMin] + [$die xMax]) / 2 }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { ![string match {input[0-9]*} [$inst getName]] && ![string match {output[0-9]*} [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $y + [$master getHeight] <= $strip_low } {
+      continue
+    }
+    set x [expr { $west ? [$die xMin] : [$die xMax] - [$master getWidth] }]
+    $inst setLocation $x [expr { min($port_y, $strip_low - [$master getHeight]) }]
+    incr returned
+  }
+}
+puts "place: $returned port buffers of side ports moved from the top strip back beside their ports"
+
 # what global placement leaves in the side strips stays there: the port buffers, the reset synchronizers and the
 # gates on the handshake ports
 set residents [strip_cells]

@@ -48,7 +48,7 @@ outline is a goal in the locked limits (27,400 um2 for the partition, 126,100 um
 Closed:
 - Specification, interface, design review: two reviews of the plan, one of the partition's floorplan changes, one of
   the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
-  findings C-1 to C-38 (C-38, the top's global route overflow, open; C-37 not yet shown in a finished top).
+  findings C-1 to C-38 (C-37 and C-38 not yet shown in a finished top).
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
@@ -68,8 +68,10 @@ Closed:
 - CI: `.ci/run` on a clean clone with an empty HOME passed on `6277f53`.
 
 Open:
-- The top at this RTL: its global route overflow at partition 0's north-west corner (above), then its eco, finish and
-  whole sign-off; `clocks` (C-37) and flat timing and flat port skew (the pin levelling) wait for that build.
+- The top at this RTL: its global route overflow at partition 0's north-west corner (C-38) has a fix in the placement
+  stage (side ports' buffers kept beside their ports), which gave 0 overflow in a scratch run to global route; the
+  top's detailed routing, eco, finish and whole sign-off have not run on it. `clocks` (C-37) and flat timing and flat
+  port skew (the pin levelling) wait for that build.
 - Flat timing (own check) on the last finished top: func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift
   and capture FF hold -5.2 ps on 6 endpoints. Part of the setup miss is the budget reference: flat timing takes the
   mean clock arrival over every register, which the partitions' registers set some 16 to 20 ps later than the top's
@@ -248,7 +250,8 @@ cache folder.
   not simulated (review R-6).
 - The top's placement left more of partition 0's port buffers in the top strip in the clean build than in the one
   before, and its global route overflowed at that corner of the west strip (`runs/closure_clean_rebuild.rst`): the
-  side strips have little margin, and a small netlist change moved the top over it.
+  side strips have little margin, and a small netlist change moved the top over it. The placement stage now moves
+  such buffers back beside their ports; only a scratch run to global route has shown it (0 overflow).
 - The partition's flow and the top's synthesis, run side by side, raced on unpacking one kit view; each process now
   has a part file of its own.
 - The partition's eco removes buffer chains only where 50 ps of hold stays at their output; the tree and route stages
