@@ -742,5 +742,5 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - After global placement, the placement stage moves each port buffer of a side-edge port that stands in the
        top strip back beside its port, where it stays a resident of the strip (106 moved in the run below).
      - A scratch run of placement, scan, tree and route from the clean build's grid database: global route overflow 0
-       (200 before), also after both repairs; M6 demand 21,655 against 26,200 (runs/closure_clean_rebuild.rst). The
-       top's detailed routing, eco and sign-off on it have not run.
+       (200 before), also after both repairs; M6 demand 21,655 against 26,200; detailed route 0 violations
+       (runs/closure_clean_rebuild.rst). The top's eco and sign-off on it have not run.

@@ -74,8 +74,31 @@ placement, scan, tree and route stages with it, from this build's grid database,
 (``/var/cache``, with the flow's settings): 106 port buffers moved; placement and tree figures as in this build
 (func SS setup +1.9 ps placed, +5.2 ps after the tree; FF hold +6.8 ps); global route overflow 0, after the design
 repair 0 and after the timing repair 0; M6 demand 21,655 against 26,200 here. Setup at SS on the global route's
-estimates before repair read -99.6 ps. Its detailed route was started; the session ended before it finished, so its
-result is not recorded here.
+estimates before repair read -99.6 ps. Its detailed route then finished with 0 violations, and the route stage's
+one-corner tables read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - func
+     - -60.5 (5 endpoints)
+     - -12.2 (101 endpoints)
+   * - mbist
+     - -113.1 (14 endpoints)
+     - -12.9 (111 endpoints)
+   * - shift
+     - met (+1,905.8)
+     - -26.2 (38 endpoints)
+   * - capture
+     - met (+548.9)
+     - -26.2 (38 endpoints)
+
+with 79 pins over the slew limit at SS, which is what the top's eco repairs (the route stage of
+:doc:`closure_top_input_hold` read -100.4 ps setup on one endpoint, -20.6 ps hold on 160 and 95 pins over the slew
+limit). That database is a scratch one, outside the build folder; the eco, finish and sign-off were not run on it.
 
 The top's eco, finish and sign-off and the own checks did not run at this commit.
 

@@ -633,14 +633,14 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      -
      -
      - :doc:`closure_clean_rebuild`
-   * - closure: the top's placement with side port buffers returned (scratch, to global route)
+   * - closure: the top's placement with side port buffers returned (scratch, through the route stage)
      - d9faf8d + the placement change of C-38
      - opb_top
-     - global route (overflow 0)
-     - -99.6 (SS, global route estimates before repair)
-     -
-     - +6.8 (FF, tree stage)
+     - detailed route (0 violations)
+     - -113.1 (SS, mbist, route stage)
+     - -941.5 (mbist)
+     - -26.2 (FF, shift and capture)
      - 0
-     -
+     - 0 violations (router)
      -
      - :doc:`closure_clean_rebuild`

@@ -65,12 +65,12 @@ Closed:
   tracer for both levels, one `clock_arrival`, `report_corner_slacks` and `corner_pin_slacks`; the stamps count paths
   from the checkout. The clean build ran the partition's stages with all of them.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone with an empty HOME passed on `6277f53`.
+- CI: `.ci/run` on a clean clone with an empty HOME passed on `6277f53`, `d9faf8d` and `a7e3a4b`.
 
 Open:
 - The top at this RTL: its global route overflow at partition 0's north-west corner (C-38) has a fix in the placement
-  stage (side ports' buffers kept beside their ports), which gave 0 overflow in a scratch run to global route; the
-  top's detailed routing, eco, finish and whole sign-off have not run on it. `clocks` (C-37) and flat timing and flat
+  stage (side ports' buffers kept beside their ports): a scratch run of the top's stages through routing gave 0
+  overflow and 0 detailed route violations; the top's eco, finish and whole sign-off have not run on it. `clocks` (C-37) and flat timing and flat
   port skew (the pin levelling) wait for that build.
 - Flat timing (own check) on the last finished top: func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift
   and capture FF hold -5.2 ps on 6 endpoints. Part of the setup miss is the budget reference: flat timing takes the
@@ -251,7 +251,8 @@ cache folder.
 - The top's placement left more of partition 0's port buffers in the top strip in the clean build than in the one
   before, and its global route overflowed at that corner of the west strip (`runs/closure_clean_rebuild.rst`): the
   side strips have little margin, and a small netlist change moved the top over it. The placement stage now moves
-  such buffers back beside their ports; only a scratch run to global route has shown it (0 overflow).
+  such buffers back beside their ports; only a scratch run through the route stage has shown it (0 overflow, 0
+  violations).
 - The partition's flow and the top's synthesis, run side by side, raced on unpacking one kit view; each process now
   has a part file of its own.
 - The partition's eco removes buffer chains only where 50 ps of hold stays at their output; the tree and route stages
