@@ -102,8 +102,8 @@ limit). That database is a scratch one, outside the build folder; the eco, finis
 
 The top's eco, finish and sign-off and the own checks did not run at this commit.
 
-Checks made on other databases in this session
-----------------------------------------------
+Checks made on other databases
+------------------------------
 
 * The sign-off's ``gatesim`` on the top's scan-stage netlist of this RTL (a second clone at ``01ed3d5`` with the same
   partition views, ``signoff run signoff/opb_top.toml --only gatesim -D top_final=scan``): 24 of 25 items passed,

@@ -60,7 +60,7 @@ Closed:
   does (C-9, C-26), the eco's slew buffers, buffer chains and fast-corner check (C-32 to C-34), the chain ends'
   crossings entry (C-35), and the earlier closure items (C-14, C-16 to C-18, C-23, C-25, C-27 to C-30), each with its
   run in `doc/design_review.rst`.
-- The repeated flow code of issue 12 folded in part: the stage openings of the partition's route, eco and finish
+- The repeated flow code folded in part: the stage openings of the partition's route, eco and finish
   (`open_routed_part`), `check_placed`, `report_placed_slack`, `top_estimates`, `draw_through_sinks`, one chain
   tracer for both levels, one `clock_arrival`, `report_corner_slacks` and `corner_pin_slacks`; the stamps count paths
   from the checkout. The clean build ran the partition's stages with all of them.
