@@ -198,6 +198,13 @@ def sourced_files(script, settings, found=None):
         if not path.exists():
             raise SystemExit(f"flow: {label(script)} sources {path}, which is missing")
         sourced_files(path, settings, found)
+    # use_flow (flow/common/kit.tcl) reads the flow's own files by their names below flow/
+    for match in re.finditer(r"^\s*use_flow\s+(.+?)\s*$", script.read_text(errors="replace"), re.M):
+        for name in match[1].split():
+            path = ROOT / "flow" / f"{name}.tcl"
+            if not path.exists():
+                raise SystemExit(f"flow: {label(script)} uses {name}, which is missing")
+            sourced_files(path, settings, found)
     return found
 
 

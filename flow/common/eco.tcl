@@ -1,6 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/corners.tcl
-source $::env(FLOW_ROOT)/flow/common/macro_clock.tcl
+use_flow common/corners common/macro_clock
 
 # setup at the slow corner, hold at both; the top's eco script opens the top with its partitions' views and then
 # sources this one
@@ -11,8 +10,7 @@ if { $::env(LEVEL) eq "part" } {
   source $::env(FLOW_ROOT)/flow/part/stage.tcl
   open_routed_part
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+kit_estimates
 set reports $::env(STAGE_DIR)
 set block [ord::get_db_block]
 

@@ -1,3 +1,17 @@
+# The flow's own Tcl files that a stage reads, each named below flow/ without its suffix and read at the global level
+# in the order given. scripts/flow.py follows these names into a stage's stamp as it follows a source line.
+proc use_flow { args } {
+  foreach name $args {
+    uplevel #0 [list source $::env(FLOW_ROOT)/flow/$name.tcl]
+  }
+}
+
+# the kit's layer resistance and the cells that the flow leaves unused, after the constraints
+proc kit_estimates {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+}
+
 proc read_libraries {} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   foreach lib $::env(LIBERTY_FILES) {

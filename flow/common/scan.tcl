@@ -1,3 +1,5 @@
+use_flow common/scan_stitch
+
 # swap each plain flop for its scan twin, enable on the scan enable port, and let the clock gates pass in shift
 proc make_scan_ready { flop_master scan_master enable_port } {
   set block [ord::get_db_block]
@@ -32,31 +34,6 @@ proc make_scan_ready { flop_master scan_master enable_port } {
     incr swapped
   }
 
-  set gates 0
-  set tie_nets {}
-  foreach inst [$block getInsts] {
-    set test_enable [$inst findITerm SE]
-    if { ![string match ICG* [[$inst getMaster] getName]] || $test_enable eq "NULL" } {
-      continue
-    }
-    set tie [$test_enable getNet]
-    if { $tie ne "NULL" && $tie ne $enable } {
-      dict set tie_nets [$tie getName] $tie
-    }
-    $test_enable disconnect
-    $test_enable connect $enable
-    incr gates
-  }
-
-  # tie cells left without loads
-  dict for {name net} $tie_nets {
-    set loads [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] - 1 }]
-    if { $loads == 0 } {
-      foreach iterm [$net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $net
-    }
-  }
+  set gates [enable_clock_gates $block [list apply {{net inst} { return $net }} $enable]]
   puts "scan: $swapped flops swapped for $scan_master, $gates clock gates enabled by $enable_port"
 }

@@ -157,6 +157,31 @@ proc remove_unloaded_tie { net } {
   odb::dbNet_destroy $net
 }
 
+# Each clock gate with a test enable passes in shift on the net that enable_of, a command prefix given the gate,
+# returns; the tie cells that held the test enables go once nothing else loads them. Returns the number of gates.
+proc enable_clock_gates { block enable_of } {
+  set gates 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    set test_enable [$inst findITerm SE]
+    if { ![string match ICG* [[$inst getMaster] getName]] || $test_enable eq "NULL" } {
+      continue
+    }
+    set enable [{*}$enable_of $inst]
+    set tie [$test_enable getNet]
+    if { $tie ne "NULL" && $tie ne $enable } {
+      lappend ties $tie
+    }
+    $test_enable disconnect
+    $test_enable connect $enable
+    incr gates
+  }
+  foreach tie [lsort -unique $ties] {
+    remove_unloaded_tie $tie
+  }
+  return $gates
+}
+
 # what a net reaches through buffers: the SI pins of flops, the output ports, and with a lockup latch family (a cell
 # name pattern: the latches may have been resized) the D pins of those latches
 proc scan_loads { net { latches "" } } {

@@ -99,24 +99,9 @@ proc make_top_scan_ready { flop scan_flop enables } {
     dict set groups $name $group
   }
 
-  set gates 0
-  set ties {}
-  foreach inst [$block getInsts] {
-    set test_enable [$inst findITerm SE]
-    if { ![string match ICG* [[$inst getMaster] getName]] || $test_enable eq "NULL" } {
-      continue
-    }
-    set tie [$test_enable getNet]
-    $test_enable disconnect
-    if { $tie ne "NULL" } {
-      lappend ties $tie
-    }
-    $test_enable connect [lindex $enables [clock_group [$inst findITerm CLK]]]
-    incr gates
-  }
-  foreach tie [lsort -unique $ties] {
-    remove_unloaded_tie $tie
-  }
+  set gates [enable_clock_gates $block [list apply {{enables inst} {
+    lindex $enables [clock_group [$inst findITerm CLK]]
+  }} $enables]]
   puts "scan: [dict size $groups] flops swapped for $scan_flop, $gates clock gates enabled by their group"
   return $groups
 }

@@ -1,14 +1,11 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/corners.tcl
-source $::env(FLOW_ROOT)/flow/common/macro_clock.tcl
+use_flow common/checks common/corners common/macro_clock
 
 # setup at the slow corner, hold at both
 read_corner_libraries
 read_db $::env(UPSTREAM)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+kit_estimates
 set slow [lindex $::env(CTS_CORNERS) 0]
 set fast [lindex $::env(CTS_CORNERS) end]
 

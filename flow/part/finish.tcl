@@ -1,9 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
-source $::env(FLOW_ROOT)/flow/common/corners.tcl
-source $::env(FLOW_ROOT)/flow/part/stage.tcl
-source $::env(FLOW_ROOT)/flow/common/finish.tcl
+use_flow common/checks common/scan_stitch common/corners part/stage common/finish
 
 open_routed_part
 set reports $::env(STAGE_DIR)

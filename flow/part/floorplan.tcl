@@ -1,7 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/scan.tcl
-source $::env(FLOW_ROOT)/flow/common/pins.tcl
+use_flow common/checks common/scan common/pins
 
 read_physical_views
 read_libraries

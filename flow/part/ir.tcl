@@ -1,5 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/ir_drop.tcl
+use_flow common/ir_drop
 
 # typical corner, with the macros' own views
 open_ir_design $::env(IR_LIBERTY)

@@ -1,5 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
+use_flow common/checks
 
 open_checkpoint
 

@@ -1,12 +1,9 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/fanout.tcl
-source $::env(FLOW_ROOT)/flow/common/corners.tcl
+use_flow common/checks common/fanout common/corners
 
 open_checkpoint
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+kit_estimates
 
 # on-chip variation
 set derate $::env(PLACE_DERATE)

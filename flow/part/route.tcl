@@ -1,11 +1,8 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/corners.tcl
-source $::env(FLOW_ROOT)/flow/part/stage.tcl
+use_flow common/checks common/corners part/stage
 
 open_routed_part
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+kit_estimates
 set reports $::env(STAGE_DIR)
 
 # layers: the partition ends at M6, which the top crosses only on its grid

@@ -1,11 +1,9 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
+use_flow common/checks common/scan_stitch
 
 open_checkpoint
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+kit_estimates
 
 # chains
 stitch_scan_chains $::env(SCAN_FLOP_PATTERN) $::env(SCAN_CHAINS) $::env(STAGE_DIR)/chains.txt

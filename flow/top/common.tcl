@@ -43,6 +43,16 @@ proc open_top_corners {} {
   read_db $::env(UPSTREAM)
 }
 
+# The stages from the scan stage on open the top with each corner's partition view and read the constraints; after
+# the tree (tree_built 1) the port budgets count from the propagated clock arrivals.
+proc open_top_stage { { tree_built 0 } } {
+  open_top_corners
+  if { $tree_built } {
+    set ::clock_tree_built 1
+  }
+  read_top_constraints
+}
+
 # Every endpoint must be timed. check_setup counts every clock that reaches a register through the clock muxes before
 # case analysis picks one, so the multiple clock check is left to the sign-off's constrained check. A generated clock
 # that this mode's case analysis stops has no path from its master once the clocks propagate, and only those clocks
@@ -288,8 +298,7 @@ proc hold_session { corner mode from to margin result { guard "" } } {
   }
   read_liberty [partition_view $corner]
   read_db $from
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+  kit_estimates
   set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS)
   set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
   set ::clock_tree_built 1
@@ -478,12 +487,29 @@ proc clear_strips { keep } {
   return $moved
 }
 
+# Long wires are repaired, the repeaters leave the side strips and are legalised, and the repair is done a second time
+# on the legal positions. The test pins' case analysis is lifted for the repair, since their nets carry the timing of
+# the test modes, and set back to the functional 0. Returns the repeaters that the second clearing moved.
+proc repair_on_legal_positions { residents } {
+  set test_ports [get_ports $::env(PLACE_TEST_PORTS)]
+  unset_case_analysis $test_ports
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
+  clear_strips $residents
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
+  set moved [clear_strips $residents]
+  detailed_placement
+  set_case_analysis 0 $test_ports
+  return $moved
+}
+
 # After the constraints: the kit's layer resistance, the cells left unused, signal wires estimated on the top's own
 # layers (PLACE_WIRE_LAYERS) and the kit's slew limit on every pin, since the partition's timing model gives its pins
 # none.
 proc top_estimates {} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+  kit_estimates
   set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS)
   set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 }

@@ -1,13 +1,7 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
-source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
-source $::env(FLOW_ROOT)/flow/top/balance.tcl
-source $::env(FLOW_ROOT)/flow/common/macro_clock.tcl
+use_flow common/checks common/scan_stitch common/top_scan top/common top/balance common/macro_clock
 
-open_top_corners
-read_top_constraints
+open_top_stage
 top_estimates
 set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 set block [ord::get_db_block]

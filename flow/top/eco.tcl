@@ -1,12 +1,8 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
-source $::env(FLOW_ROOT)/flow/top/balance.tcl
-source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
+use_flow top/common top/balance common/top_scan
 
 # the top with each corner's partition view; the eco itself is the partition's
-open_top_corners
-set ::clock_tree_built 1
-read_top_constraints
+open_top_stage 1
 set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 set residents [strip_cells]
 set eco_views [list [partition_view [lindex $::env(CTS_CORNERS) end]]]

@@ -1,13 +1,7 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
-source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
-source $::env(FLOW_ROOT)/flow/common/finish.tcl
+use_flow common/checks common/scan_stitch common/top_scan top/common common/finish
 
-open_top_corners
-set ::clock_tree_built 1
-read_top_constraints
+open_top_stage 1
 set reports $::env(STAGE_DIR)
 set stem [file rootname $::env(STAGE_OUTPUT)]
 

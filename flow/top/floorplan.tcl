@@ -1,7 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/pins.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
+use_flow common/checks common/pins top/common
 
 read_physical_views
 read_partition_views

@@ -1,6 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
-source $::env(FLOW_ROOT)/flow/common/ir_drop.tcl
+use_flow top/common common/ir_drop
 
 # the cells' Liberty stays unread, because the solver would add the power that timing gives each cell to the power
 # set here. The partition's timing model holds no power, and it sets the units for set_layer_rc

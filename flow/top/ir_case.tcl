@@ -1,5 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/ir_drop.tcl
+use_flow common/ir_drop
 
 # typical corner, with the macros' own views; the partition's timing model holds no power
 open_ir_design [concat $::env(IR_LIBERTY) [list $::env(IR_PART_LIB)]]

@@ -1,6 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
+use_flow common/checks top/common
 
 open_top_checkpoint
 

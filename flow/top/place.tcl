@@ -1,7 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
+use_flow common/checks common/top_scan top/common
 
 open_top_checkpoint
 read_top_constraints
@@ -187,17 +185,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # so every repair is followed by legalisation and done a second time on the legal positions. The test pins
 # are constant in the functional constraints, and the resizer leaves a constant net alone, but their nets carry the
 # timing of the test modes, so their case analysis is lifted for the repair and then set back to the functional 0
-set test_ports [get_ports $::env(PLACE_TEST_PORTS)]
-unset_case_analysis $test_ports
-estimate_parasitics -placement
-repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
-clear_strips $residents
-detailed_placement
-estimate_parasitics -placement
-repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
-puts "place: [clear_strips $residents] repeaters moved out of the side strips"
-detailed_placement
-set_case_analysis 0 $test_ports
+puts "place: [repair_on_legal_positions $residents] repeaters moved out of the side strips"
 
 # timing repair keeps the repeaters, because it does not split again a long wire that it has joined by removing one
 estimate_parasitics -placement

@@ -1,12 +1,8 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
+use_flow common/checks top/common
 
-open_top_corners
-set ::clock_tree_built 1
-read_top_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells $::env(SYNTH_DONT_USE)]
+open_top_stage 1
+kit_estimates
 set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 set reports $::env(STAGE_DIR)
 set residents [strip_cells]

@@ -1,11 +1,7 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/common/checks.tcl
-source $::env(FLOW_ROOT)/flow/common/scan_stitch.tcl
-source $::env(FLOW_ROOT)/flow/common/top_scan.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
+use_flow common/checks common/scan_stitch common/top_scan top/common
 
-open_top_corners
-read_top_constraints
+open_top_stage
 top_estimates
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)
@@ -79,17 +75,7 @@ if { $longest - $shortest > max(1, 0.01 * $longest) } {
 # the swapped flops and the latches take their legal places, then the enable trees, the long chain links and the new
 # port paths are repaired on legal positions twice, as in placement, with the test pins' case analysis lifted
 detailed_placement
-set test_ports [get_ports $::env(PLACE_TEST_PORTS)]
-unset_case_analysis $test_ports
-estimate_parasitics -placement
-repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
-clear_strips $residents
-detailed_placement
-estimate_parasitics -placement
-repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
-clear_strips $residents
-detailed_placement
-set_case_analysis 0 $test_ports
+repair_on_legal_positions $residents
 
 # the scan flops are slower than the plain ones
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
+use_flow top/common
 
 set output_dir [file dirname $::env(STAGE_OUTPUT)]
 

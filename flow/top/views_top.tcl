@@ -1,5 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-source $::env(FLOW_ROOT)/flow/top/common.tcl
+use_flow top/common
 
 # The top's own views for the hand-off, from the final database: a timing model at each corner and an abstract LEF.
 # Modelled on the partition's views (flow/part/views.tcl). The final netlists, with and without supply pins, are the

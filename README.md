@@ -63,7 +63,9 @@ Closed:
 - The repeated flow code folded in part: the stage openings of the partition's route, eco and finish
   (`open_routed_part`), `check_placed`, `report_placed_slack`, `top_estimates`, `draw_through_sinks`, one chain
   tracer for both levels, one `clock_arrival`, `report_corner_slacks` and `corner_pin_slacks`; the stamps count paths
-  from the checkout. The clean build ran the partition's stages with all of them.
+  from the checkout. The clean build ran the partition's stages with all of them. Then the stage openings of both
+  levels (`use_flow`, `kit_estimates`, `open_top_stage`), the top's repair on legal positions and the clock gates'
+  test enables of both scan stages (`enable_clock_gates`).
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
 - CI: `.ci/run` on a clean clone with an empty HOME passed on `6277f53`, `d9faf8d` and `a7e3a4b`.
 
@@ -77,8 +79,6 @@ Open:
   mean clock arrival over every register, which the partitions' registers set some 16 to 20 ps later than the top's
   own registers that the top's sign-off on views averages (`runs/closure_clean_rebuild.rst`).
 - Targets (own check) on the last finished top: flat port skew at SS -45.5 to +49.1 ps against 47.2 ps.
-- The rest of the folding (the stage openings of the top's flow scripts, the settings files' repeated shapes, the ICG
-  handling of `scan.tcl` and `top_scan.tcl`), to be done with a rebuild before the release run.
 - A clean `make -k signoff` through the top, `make handoff` on final databases, `signoff run --release` and
   release 1.0.
 - Known weaknesses are listed at the end of this file.
@@ -233,11 +233,12 @@ cache folder.
   unreadable names into the working directory, not to the file the eco named; they were deleted.
 - While the feed is stalled the bank macro is read again in every cycle, and the staging macros repeat dropped reads
   while grants are withheld; both cost macro power, not function.
-- Repeated code that the duplicates tool still lists in the flow: settings files of the same shape at both levels,
-  the opening `source` lines of the stage scripts, and the clock gates' test enable handling of the partition's and
-  the top's scan stages, which connect and disconnect differently. The procedures folded last (one chain tracer,
-  `clock_arrival` in `kit.tcl`, `report_corner_slacks`, `corner_pin_slacks`) have run in the clean build's partition
-  stages; the top's eco, which uses `corner_pin_slacks`, has not run with them.
+- Repeated code that the duplicates tool still lists in the flow: the settings files, whose runs of `export` lines
+  match in shape at both levels but name different settings or carry each level's own reasons, and one-line stage
+  openings that now differ in their arguments only. The last folding (`use_flow`, `kit_estimates`,
+  `open_top_stage`, `repair_on_legal_positions`, `enable_clock_gates`) was checked by running the partition's
+  floorplan to tree stages and the top's placement from their clean-build inputs: the databases are byte for byte
+  those of the stages before the change, and the top's scan stage gives the same figures and chains.
 - The flow's stamps name the upstream checkpoint by its path under the build folder, so a copy of a build folder
   reruns every stage unless its stamps are moved to the copy's path; the second eco of the top (`build/top2`) ran so,
   with its stamps moved by hand.
