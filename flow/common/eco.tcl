@@ -457,7 +457,6 @@ proc split_slow_wires { report } {
       dict set pins $name 1
     }
   }
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
   set inserted 0
   foreach name [dict keys $pins] {
     set pin [get_pins -quiet $name]
@@ -480,20 +479,8 @@ proc split_slow_wires { report } {
       puts "eco: slew at $name, whose pins have no place, left"
       continue
     }
-    set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($units) }]
-    # A load within ECO_SLEW_SPLIT_MIN_UM of its driver is slow for the load of the rest of its net, not for its own
-    # wire, so its buffer goes beside the driver and keeps the short wire as the route had it. At the top a buffer
-    # halfway along 5 um of wire to a partition pin, against the partition's edge, left the router shorts of its new
-    # net with the partition's obstruction and supply on M6 through three rounds (runs/closure_top_eco_split.rst).
-    if { $distance < $::env(ECO_SLEW_SPLIT_MIN_UM) } {
-      set x $x0
-      set y $y0
-      set where "beside its driver"
-    } else {
-      set x [expr { ($x0 + $x1) / 2 }]
-      set y [expr { ($y0 + $y1) / 2 }]
-      set where halfway
-    }
+    set x [expr { ($x0 + $x1) / 2 }]
+    set y [expr { ($y0 + $y1) / 2 }]
     # a level may move the place off a block, to where the wire runs
     if { [llength [info procs level_buffer_place]] > 0 } {
       lassign [level_buffer_place $x $y] x y
@@ -504,7 +491,8 @@ proc split_slow_wires { report } {
     if { [info exists ::residents] } {
       dict set ::residents [sta::sta_to_db_inst $buffer] 1
     }
-    puts [format "eco: slew at %s, %.0f um from %s, buffer %s" $name $distance [get_full_name $driver] $where]
+    puts [format "eco: slew at %s, %.0f um from %s, buffer halfway" $name \
+      [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }] [get_full_name $driver]]
     incr inserted
   }
   return $inserted

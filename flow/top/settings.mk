@@ -162,8 +162,6 @@ export ECO_ROUTE_ROUNDS = 3
 export ECO_ACCESS_RETRIES = 2
 # 1: a buffer halfway along each wire whose load is over the slew limit on the extracted wires, in the first pass
 export ECO_SLEW_SPLIT = 1
-# a load this near its driver gets its slew buffer beside the driver, not halfway (flow/common/eco.tcl)
-export ECO_SLEW_SPLIT_MIN_UM = 20
 # no removal of buffer chains: setup repair at the top sizes and swaps cells only
 export ECO_UNCHAIN_HOLD_PS = 0
 # the tree mended on the routed wires, with the port registers' window of the tree (0 leaves the tree as it is)
