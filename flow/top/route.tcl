@@ -41,10 +41,14 @@ top_summary "route: global route before repair"
 
 # Repair on the routed wires, the moved and new cells routed again each time. The test pins' case analysis is lifted
 # for the design repair, as in placement, since the resizer leaves a constant net alone, and the clock muxes' select
-# nets among them had slew up to 1.2 ns after routing.
+# nets among them had slew up to 1.2 ns after routing. The slew margin covers what extraction adds to the global
+# route's estimate on the wires between channels that run some 200 um down a side strip on M5: a scratch top routed
+# without it read 79 pins over the limit after detailed routing (up to 343 ps against 320 ps), whose halfway buffers
+# the eco then placed among routed wires, and one of them at partition 0's north-west corner kept shorts through all
+# three reroute rounds (runs/closure_top_eco_split.rst).
 set test_ports [get_ports $::env(ROUTE_TEST_PORTS)]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT)
 set_case_analysis 0 $test_ports
 global_route -start_incremental
 clear_strips $residents

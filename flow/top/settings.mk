@@ -152,6 +152,8 @@ export ROUTE_ITERATIONS = 64
 # ended after a quarter of an hour; the sign-off's own 8 ps hold uncertainty stays in the constraints.
 export ROUTE_HOLD_MARGIN_PS = 5
 export ROUTE_TEST_PORTS = $(PLACE_TEST_PORTS)
+# slew margin of the design repair on the global route's wires (flow/top/route.tcl)
+export ROUTE_SLEW_MARGIN_PCT = 10
 
 # repair on the extracted wires and reroute of the changed nets, at the route stage's hold margin
 export ECO_SETUP_MARGIN_PS = 5
