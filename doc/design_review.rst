@@ -744,3 +744,16 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - A scratch run of placement, scan, tree and route from the clean build's grid database: global route overflow 0
        (200 before), also after both repairs; M6 demand 21,655 against 26,200; detailed route 0 violations
        (runs/closure_clean_rebuild.rst). The top's eco and sign-off on it have not run.
+   * - C-39
+     - high
+     - The top's eco on the scratch route with the placement of C-38 stopped after its three reroute rounds (2, 6 and 9
+       violations), all on one new net: the output of the halfway slew buffer that the eco put in the west side strip
+       at (1.9, 694.7) um, on the 200 um wire from the channel below partition 0 to ``wire9041`` in the top strip,
+       routed through partition 0's north-west corner, where the port buffers stand. The router's shorts are on M6
+       inside partition 0's obstruction. The route stage had left 79 pins over the slew limit on the extracted wires
+       (up to 343.5 ps against 320 ps), because its design repair on the global route's estimate had no margin.
+     - The route stage's design repair takes a 10% slew margin (``ROUTE_SLEW_MARGIN_PCT``), so the wires between
+       channels get their repeaters before detailed routing, among all the nets, not in the eco among routed ones.
+     - Scratch route from the same tree database: 108 slew violations found against 73, 66 pins over the limit after
+       detailed routing against 79, 0 detailed route violations, the failing wire repeated in the route stage; the
+       eco on that route and the clean build's top (runs/closure_top_eco_split.rst).

@@ -713,8 +713,12 @@ for { set check 1 } { 1 } { incr check } {
     $::eco_slow_views]
   dict for {name slack} $ends {
     set pin [get_pins -quiet $name]
+    set port [expr { [llength $pin] == 0 ? [get_ports -quiet $name] : {} }]
+    if { [llength $port] == 1 } {
+      set pin $port
+    }
     if { [llength $pin] != 1 || ![dict exists $setups $name] } {
-      error "fast-corner hold: no single pin $name, or no setup slack at $slow"
+      error "fast-corner hold: no single pin or port $name, or no setup slack at $slow"
     }
     set cells [expr { int(ceil(($::env(ECO_FAST_HOLD_MARGIN_PS) - $slack) / $::env(ECO_FAST_HOLD_STEP_PS))) }]
     if { $cells <= 0 } {
@@ -730,10 +734,16 @@ for { set check 1 } { 1 } { incr check } {
         $fast $setup $slow $least]
       continue
     }
-    # at the pin itself, which at the top may be a partition's, far from the block's origin
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    if { !$found } {
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    # at the pin itself, which at the top may be a partition's, far from the block's origin, or at the port
+    if { [llength $port] == 1 } {
+      set box [[[ord::get_db_block] findBTerm $name] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    } else {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if { !$found } {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      }
     }
     for { set i 0 } { $i < $cells } { incr i } {
       insert_buffer -buffer_cell $::env(ECO_FAST_HOLD_BUFFER) -load_pins $pin -location [list [microns $x] [microns $y]] \
