@@ -188,13 +188,8 @@ proc pin_slacks_session { corner mode database spef kind given views result } {
       puts $handle [format "%s %.1f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
     }
   } else {
-    # a hold endpoint may be an output port (the top's apb_prdata and scan_out in shift and capture at FF)
     foreach name $given {
-      set object [get_pins -quiet $name]
-      if { [llength $object] == 0 } {
-        set object [get_ports $name]
-      }
-      puts $handle [format "%s %.1f" $name [get_property $object slack_max]]
+      puts $handle [format "%s %.1f" $name [get_property [get_pins $name] slack_max]]
     }
   }
   close $handle

@@ -709,8 +709,21 @@ for { set check 1 } { 1 } { incr check } {
   # Setup at the slow corner of those endpoints, one mode a session: the eco's own session, with both corners loaded,
   # read 16.4 ps at the top's u_part2/mc_feed_ready where a session at SS alone read 49.7 ps, and so left that pin's
   # hold (-3.2 ps) unrepaired (C-34).
-  set setups [corner_pin_slacks $slow $::env(ECO_FAST_HOLD_MODES) $::env(STAGE_OUTPUT) $spef setup [dict keys $ends] \
+  # An endpoint may be an output port (the top's apb_prdata and scan_out in shift and capture at FF), which the
+  # sessions look up as pins only; its setup slack is this session's (both corners, the stage's mode), since the
+  # ports' budgets leave them nanoseconds of setup.
+  set pin_ends [lsearch -all -inline -not -exact [lmap name [dict keys $ends] {
+    expr { [llength [get_ports -quiet $name]] == 1 && [llength [get_pins -quiet $name]] == 0 ? "" : $name }
+  }] ""]
+  set setups [corner_pin_slacks $slow $::env(ECO_FAST_HOLD_MODES) $::env(STAGE_OUTPUT) $spef setup $pin_ends \
     $::eco_slow_views]
+  foreach name [dict keys $ends] {
+    if { [lsearch -exact $pin_ends $name] < 0 } {
+      set setup [get_property [get_ports $name] slack_max]
+      # a port that this session's mode leaves unconstrained pays for any buffer
+      dict set setups $name [expr { [string is double -strict $setup] ? $setup : 1e9 }]
+    }
+  }
   dict for {name slack} $ends {
     set pin [get_pins -quiet $name]
     set port [expr { [llength $pin] == 0 ? [get_ports -quiet $name] : {} }]
