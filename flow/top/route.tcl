@@ -97,9 +97,13 @@ detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -outpu
 if { [check_antennas -report_file $reports/antenna.rpt] > 0 } {
   error "antenna violations, see $reports/antenna.rpt"
 }
+# As in the partition, the eco stage reroutes the nets of the violations left here first, in its own rounds, and
+# stops on any that remain. More than ROUTE_ECO_VIOLATIONS stop the stage. The clean build of the current RTL ended
+# its 64 iterations with one metal spacing violation at the pattern table macro's rdata_lo[44] pin on M2
+# (runs/closure_clean_signoff.rst).
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
-if { $violations > 0 } {
+if { $violations > $::env(ROUTE_ECO_VIOLATIONS) } {
   write_db [file rootname $::env(STAGE_OUTPUT)].violations.odb
   error "detailed route ends with $violations violations, see $reports/route_drc.rpt"
 }

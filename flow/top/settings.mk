@@ -154,6 +154,8 @@ export ROUTE_HOLD_MARGIN_PS = 5
 export ROUTE_TEST_PORTS = $(PLACE_TEST_PORTS)
 # slew margin of the design repair on the global route's wires (flow/top/route.tcl)
 export ROUTE_SLEW_MARGIN_PCT = 10
+# violations of detailed routing that the route stage leaves to the eco's reroute rounds (flow/top/route.tcl)
+export ROUTE_ECO_VIOLATIONS = 10
 
 # repair on the extracted wires and reroute of the changed nets, at the route stage's hold margin
 export ECO_SETUP_MARGIN_PS = 5
