@@ -757,3 +757,31 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - Scratch route from the same tree database: 108 slew violations found against 73, 66 pins over the limit after
        detailed routing against 79, 0 detailed route violations, the failing wire repeated in the route stage; the
        eco on that route and the clean build's top (runs/closure_top_eco_split.rst).
+   * - C-40
+     - high
+     - The eco on the scratch route with the slew margin routed its first pass with 0 violations and then stopped in
+       its fast-corner hold check: 38 of its 53 endpoints under the margin were output ports (``apb_prdata``,
+       ``apb_pready``, ``apb_pslverr``, ``scan_out[32..35]``, hold in shift and capture at FF), and the check's setup
+       sessions and its own loop look endpoints up as pins only.
+     - Output port endpoints take their setup slack from the eco's own session (their budgets leave 360 ps to 4.5 ns)
+       and their delay buffers at the port. The check's sessions in ``corners.tcl`` are unchanged, since a change
+       there restamps every stage of both levels.
+     - A session on that eco's database: the port lookups, their slacks and 38 port buffers placed; the check has not
+       yet run to its end in an eco (runs/closure_top_eco_split.rst).
+   * - C-41
+     - medium
+     - The clean build's top ended detailed routing with one metal spacing violation between the pattern table
+       macro and its ``rdata_lo[44]`` wire on M2 through all 64 iterations, and the top's route stage stopped on it,
+       where the partition's route stage leaves such violations to the eco's reroute.
+     - Up to ``ROUTE_ECO_VIOLATIONS`` (10) violations go on to the eco, whose first round reroutes their nets; more
+       stop the stage.
+     - The eco by hand on that route stage's database took the net into its first round
+       (runs/closure_clean_signoff.rst); no flow run of the top's route stage with the change yet.
+   * - C-42
+     - high
+     - The eco by hand on the clean build's top (C-41): its first round, 623 nets, read 657 violations in its first
+       walk (shorts and spacing with the supply and between nets on M1 to M3, in the channels and the top strip, and
+       two scan flops' ``SE`` pins without access point, ``DRT-1231``), and the 64 steps after the retry left all 657;
+       the scratch eco of the same flow on a scratch route of the same stages had routed 989 nets with 0.
+     - Open: the cause is not found. The eco's database on failure (``opb_top.violations.odb``) is kept for it.
+     - runs/closure_clean_signoff.rst.

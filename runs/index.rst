@@ -644,3 +644,36 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 violations (router)
      -
      - :doc:`closure_clean_rebuild`
+   * - top eco on the C-38 placement (scratch)
+     - f62893f
+     - top
+     - eco (stopped after 3 reroute rounds)
+     - -60.5 (SS, func, route stage)
+     - -136.2 (eco, before its passes)
+     - -15.0 (FF, eco, before its passes)
+     - 0
+     - 9 violations (router, one net)
+     -
+     - :doc:`closure_top_eco_split`
+   * - top route with the 10% slew margin (scratch)
+     - f316b4a
+     - top
+     - detailed route (0 violations), eco stopped in its fast-corner check
+     - -56.8 (SS, func, route stage)
+     - -94.6 (func)
+     - -8.7 (FF, func, route stage)
+     - 0
+     - 0 violations (router)
+     -
+     - :doc:`closure_top_eco_split`
+   * - clean build of the folded flow, partition
+     - 7c91862 to 4fd360e
+     - partition
+     - sign-off (SIGNOFF PASS, twice)
+     - +14.7
+     -
+     - +7.9 (FF)
+     - 0
+     - pass
+     -
+     - :doc:`closure_clean_signoff`

@@ -16,28 +16,33 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is **not signed off**: the partition is, the top is not. Figures below name their run, and the run table
-(`runs/index.rst`) gives each run's commit. This section describes `6277f53` and the runs of
-`runs/closure_clean_rebuild.rst`.
+(`runs/index.rst`) gives each run's commit. This section describes the flow of `b82a224` and the runs of
+`runs/closure_clean_signoff.rst` and `runs/closure_top_eco_split.rst`.
 
-- The partition, rebuilt from a clean checkout with an empty build folder (flow of `01ed3d5`, sign-off started at
-  `9db9ca5`), got **SIGNOFF PASS** from its whole sign-off (27 checks passed): setup +14.7 ps at SS, hold +7.9 ps at
-  FF, port registers within 38.8 ps of their mean, IR 0.33% VDD and 0.31% VSS, gatesim 24 of 24 with the current
-  bench. Its databases and views are byte for byte those of the earlier unchained partition
-  (`runs/closure_part_unchain.rst`), so the flow repeats exactly at its thread count.
-- The top at this RTL stopped at its global route in the same clean build: 200 overflow (148 on M6), all of it in the
-  west side strip beside the north end of partition 0, where more of partition 0's port buffers were placed in the top
-  strip than in the earlier top (97 connections against 66). Its tree stage met setup (+5.2 ps at SS) and hold
-  (+6.8 ps at FF) on estimates. No top of this RTL has been routed or signed off, and the own checks did not run.
+- The partition, built again from a clean checkout with an empty build folder with the folded flow (`7c91862`, the
+  clone advanced to `4fd360e` as the record says), got **SIGNOFF PASS** from two whole sign-offs (27 checks passed):
+  setup +14.7 ps at SS, hold +7.9 ps at FF, 21,045 cells, 27,094 um2. Every stage's database, the netlists, the LEF
+  and the three Liberty views are byte for byte those of the first clean build (`runs/closure_clean_rebuild.rst`),
+  so the folding changed nothing in the partition.
+- The top at this RTL, in the same clean build: placement with the change of C-38 and the route stage's new slew
+  margin routed it with 0 global route overflow; detailed routing ended its 64 iterations with one metal spacing
+  violation at a pin of the pattern table macro (C-41), on which the top's route stage then stopped. The route stage
+  now passes up to ten violations to the eco, as the partition's does.
+- The eco, run by hand on that route stage's database: the partitions' clock pins levelled from 22.0 to 8.7 ps of
+  spread at SS and from 19.4 to 1.8 ps at FF; its first reroute round (623 nets) left 657 routing violations (C-42,
+  cause not found). So no top of this RTL has a finished database, a sign-off or own checks.
+- Scratch runs of the top's route and eco decided three flow changes: a 10% slew margin in the route stage's design
+  repair (79 to 66 pins over the limit after routing), after the eco's halfway buffer at partition 0's north-west
+  corner kept shorts through three rounds (C-39); and output ports as endpoints of the eco's fast-corner hold check
+  (C-40), where that eco stopped after a first round with 0 violations.
 - The last finished top is that of `runs/closure_top_input_hold.rst` (eco and finish of `92664f4`, before the RTL
   change of C-36), whose whole sign-off read **SIGNOFF OPEN** on `gatesim` (C-36) and `clocks` (the partition 1 reset
   synchronizer 48.7 ps after the port registers' mean at SS, against 47.2 ps); 27 checks passed, among them DRC, LVS,
   levels, slack, electrical, crossings and IR. Its top-level figures in the table below are that top's.
-- C-36 is fixed in the RTL (the table's functional chip enables pass only through a register that test mode clears and
-  that samples the core reset; a table write is acknowledged after its macro edge), reviewed first as a changed plan,
-  with a bench check that fails on the old netlist; the sign-off's `gatesim` passed on the new RTL's scan-stage top
-  netlist. C-37 (the reset synchronizers' far-sink buffer fed ahead of the leaf driver) and the eco's levelling of the
-  partitions' clock pins (for flat timing and flat port skew) are in the flow but have not run in a top's eco.
-- The IR own check's shift case now runs the bench's own `shift_fill` run; on the databases of
+- C-36 is fixed in the RTL, reviewed first as a changed plan, with a bench check that fails on the old netlist; the
+  sign-off's `gatesim` passed on the new RTL's scan-stage top netlist. C-37 (the reset synchronizers' far-sink
+  buffer) has not run in a finished top.
+- The IR own check's shift case runs the bench's own `shift_fill` run; on the databases of
   `runs/closure_top_input_hold.rst` it passes (workload sum 1.48% VDD, shift sum 0.39%).
 - `make handoff` on final databases, `signoff run --release` and release 1.0 have not been done.
 
@@ -48,32 +53,32 @@ outline is a goal in the locked limits (27,400 um2 for the partition, 126,100 um
 Closed:
 - Specification, interface, design review: two reviews of the plan, one of the partition's floorplan changes, one of
   the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
-  findings C-1 to C-38 (C-37 and C-38 not yet shown in a finished top).
+  findings C-1 to C-42 (C-37 to C-41 not yet shown in a finished top, C-42 open).
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
-- The partition: SIGNOFF PASS from a clean checkout (`runs/closure_clean_rebuild.rst`), as before with the input hold
-  margin and with the buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
+- The partition: SIGNOFF PASS from two clean checkouts (`runs/closure_clean_rebuild.rst`,
+  `runs/closure_clean_signoff.rst`), as before with the input hold margin and with the buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
 - The table across a core reset and after scan (C-36): RTL, interface, bench check, and `gatesim` on the scan-stage
   top netlist.
 - Hold at the partitions' inputs at the top (C-31), the top's DRC cut pitch (C-13), the flow timing as the sign-off
   does (C-9, C-26), the eco's slew buffers, buffer chains and fast-corner check (C-32 to C-34), the chain ends'
   crossings entry (C-35), and the earlier closure items (C-14, C-16 to C-18, C-23, C-25, C-27 to C-30), each with its
   run in `doc/design_review.rst`.
-- The repeated flow code folded in part: the stage openings of the partition's route, eco and finish
+- The repeated flow code folded: the stage openings of the partition's route, eco and finish
   (`open_routed_part`), `check_placed`, `report_placed_slack`, `top_estimates`, `draw_through_sinks`, one chain
   tracer for both levels, one `clock_arrival`, `report_corner_slacks` and `corner_pin_slacks`; the stamps count paths
   from the checkout. The clean build ran the partition's stages with all of them. Then the stage openings of both
   levels (`use_flow`, `kit_estimates`, `open_top_stage`), the top's repair on legal positions and the clock gates'
-  test enables of both scan stages (`enable_clock_gates`).
+  test enables of both scan stages (`enable_clock_gates`), checked byte for byte (`runs/closure_top_eco_split.rst`)
+  and run in the second clean build.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone with an empty HOME passed on `6277f53`, `d9faf8d` and `a7e3a4b`.
+- CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a` and `b82a224`.
 
 Open:
-- The top at this RTL: its global route overflow at partition 0's north-west corner (C-38) has a fix in the placement
-  stage (side ports' buffers kept beside their ports): a scratch run of the top's stages through routing gave 0
-  overflow and 0 detailed route violations; the top's eco, finish and whole sign-off have not run on it. `clocks` (C-37) and flat timing and flat
-  port skew (the pin levelling) wait for that build.
+- The top at this RTL: the eco's first reroute round on the clean build's top left 657 violations (C-42); the route
+  stage's hand-off of its one violation (C-41), the eco's output ports (C-40) and the slew margin (C-39) have not run
+  in the flow through to a finished top. `clocks` (C-37), flat timing and flat port skew wait for a finished top.
 - Flat timing (own check) on the last finished top: func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift
   and capture FF hold -5.2 ps on 6 endpoints. Part of the setup miss is the budget reference: flat timing takes the
   mean clock arrival over every register, which the partitions' registers set some 16 to 20 ps later than the top's
