@@ -192,8 +192,19 @@ proc reroute { names round } {
         odb::dbWire_destroy $wire
       }
     }
+    # The stopped attempt leaves the round's nets with the wires that its walks had written, violations and all, and
+    # the next attempt's walks route only nets without wires: on the clean build's top the first round's retry kept
+    # 657 violations through 64 repair steps (C-42, runs/closure_clean_signoff.rst). So every net of the round loses
+    # its wires again too.
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     puts "flow: handled DRT-1231"
-    puts "eco: round $round, attempt $attempt stopped on pins without access point; wires of [join $nets {, }] destroyed"
+    puts "eco: round $round, attempt $attempt stopped on pins without access point; wires of [join $nets {, }] and of\
+      the round's [llength $names] nets destroyed"
   }
   set_routing_layers {*}$::global_layers
   set violations [drt::detailed_route_num_drvs]
