@@ -783,5 +783,11 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        walk (shorts and spacing with the supply and between nets on M1 to M3, in the channels and the top strip, and
        two scan flops' ``SE`` pins without access point, ``DRT-1231``), and the 64 steps after the retry left all 657;
        the scratch eco of the same flow on a scratch route of the same stages had routed 989 nets with 0.
-     - Open: the cause is not found. The eco's database on failure (``opb_top.violations.odb``) is kept for it.
-     - runs/closure_clean_signoff.rst.
+     - Open. The first walk of every eco round counts some 900 violations and the second walk repairs most of them
+       (the scratch eco: 966 to 42, then 0); here the second walk stopped on the pins without access point at 657.
+       A first reading blamed the stopped walk's wires, which the retry kept, and ``d4f79d5`` destroys the wires of
+       the whole round before a retry; with it the retry routed all 623 nets again and came back to exactly 657, so
+       the cause is elsewhere, likely in state that the router keeps across the stopped attempt. Next tries: keep
+       legalization from leaving pins without access point, or retry in a fresh router session.
+     - The eco by hand on the route stage's database, at ``4fd360e`` and at ``d4f79d5``: 657 violations after round 1
+       both times (runs/closure_clean_signoff.rst).

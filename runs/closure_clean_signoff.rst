@@ -82,9 +82,20 @@ beside it: as ``b82a224``'s route stage would hand it on.
   and after 64 steps (31.7 minutes) all 657 were left: shorts (226), metal spacing (224), end-of-line keep-outs
   (94) and cut spacing, many with VDD and VSS, on M1 to M3 in the channels (x about 60 um) and the top strip. The
   scratch eco of ``runs/closure_top_eco_split.rst``, same flow on a scratch route, had routed 989 nets with 0.
-- Round 2 rerouted 333 nets. ECO_END
+- Round 2 rerouted 333 nets; the run was stopped in it once the cause below was read.
 
-The cause is not found (C-42 in doc/design_review.rst). The top at this RTL has no finished database.
+The router's progress lines (C-42 in doc/design_review.rst): the first walk of an eco round counts some 900
+violations, which the second walk repairs (the scratch eco: 966 after the first walk, 42 after the second, 0 after
+the stock steps). Here the second walk stopped on the two pins without access point at 657, with its wires already
+written, and the retry destroyed only those two pins' nets. That reading gave ``d4f79d5``, which destroys the wires
+of every net of the round too before the next attempt.
+
+The eco was started again by hand at ``d4f79d5`` on the same database. It stopped on the same two pins at the same
+point (657 violations), destroyed the wires of all 623 nets, and routed them again: 1,064 violations at half of the
+first walk, 1,325 at half of the second, then 662, 661, 658 and 657 through the repair steps, and 657 after all 64
+(32.3 minutes). It was stopped in round 2. So ``d4f79d5`` did not change the outcome, and the count returns exactly to
+where the stopped walk had left it, which points to state that the router keeps across the stopped attempt (its
+markers, or the two pins' access), not to the wires in the database. The cause is not found; C-42 stays open.
 
 Not run
 -------

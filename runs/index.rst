@@ -677,3 +677,14 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - pass
      -
      - :doc:`closure_clean_signoff`
+   * - clean build of the folded flow, top, and its eco by hand
+     - f316b4a (route), 4fd360e and d4f79d5 (eco)
+     - top
+     - detailed route (1 violation, stopped); eco round 1 (657 violations, stopped)
+     - -121.8 (SS, eco session on the routed wires)
+     - -124.7
+     - -18.1 (FF, eco session)
+     - 0
+     - 657 violations (router, eco round 1)
+     -
+     - :doc:`closure_clean_signoff`

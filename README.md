@@ -16,7 +16,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is **not signed off**: the partition is, the top is not. Figures below name their run, and the run table
-(`runs/index.rst`) gives each run's commit. This section describes the flow of `b82a224` and the runs of
+(`runs/index.rst`) gives each run's commit. This section describes the flow of `d4f79d5` and the runs of
 `runs/closure_clean_signoff.rst` and `runs/closure_top_eco_split.rst`.
 
 - The partition, built again from a clean checkout with an empty build folder with the folded flow (`7c91862`, the
@@ -29,8 +29,9 @@ The design is **not signed off**: the partition is, the top is not. Figures belo
   violation at a pin of the pattern table macro (C-41), on which the top's route stage then stopped. The route stage
   now passes up to ten violations to the eco, as the partition's does.
 - The eco, run by hand on that route stage's database: the partitions' clock pins levelled from 22.0 to 8.7 ps of
-  spread at SS and from 19.4 to 1.8 ps at FF; its first reroute round (623 nets) left 657 routing violations (C-42,
-  cause not found). So no top of this RTL has a finished database, a sign-off or own checks.
+  spread at SS and from 19.4 to 1.8 ps at FF; its first reroute round (623 nets) stopped on two pins without access
+  point and its retry left 657 routing violations, also when the retry routed the whole round again (`d4f79d5`), so
+  C-42 is open. So no top of this RTL has a finished database, a sign-off or own checks.
 - Scratch runs of the top's route and eco decided three flow changes: a 10% slew margin in the route stage's design
   repair (79 to 66 pins over the limit after routing), after the eco's halfway buffer at partition 0's north-west
   corner kept shorts through three rounds (C-39); and output ports as endpoints of the eco's fast-corner hold check
@@ -73,10 +74,10 @@ Closed:
   test enables of both scan stages (`enable_clock_gates`), checked byte for byte (`runs/closure_top_eco_split.rst`)
   and run in the second clean build.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a` and `b82a224`.
+- CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a`, `b82a224` and `d4f79d5`.
 
 Open:
-- The top at this RTL: the eco's first reroute round on the clean build's top left 657 violations (C-42); the route
+- The top at this RTL: the eco's reroute after a pin without access point on the clean build's top (C-42); the route
   stage's hand-off of its one violation (C-41), the eco's output ports (C-40) and the slew margin (C-39) have not run
   in the flow through to a finished top. `clocks` (C-37), flat timing and flat port skew wait for a finished top.
 - Flat timing (own check) on the last finished top: func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift
