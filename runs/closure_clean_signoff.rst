@@ -22,6 +22,8 @@ The targets of ``make -k signoff`` were started one by one, as in ``runs/closure
 4. During the top's routing the clone was advanced to ``4fd360e`` (the eco's fast-corner check with output ports).
    ``make -k views-part`` then reran the partition's eco, whose script had changed: its database came out byte for
    byte the same, so finish and views were up to date, and ``make -k signoff-part`` ran again.
+5. After the top's route stage had stopped, the clone was advanced to ``b82a224`` (the route stage's hand-off of a
+   few violations to the eco); no stage of the flow ran there.
 
 Partition
 ---------
