@@ -66,8 +66,14 @@ are 4 of 625 flops with 3 lockup latches each.
   (``route failed (exit status 1; no opb_top.odb written)``). ``b82a224`` lets up to ten go to the eco, whose first
   round reroutes the nets of the router's violations, as the partition's route stage already does.
 
-The top's eco and finish by hand
---------------------------------
+The top after its tree stage (the stage's own picture; the route stage draws none and the later stages have no
+database of the flow):
+
+.. image:: closure_clean_top_cts.png
+   :width: 15%
+
+The top's eco by hand
+---------------------
 
 The eco of ``4fd360e`` was started by hand (through the flow's settings, outside its stamps, eight threads) on the
 route stage's ``opb_top.violations.odb``, which holds the routed top as the stage left it, with the router's report
