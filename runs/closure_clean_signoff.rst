@@ -4,7 +4,7 @@ Closure: the clean build of the folded flow, and the top's first eco at the curr
 The second clean build at the RTL of C-36: a fresh clone of the repository with an empty build folder (a link to an
 empty folder under /var/cache), started at ``7c91862`` (the folded flow) as ``make -k signoff``. The partition got
 **SIGNOFF PASS** again; the top stopped at the end of its detailed routing on one violation, so neither the top's
-sign-off nor the own checks ran in it. The top's eco and finish were then run by hand on the route stage's database,
+sign-off nor the own checks ran in it. The top's eco was then run by hand on the route stage's database,
 outside the flow's stamps (below).
 
 How it ran
