@@ -75,7 +75,7 @@ First review
        request and writes, while the APB side never sees the reset. An APB reset after the core sampled a request leaves
        the outcome of the write unstated.
      - The core reset sets a flag in the APB domain asynchronously. After its reset the core takes a request only once
-       it has seen it low. An access that reached the core completes there, and the interface chapter gives the APB
+       it has seen it low (replaced by C-43). An access that reached the core completes there, and the interface chapter gives the APB
        response for each case.
      - Runs ``reset_core`` and ``reset_apb``: each reset alone in mid-traffic, both sides of each race, and an access in
        the first cycle after each reset ends.
@@ -791,3 +791,21 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        legalization from leaving pins without access point, or retry in a fresh router session.
      - The eco by hand on the route stage's database, at ``4fd360e`` and at ``d4f79d5``: 657 violations after round 1
        both times (runs/closure_clean_signoff.rst).
+   * - C-43
+     - high
+     - A core reset of 0.4 to 8 ns that falls up to one APB cycle before the setup phase of a core register or table
+       write: the APB side's CORE_RESET, two to three APB edges behind the pin, still reads 0, so the slave raises the
+       request. The core's run flag rises about 16 ns after the pin fell, its side of the crossing sees the request low
+       once and then takes the new request and performs the write. At the next APB edge the slave sees CORE_RESET high
+       and ends the access with ``apb_pslverr``, so BIST_PROGRAM0 holds the refused data instead of March C-, a START
+       can run while software is told the write failed, and a table write is performed after the reset. MD-4 had closed
+       the race only for a request raised before the reset.
+     - After its reset the core's side of the crossing takes a request only once it has seen CORE_RESET, through a
+       two-flop synchronizer on ``clk_core``, rise and fall again. While CORE_RESET is high the slave raises no request
+       and ends a raised one with ``apb_pslverr``, so every request that the core takes after the fall was raised after
+       the APB side saw the reset clear. The crossing table of the interface is unchanged; its paragraph on the core
+       reset says when the core takes requests again. The sign-off's crossing list names the new synchronizer.
+     - ``reset_core`` (``core_reset_write_sweep``: 650 writes to BIST_PROGRAM0 to 2, BIST_CTRL and a pattern's word 1
+       with a core reset of 0.4 to 7.9 ns placed from one APB cycle before to two after the setup phase, each target
+       read back); it fails with 86 errors on the RTL before the change and passes after it
+       (runs/closure_apb_reset_race.rst).

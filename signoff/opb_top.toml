@@ -99,8 +99,8 @@ reason = "scan_out carries the last register of a top chain, which the scan stag
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["request", "acknowledge", "core_run"]
-reason = "the apb request and the core acknowledge and run flag each pass a two-flop synchronizer"
+from = ["request", "acknowledge", "core_run", "apb_core_reset"]
+reason = "the apb request, the core acknowledge and run flag, and the apb side's view of the core reset each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

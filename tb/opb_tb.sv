@@ -372,9 +372,13 @@ module opb_tb;
   end
 
   // a core reset loses everything in flight
+  // A pulse shorter than a core cycle can fall between two edges, where the cycle process never sees it, yet the reset
+  // synchronizer acts on it.
   always @(negedge rst_core_n) begin
     core_hold_edges = 0;
     run_flag_seen = 1'b0;
+    quiet_count = 12;
+    settle_count = 24;
     if (links[0] != null)
       flush_core();
   end
@@ -1323,6 +1327,7 @@ module opb_tb;
     core_reset_crossing_sweep();
     set_policies(2, 80, 1, 90, 2, 70);
     core_reset_one_cycle();
+    core_reset_write_sweep();
     finish_run();
   endtask
 
@@ -1615,6 +1620,166 @@ module opb_tb;
     if (error || aborted)
       fail("BIST_SELECT write just after CORE_RESET read 0 ended with apb_pslverr");
     apb_expect(BIST_SELECT_ADDRESS, {24'h0, value ^ 8'h77}, 32'hffffffff);
+  endtask
+
+  // core reset pulses against core writes
+  localparam int RACE_PATTERN = 9;
+  localparam int RACE_TARGETS = 5;
+  localparam int RACE_FINE_STEPS = 120;
+  localparam int RACE_STEPS = 130;
+  real race_widths [7] = '{0.4, 1.1, 2.4, 3.7, 5.3, 6.8, 7.9};
+
+  function automatic logic [11:0] race_address(int target);
+    case (target)
+      0, 1, 2: return BIST_PROGRAM_ADDRESS + 12'(4 * target);
+      3: return BIST_CTRL_ADDRESS;
+      default: return pattern_address(RACE_PATTERN, 1);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] race_reset_value(int target);
+    case (target)
+      0, 1, 2: return MARCH_C_MINUS[32*target +: 32];
+      default: return 32'h3e;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] race_data(int target, logic [31:0] avoid);
+    logic [31:0] data;
+    do begin
+      data = random32();
+      if (target == 3)
+        data = {26'h0, data[4:0], 1'b0};
+    end while (data == avoid);
+    return data;
+  endfunction
+
+  // Offsets count from the APB edge one cycle before the setup phase. Fine steps run to one cycle after the setup
+  // phase, and coarse ones on through the next cycle, where the acknowledge can reach the APB side ahead of the reset.
+  function automatic real race_offset(int target, int step);
+    real shift;
+    shift = 0.03 + 0.05 * target;
+    if (step < RACE_FINE_STEPS)
+      return shift + 0.25 * step;
+    return shift + 30.0 + (step - RACE_FINE_STEPS);
+  endfunction
+
+  // A reset that falls before the APB edge that takes the setup is in the core ahead of the request, so the write must
+  // end with apb_pslverr and leave its target as it was. A later reset can meet the write on either side of the core,
+  // and a register is reset either way while a performed table write stays.
+  task automatic reset_race_trial(int target, real offset, real width, inout int refused, inout int performed,
+                                  inout int early_resets);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [63:0] old_low;
+    logic [63:0] new_low;
+    logic [31:0] words [2];
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    bit early;
+    int waits;
+    realtime setup_start;
+    realtime setup_edge;
+    realtime fall_time;
+    string trial;
+
+    address = race_address(target);
+    if (target == 4) begin
+      old_low = table_model[RACE_PATTERN][63:0];
+      do
+        new_low = {random32(), random32()};
+      while (new_low[63:32] == old_low[63:32] || new_low[31:0] == old_low[31:0]);
+      apb_write(pattern_address(RACE_PATTERN, 0), new_low[31:0]);
+      data = new_low[63:32];
+    end else begin
+      expected = race_reset_value(target);
+      data = race_data(target, expected);
+    end
+
+    // the setup phase is the APB cycle after the reference edge
+    @(posedge clk_apb);
+    fork
+      begin
+        @(posedge clk_apb);
+        setup_start = $realtime;
+        apb_access(1'b1, address, data, 1'b0, unused, error, waits, aborted);
+      end
+      begin
+        @(apb_setup);
+        @(posedge clk_apb);
+        setup_edge = $realtime;
+      end
+      begin
+        #(offset);
+
+        // keep clear of a core edge, where the order of events within one time step would decide
+        if ($realtime - core_rise_time < 0.02 || core_rise_time + core_period - $realtime < 0.02)
+          #0.04;
+        fall_time = $realtime;
+        rst_core_n = 1'b0;
+        #0.05;
+        check_outputs_low();
+        #(width - 0.05);
+        core_reset_release();
+      end
+    join
+    wait_core_running();
+
+    early = fall_time < setup_edge;
+    trial = $sformatf("write of %08h to %03h with a %0.1f ns core reset at %0.2f ns from the setup phase", data,
+                      address, width, fall_time - setup_start);
+    if (aborted)
+      fail($sformatf("%s never completed", trial));
+    if (error)
+      refused++;
+    else
+      performed++;
+    if (early)
+      early_resets++;
+    if (early && !error)
+      fail($sformatf("%s ended without apb_pslverr", trial));
+
+    if (target == 4) begin
+      apb_read(pattern_address(RACE_PATTERN, 0), words[0]);
+      apb_read(pattern_address(RACE_PATTERN, 1), words[1]);
+      if ({words[1], words[0]} == new_low && !early) begin
+        table_model[RACE_PATTERN][63:0] = new_low;
+      end else if ({words[1], words[0]} != old_low || (!error && !early)) begin
+        fail($sformatf("%s, apb_pslverr %0b: pattern %0d low half reads %h, old %h, new %h", trial, error,
+                       RACE_PATTERN, {words[1], words[0]}, old_low, new_low));
+        table_model[RACE_PATTERN][63:0] = {words[1], words[0]};
+      end
+    end else begin
+      apb_read(address, value);
+      if (value != expected)
+        fail($sformatf("%s, apb_pslverr %0b: %03h reads %08h, reset value %08h", trial, error, address, value,
+                       expected));
+    end
+  endtask
+
+  task automatic core_reset_write_sweep();
+    int refused;
+    int performed;
+    int early_resets;
+    refused = 0;
+    performed = 0;
+    early_resets = 0;
+
+    // the table is not cleared at power-up, so the old value must be a known one
+    load_pattern(RACE_PATTERN, random_pattern());
+
+    for (int target = 0; target < RACE_TARGETS; target++) begin
+      for (int step = 0; step < RACE_STEPS; step++)
+        reset_race_trial(target, race_offset(target, step), race_widths[(step + target) % 7], refused, performed,
+                         early_resets);
+    end
+    $display("core reset against core writes: %0d trials, %0d refused, %0d performed, %0d with the reset first",
+             RACE_TARGETS * RACE_STEPS, refused, performed, early_resets);
+    if (refused == 0 || performed == 0)
+      fail("the core reset sweep against writes did not reach both outcomes");
   endtask
 
   // APB reset alone, with core traffic running

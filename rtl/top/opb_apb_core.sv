@@ -2,7 +2,11 @@ module opb_apb_core (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        apb_clear_n,
+  input  logic        sync_clear_n,
   input  logic        test_mbist,
+
+  // the core reset as the apb side sees it
+  input  logic        apb_core_reset,
 
   // crossing, request fields held by the apb side until the acknowledge
   input  logic        request,
@@ -40,8 +44,9 @@ module opb_apb_core (
 );
 
   typedef enum logic [2:0] {
-    WAIT_LOW,
     IDLE,
+    WAIT_RESET,
+    WAIT_CLEAR,
     PERFORM,
     TABLE,
     ACK
@@ -49,6 +54,7 @@ module opb_apb_core (
 
   state_t      state_q;
   logic        request_sync;
+  logic        apb_core_reset_sync;
   logic [11:2] command_addr_q;
   logic        command_write_q;
   logic [31:0] command_wdata_q;
@@ -66,6 +72,16 @@ module opb_apb_core (
     .rst_n (apb_clear_n),
     .d     (request),
     .q     (request_sync)
+  );
+
+  // only test mode clears it, never an apb reset, which leaves the apb side's view of the core reset running
+  opb_sync #(
+    .WIDTH(1)
+  ) u_apb_core_reset_sync (
+    .clk   (clk),
+    .rst_n (sync_clear_n),
+    .d     (apb_core_reset),
+    .q     (apb_core_reset_sync)
   );
 
   // command, taken when the request is seen
@@ -116,16 +132,24 @@ module opb_apb_core (
   end
 
   // handshake
-  // after a reset the request must first be seen low, so a request from before the reset is never taken
+  // After a reset the core takes a request only once it has seen the apb side's view of the reset rise and then fall.
+  // While that view is high the apb side raises no request and ends a raised one with pslverr, so a request from before
+  // the reset, or one raised after the reset before the apb side saw it, is never performed. A request seen after the
+  // fall was raised after the apb side saw the reset clear, and is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q <= WAIT_LOW;
+      state_q <= WAIT_RESET;
       acknowledge <= 1'b0;
       acknowledge_error <= 1'b0;
     end else begin
       case (state_q)
-        WAIT_LOW: begin
-          if (!request_sync) begin
+        WAIT_RESET: begin
+          if (apb_core_reset_sync) begin
+            state_q <= WAIT_CLEAR;
+          end
+        end
+        WAIT_CLEAR: begin
+          if (!apb_core_reset_sync) begin
             state_q <= IDLE;
           end
         end

@@ -22,7 +22,8 @@ module opb_apb_slave (
   input  logic        acknowledge,
   input  logic [31:0] acknowledge_rdata,
   input  logic        acknowledge_error,
-  input  logic        core_run
+  input  logic        core_run,
+  output logic        core_reset
 );
 
   localparam logic [31:0] ID = 32'h4F504231;
@@ -37,7 +38,6 @@ module opb_apb_slave (
 
   state_t      state_q;
   logic        core_reset_state;
-  logic        core_reset;
   logic        acknowledge_sync;
   logic        core_run_sync;
   logic        setup;
@@ -73,7 +73,8 @@ module opb_apb_slave (
   // core reset state
   // core_held_n falls with the core reset pin and rises six apb edges after the pin rises. The synchronized run flag
   // can still show the run from before a short reset for three edges, so without the hold the state could read clear
-  // while the core is still in reset.
+  // while the core is still in reset. The core side of the crossing takes requests only after it has seen this state
+  // rise and fall, so it never performs a request that this side ends with pslverr for the reset.
   assign core_reset_state = !core_held_n || !core_run_sync;
 
   opb_sync #(

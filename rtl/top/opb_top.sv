@@ -112,6 +112,7 @@ module opb_top (
   logic         rst_core_held_n;
   logic [3:0]   scan_en_phase;
   logic         core_run;
+  logic         apb_core_reset;
   logic [3:0]   spine_run_source;
   logic         test_clear_n;
   logic         apb_side_clear_n;
@@ -298,14 +299,17 @@ module opb_top (
     .acknowledge       (acknowledge),
     .acknowledge_rdata (acknowledge_rdata),
     .acknowledge_error (acknowledge_error),
-    .core_run          (core_run)
+    .core_run          (core_run),
+    .core_reset        (apb_core_reset)
   );
 
   opb_apb_core u_apb_core (
     .clk               (clk_group[0]),
     .rst_n             (core_run),
     .apb_clear_n       (apb_side_clear_n),
+    .sync_clear_n      (test_clear_n),
     .test_mbist        (test_mbist),
+    .apb_core_reset    (apb_core_reset),
     .request           (request),
     .request_addr      (request_addr),
     .request_write     (request_write),
