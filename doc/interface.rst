@@ -4,7 +4,8 @@ Interface
 This chapter gives what is seen at the ports and registers of ``opb_top`` and of its partition ``opb_part``. It is the
 reference for verification. Times are in core clock cycles unless stated otherwise. A transfer on a valid/ready link
 takes place at a rising clock edge where both valid and ready are high; a write-back transfer takes place where
-``simd<k>_wb_valid`` and ``simd<k>_wb_grant`` are both high.
+``simd<k>_wb_valid`` and ``simd<k>_wb_grant`` are both high. A source may lower ``wop_valid``, ``simd<k>_rd_valid`` or
+``mc<k>_res_valid``, or change its data, before the transfer takes place.
 
 Parameters and data formats
 ---------------------------
@@ -29,10 +30,10 @@ Parameters and data formats
      - 32 register rows, one bank
    * - feed word
      - 256 bits
-     - 8 lanes of one bank row (16 BF16 values)
+     - 8 lanes of one bank row (16 BF16 values), lane j in bits ``[32*j+31:32*j]``
    * - result word
      - 256 bits
-     - 8 FP32 lanes
+     - 8 FP32 lanes, lane j in bits ``[32*j+31:32*j]``
    * - pattern
      - 128 bits
      - a 4-bit field for each of the 32 lanes of a register row
@@ -308,8 +309,8 @@ that the top delivers through its spine.
 Partition macro numbers (``bist_select`` and the BIST results): 0 bank P low, 1 bank P high, 2 bank Q low, 3 bank Q high,
 4 staging low, 5 staging high. Their wrapper instances in ``opb_part`` are ``u_bank_p_lo``, ``u_bank_p_hi``,
 ``u_bank_q_lo``, ``u_bank_q_hi``, ``u_stage_lo`` and ``u_stage_hi``, each holding the macro as ``u_macro``. The table's
-are ``u_pattern_table.u_table_lo`` and ``u_pattern_table.u_table_hi`` in ``opb_top``. ``LANE_WINDOW`` is set in the
-package ``opb_pkg`` and read back in the CONFIG register.
+are ``u_pattern_table.u_table_lo`` and ``u_pattern_table.u_table_hi`` in ``opb_top``. The table engine's macros are 0 low
+and 1 high. ``LANE_WINDOW`` is set in the package ``opb_pkg`` and read back in the CONFIG register.
 
 Top ports
 ---------
@@ -462,14 +463,16 @@ Wave ops and the sequencer
 
 A wave op names a SIMD, a pattern, a tile count (1 to 16), a write-back base and a matrix operation. ``wop_ready`` is
 registered. It is high when the sequencer's input register is empty and the core is out of reset and not in mbist. An
-accepted op moves to its SIMD's queue of two entries in the next cycle if that queue has room, and otherwise waits in the
-input register, which then blocks ops for every SIMD.
+accepted op is in the input register in the next cycle, so ``wop_ready`` is low in that cycle and at most one op is
+accepted in two cycles. In that cycle the op moves on to its SIMD's queue of two entries if that queue has room, and
+otherwise it waits in the input register, which then blocks ops for every SIMD.
 
 The op at the head of a SIMD's queue is sent to its partition when the partition's descriptor slot is free (one credit
 for each partition, returned by ``seq_taken``). The sequencer reads the op's pattern from the table when it sends the op,
-so a pattern must not be rewritten while an accepted op that uses it has not been sent. One op is sent in each cycle at
-most, with round-robin order among the SIMDs. Partition k sees the descriptor on its ``seq_op_*`` pins k + 3 cycles after
-the sequencer issues the table read. A queue entry is freed once its op is sent. OP_DONE counts the ops of each SIMD whose
+so a pattern must not be rewritten while an accepted op that uses it has not been sent. The op has been sent, and its
+pattern read, by the time the partition accepts its first half row. One op is sent in each cycle at most, with
+round-robin order among the SIMDs. Partition k sees the descriptor on its ``seq_op_*`` pins k + 3 cycles after the
+sequencer issues the table read. A queue entry is freed once its op is sent. OP_DONE counts the ops of each SIMD whose
 last write-back half row was granted.
 
 Partition operation
@@ -485,7 +488,9 @@ while the slot is full is a protocol error of the top and is dropped (``seq_erro
 The partition also keeps a write-back queue of four entries, each with an op's write-back base and tile count. An entry is
 pushed when the op's first half row is accepted and is popped when the op's last write-back half row is granted, which
 also pulses ``seq_done``. The first half row of an op is not accepted while this queue is full. The queue lets an op's
-results be written back after later ops have taken over the descriptor slot and the banks.
+results be written back after later ops have taken over the descriptor slot and the banks. The results of an op must
+not wait for the feed of the fourth op after it, because that op's first half row waits while the queue holds the four
+ops before it, and the oldest of them leaves the queue only when its write-back ends.
 
 Fill
 ~~~~
@@ -502,6 +507,9 @@ op's pattern exactly when that op's first half row passes them, so a tile never 
 - for a tile's first half row, the bank that it fills is empty, or is being fed with at most S + 1 feed reads left to
   issue;
 - the write pipeline is not held.
+
+When the write-back queue is full and the other conditions hold, ``simd_rd_ready`` for an op's first half row rises two
+cycles after the grant that frees an entry, which is one cycle after the ``seq_done`` pulse.
 
 A bank row is written only after every feed read of the tile that the bank held before has been issued. When the matrix
 core stalls the feed, the write pipeline therefore holds the new tile's first write, and ``simd_rd_ready`` falls at the
@@ -530,12 +538,16 @@ Results and write-back
 
 ``mc_res_ready`` is registered. It is low in reset, in mbist, and when the staging buffer cannot take two more words;
 otherwise high. Result words enter the 64-entry staging buffer in order. Each complete entry is dealt back to register
-lane order and offered on ``simd_wb_*`` with its address. Write-back half rows leave in order, one for each granted
-cycle, and ``simd_wb_valid`` stays high with the same half row until it is granted. With grants in exactly half the
-cycles and ``mc_res_valid`` high in every cycle, ``mc_res_ready`` stays high.
+lane order and offered on ``simd_wb_*`` with its address. Write-back half rows leave in order, at most one a cycle, and
+``simd_wb_valid`` stays high with the same half row until it is granted. While a result word arrives in every cycle, each
+staging macro is written in every other cycle and read only in the others. An entry is then read over two cycles, and
+half rows leave at one in two cycles, the rate at which the entries arrive. A backlog therefore drains only in the gaps
+of the result stream. With grants in exactly half the cycles and ``mc_res_valid`` high in every cycle, ``mc_res_ready``
+stays high.
 
-``mc_res_last`` must be high exactly with the 128th word of each tile, or ``seq_error`` is set. Result words that arrive
-while no fed tile is waiting for results are dropped and set ``seq_error``.
+``mc_res_last`` must be high exactly with the 128th word of each tile, or ``seq_error`` is set. The partition counts
+result words itself and carries on. A tile waits for results from the cycle after its first feed word is taken. Result
+words that arrive while no fed tile is waiting for results are dropped and set ``seq_error``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -565,8 +577,9 @@ Top registers
 
 The APB slave has no wait states for its own registers, except that a read of APB_STATUS takes three, so that it returns
 CORE_RESET as it stands three APB cycles after the access is seen. Registers marked core are in the core domain and are reached
-through the crossing, with wait states. Unmapped addresses end with ``apb_pslverr`` high, read 0 and write nothing. Writes
-to read-only registers are ignored without an error.
+through the crossing, with wait states. Unmapped addresses end with no wait states, with ``apb_pslverr`` high, read 0 and
+write nothing. Writes to read-only registers are ignored without an error. Bits that the register table does not name
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +647,9 @@ to read-only registers are ignored without an error.
      - RW
      - pattern p, word w at 0x800 + 16p + 4w holds bits [32w+31:32w]
 
-The table is two 128x64 macros, low (bits 63:0) and high (bits 127:64). A write of word 0 or 2 is held in a register;
-the write of word 1 or 3 then writes the held word and itself to the low or high macro. A read returns the macro's
+The table is two 128x64 macros, low (bits 63:0) and high (bits 127:64). A write of word 0 or 2 is held in one register
+shared by both words, which a core reset does not clear. The write of word 1 or 3 then writes, at its own pattern index,
+the held word as bits [31:0] and its own data as bits [63:32] of the low or high macro. A read returns the macro's
 word. A sequencer read and an APB access to the table in the same cycle: the sequencer reads first and the APB access
 takes the next free cycle, so a read returns the old pattern when both name one index. A table read and a write of
 word 1 or 3 are acknowledged two core cycles after their macro edge, so a table access that ends without
@@ -707,9 +721,12 @@ Core reset. The top's core logic and, through the spine, every partition are res
 ``mc<k>_res_ready``, ``mc<k>_feed_valid`` and ``simd<k>_wb_valid`` are forced low at the ports from the moment
 ``rst_core_n`` is asserted, and stay low until the core run flag rises, 12 cycles after the synchronizer releases. By then
 the reset has reached partition 3 and the upward spine has drained, so no status from before the reset reaches the
-sequencer. The pattern table keeps its contents; BIST programs are reset to March C- and BIST results are cleared.
+sequencer. ``mc<k>_res_ready`` rises with the run flag, and ``wop_ready`` one cycle later. The pattern table keeps its
+contents; BIST programs are reset to March C- and BIST results are cleared.
 
 APB reset. The APB registers and the APB side of the crossing are reset, as in the table above. The core domain is not.
+An APB reset leaves CORE_RESET and its synchronizers running, so APB_STATUS shows the core's state as soon as the APB
+side leaves reset.
 
 Modes
 -----
@@ -808,4 +825,10 @@ March C-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0, with a solid
 
 Each macro has two failed-address registers with valid flags and an overflow flag. A failing read at an address that is
 already stored is ignored. Otherwise the address goes into the first free register, and with both in use the overflow
-flag is set. A start clears the results. ``bist_fail`` (BIST_STATUS fail) is high when valid0 of any macro is set.
+flag is set. ``bist_fail`` (BIST_STATUS fail) is high when valid0 of any macro is set.
+
+A START is acted on only while ``test_mbist`` is high. It clears the results of the engines that it starts, and no
+others. BIST_STATUS done reads 0 from a core reset until the first START. A START clears done, and done is set again 16
+cycles after the START is written at the earliest, once no engine that the START started is busy. With no engine
+enabled, done is set after those 16 cycles, which at the stated clock periods is sooner than the next APB access can
+reach the core.
