@@ -155,6 +155,10 @@ proc reroute { names round } {
   }
   puts "eco: round $round reroutes [llength $names] nets"
   set started [clock seconds]
+  # a level's own check of the placement, where its eco script gives one
+  if { [llength [info procs check_pin_access]] > 0 } {
+    check_pin_access $round
+  }
   global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_$round.rpt {*}$::global_options
   set_routing_layers {*}$::detailed_layers
   # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch, once

@@ -185,4 +185,98 @@ proc level_eco_edits {} {
   return [expr { [buffer_bare_ports] + [level_clock_repair] }]
 }
 
+# Pins without access point. The router works out pin access when it first routes in a session, and on the clean
+# build's top it stopped the eco's first round on two scan flops' SE pins that legalization had left without an access
+# point (DRT-1231), which no retry in that session got past (C-42). So before each reroute the router's pin access runs
+# on the placement in a session of its own, and every cell with a signal pin left without an access point moves along
+# its row to the nearest free place, its nets losing their wires, until no such pin is left.
+proc check_pin_access { round } {
+  set block [ord::get_db_block]
+  for { set pass 1 } { 1 } { incr pass } {
+    set db $::env(STAGE_DIR)/access_$round.odb
+    set report $::env(STAGE_DIR)/access_${round}_$pass.rpt
+    write_db $db
+    exec env ACCESS_DB=$db ACCESS_REPORT=$report ACCESS_LAYERS=$::detailed_layers openroad -exit -no_init -no_splash \
+      -threads $::env(THREADS) -log $::env(STAGE_DIR)/access_${round}_$pass.log \
+      $::env(FLOW_ROOT)/$::env(ECO_ACCESS_SCRIPT) >& /dev/null
+    file delete $db
+    set file [open $report]
+    set names {}
+    foreach line [split [read $file] \n] {
+      if { $line ne "" } {
+        lappend names [string range $line 0 [expr { [string last " " $line] - 1 }]]
+      }
+    }
+    close $file
+    set names [lsort -unique $names]
+    puts "eco: round $round, pin access $pass: [llength $names] cells with a signal pin without access point\
+      [join [lrange $names 0 4] {, }]"
+    if { [llength $names] == 0 } {
+      return
+    }
+    if { $pass > $::env(ECO_ACCESS_MOVES) } {
+      error "eco: pins without access point after $::env(ECO_ACCESS_MOVES) moves, see $report"
+    }
+    foreach name $names {
+      move_to_free_site [$block findInst $name]
+    }
+  }
+}
+
+# the nearest free place along the cell's row, up to 16 sites away, where its nets then lose their wires
+proc move_to_free_site { inst } {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if { [$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {
+      set row $candidate
+      break
+    }
+  }
+  if { $row eq "" } {
+    error "eco: [$inst getName] stands in no row"
+  }
+  set site [[$row getSite] getWidth]
+  set reach [expr { 16 * $site }]
+  set taken {}
+  foreach box [concat [lmap other [$block getInsts] { $other getBBox }] [lmap blockage [$block getBlockages] { $blockage getBBox }]] {
+    if { [$box yMin] < $y + $height && [$box yMax] > $y && [$box xMax] > $x - $reach && [$box xMin] < $x + $width + $reach } {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set row_box [$row getBBox]
+  for { set step 1 } { $step <= 16 } { incr step } {
+    foreach sign {1 -1} {
+      set left [expr { $x + $sign * $step * $site }]
+      if { $left < [$row_box xMin] || $left + $width > [$row_box xMax] } {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        lassign $span low high
+        if { $low < $left + $width && $high > $left && !($low == $x && $high == $x + $width) } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        $inst setLocation $left $y
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        puts "eco: [$inst getName] moved [expr { $sign * $step }] sites along its row"
+        return
+      }
+    }
+  }
+  error "eco: no free place within 16 sites of [$inst getName]"
+}
+
 source $::env(FLOW_ROOT)/flow/common/eco.tcl

@@ -164,6 +164,9 @@ export ECO_HOLD_OFFSET_PS = 0
 export ECO_ROUTE_ROUNDS = 3
 # detailed routes of a round tried again after the router stops on a pin without access point (DRT-1231)
 export ECO_ACCESS_RETRIES = 2
+# moves of cells with a signal pin without access point before each reroute, one place at a time
+export ECO_ACCESS_MOVES = 3
+export ECO_ACCESS_SCRIPT = flow/common/pin_access.tcl
 # 1: a buffer halfway along each wire whose load is over the slew limit on the extracted wires, in the first pass
 export ECO_SLEW_SPLIT = 1
 # no removal of buffer chains: setup repair at the top sizes and swaps cells only
