@@ -1,5 +1,5 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
-use_flow top/common top/balance common/top_scan
+use_flow top/common top/balance common/top_scan top/mode_setup
 
 # the top with each corner's partition view; the eco itself is the partition's
 open_top_stage 1
@@ -181,8 +181,17 @@ proc level_buffer_place { x y } {
   return [list $x $y]
 }
 
+# Every stage repairs setup with the functional constraints alone, where test_mbist is 0: the tree stage of the top at
+# the RTL of C-43 left the BIST start registers 51.6 ps short at SS in mbist, behind a command register with a weak
+# drive, which a session in mbist at SS mended with seven resized cells. So each mode of ECO_SETUP_MODES gets its setup
+# repair on the routed wires here, in a session of its own (flow/top/mode_setup.tcl).
 proc level_eco_edits {} {
-  return [expr { [buffer_bare_ports] + [level_clock_repair] }]
+  set edits [expr { [buffer_bare_ports] + [level_clock_repair] }]
+  foreach mode $::env(ECO_SETUP_MODES) {
+    puts "eco: [repair_mode_setup $mode [lindex $::env(CTS_CORNERS) 0] $::spef $::env(ECO_SETUP_MARGIN_PS)] cells\
+      resized for setup in $mode"
+  }
+  return $edits
 }
 
 # Pins without access point. The router works out pin access when it first routes in a session, and on the clean

@@ -159,6 +159,8 @@ export ROUTE_ECO_VIOLATIONS = 10
 
 # repair on the extracted wires and reroute of the changed nets, at the route stage's hold margin
 export ECO_SETUP_MARGIN_PS = 5
+# modes besides func whose setup the eco repairs, each in a session of its own at the slow corner
+export ECO_SETUP_MODES = mbist
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_HOLD_OFFSET_PS = 0
 export ECO_ROUTE_ROUNDS = 3
