@@ -13,6 +13,30 @@ top_estimates
 # port buffers, placed by their pins in the side strips and the top strip
 buffer_ports
 
+# the buffers of the ports on the side edges below the top strip, each with its side and its port's height
+proc side_port_buffers {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set strip_low [[[$block findInst u_part0] getBBox] yMax]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { $net eq "NULL" || [$net isSpecial] || $port_y >= $strip_low } {
+      continue
+    }
+    set west [expr { [$box xMax] < ([$die xMin] + [$die xMax]) / 2 }]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match {input[0-9]*} [$inst getName]] || [string match {output[0-9]*} [$inst getName]] } {
+        lappend found $inst $west $port_y
+      }
+    }
+  }
+  return $found
+}
+
 # synthesis leaves one tie cell of each kind for the whole die, so each constant input gets its own beside it
 foreach tie_cell $::env(PLACE_TIE_CELLS) {
   repair_tie_fanout [get_lib_pins -filter "direction == output" */$tie_cell/*]
@@ -60,6 +84,27 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved registers moved into their groups' channels"
 
+# Port buffers of ports on the side edges that global placement drew up into the top strip go back beside their ports.
+# In the clean build of runs/closure_clean_rebuild.rst 71 buffers of the 156 west ports beside partition 0's north end
+# stood in the top strip (51 in the build before it), and their wires back down to partition 0's pins converged on the
+# corner of the west strip, where the global route overflowed by 200 (C-38). They go back ahead of the second global
+# placement and are held there with the registers, so that the logic is placed around them: in the build of the C-43
+# RTL 615 of them went back only after it and filled the west strip beside partition 0, whose global route then
+# overflowed by 9,579 there (C-45).
+set strip_low [[[$block findInst u_part0] getBBox] yMax]
+set returned 0
+foreach {inst west port_y} [side_port_buffers] {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  if { $y + [$master getHeight] <= $strip_low } {
+    continue
+  }
+  set x [expr { $west ? [$die xMin] : [$die xMax] - [$master getWidth] }]
+  $inst setLocation $x [expr { min($port_y, $strip_low - [$master getHeight]) }]
+  incr returned
+}
+puts "place: $returned port buffers of side ports moved from the top strip back beside their ports"
+
 # The move leaves behind the logic that global placement put near each register's old place: a register moved to the
 # top strip kept its output inverter 200 um south at the mouth of the channel below, so that a path between two
 # registers of the top strip ran down the east strip and back, and the repair's repeaters on such wires filled the
@@ -74,7 +119,16 @@ if { $moved > 0 } {
       incr held
     }
   }
+  # legal first, since overlapping held cells overfill the strips' bins: held where global placement left them, the
+  # repair after the second global placement inserted 25,833 repeaters on 3,907 long wires
+  detailed_placement
+  foreach {inst west port_y} [side_port_buffers] {
+    $inst setPlacementStatus FIRM
+  }
   global_placement -density $::env(PLACE_DENSITY)
+  foreach {inst west port_y} [side_port_buffers] {
+    $inst setPlacementStatus PLACED
+  }
   puts "place: the logic placed again around $held registers held in their channels"
 }
 
@@ -136,36 +190,6 @@ foreach k {0 1 2 3} {
   }
 }
 puts "place: $gates handshake gates moved beside their partitions' pins"
-# Port buffers of ports on the side edges that global placement drew up into the top strip go back beside their ports.
-# In the clean build of runs/closure_clean_rebuild.rst 71 buffers of the 156 west ports beside partition 0's north
-# end stood in the top strip (51 in the build before it), and their wires back down to partition 0's pins converged on
-# the corner of the west strip, where the global route overflowed by 200 (C-38).
-set strip_low [[[$block findInst u_part0] getBBox] yMax]
-set returned 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set box [$bterm getBBox]
-  set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  if { $net eq "NULL" || [$net isSpecial] || $port_y >= $strip_low } {
-    continue
-  }
-  set west [expr { [$box xMax] < ([$die xMin] + [$die xMax]) / 2 }]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if { ![string match {input[0-9]*} [$inst getName]] && ![string match {output[0-9]*} [$inst getName]] } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if { $y + [$master getHeight] <= $strip_low } {
-      continue
-    }
-    set x [expr { $west ? [$die xMin] : [$die xMax] - [$master getWidth] }]
-    $inst setLocation $x [expr { min($port_y, $strip_low - [$master getHeight]) }]
-    incr returned
-  }
-}
-puts "place: $returned port buffers of side ports moved from the top strip back beside their ports"
 
 # what global placement leaves in the side strips stays there: the port buffers, the reset synchronizers and the
 # gates on the handshake ports
