@@ -188,7 +188,7 @@ proc level_buffer_place { x y } {
 proc level_eco_edits {} {
   set edits [expr { [buffer_bare_ports] + [level_clock_repair] }]
   foreach mode $::env(ECO_SETUP_MODES) {
-    puts "eco: [repair_mode_setup $mode [lindex $::env(CTS_CORNERS) 0] $::spef $::env(ECO_SETUP_MARGIN_PS)] cells\
+    puts "eco: [repair_mode_setup $mode [lindex $::env(CTS_CORNERS) 0] extracted $::env(ECO_SETUP_MARGIN_PS)] cells\
       resized for setup in $mode"
   }
   return $edits

@@ -1,24 +1,9 @@
-# Setup in another mode than the functional one, at one corner in a session of its own. Every stage times with the
-# functional constraints, where test_mbist is 0, so none of them repairs the memory test paths. The session sizes and
-# swaps cells only, and lists each cell whose master it changed, for the calling session to take over.
-proc mode_setup_session { corner mode from spef margin result } {
-  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  foreach lib $::env(LIBERTY_FILES) {
-    read_liberty [corner_liberty $lib $corner]
-  }
-  read_liberty [partition_view $corner]
-  read_db $from
-  kit_estimates
-  set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS)
-  set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_ROOT)/[file dirname $::env(SDC)]/$mode.sdc
-  set_propagated_clock [all_clocks]
-  set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
-  estimate_parasitics -placement
-  if { $spef ne "" } {
-    read_spef $spef
-  }
+# Setup in another mode than the functional one, at one corner in a session of its own, opened as the mode reports
+# open theirs. Every stage times with the functional constraints, where test_mbist is 0, so none of them repairs the
+# memory test paths. The session sizes cells only, and lists each cell whose master it changed, for the calling
+# session to take over.
+proc mode_setup_session { corner mode from wires margin result } {
+  time_top_mode $corner $mode $from $wires 1 [file rootname $result]_before
   set block [ord::get_db_block]
   set masters {}
   foreach inst [$block getInsts] {
@@ -40,7 +25,7 @@ proc mode_setup_session { corner mode from spef margin result } {
 
 # The calling side: its database goes to the session, and each master that the session changed is swapped in here;
 # returns the number of cells changed.
-proc repair_mode_setup { mode corner spef margin } {
+proc repair_mode_setup { mode corner wires margin } {
   set folder $::env(STAGE_DIR)/modes
   file mkdir $folder
   set name setup_${mode}_$corner
@@ -50,7 +35,7 @@ proc repair_mode_setup { mode corner spef margin } {
   puts $handle "source $::env(FLOW_ROOT)/flow/common/kit.tcl"
   puts $handle "source $::env(FLOW_ROOT)/flow/top/common.tcl"
   puts $handle "source $::env(FLOW_ROOT)/flow/top/mode_setup.tcl"
-  puts $handle [list mode_setup_session $corner $mode $from $spef $margin $folder/$name.txt]
+  puts $handle [list mode_setup_session $corner $mode $from $wires $margin $folder/$name.txt]
   close $handle
   if { [catch { exec openroad -exit -no_init -no_splash -threads $::env(THREADS) -log $folder/$name.log $folder/$name.tcl \
                   > $folder/$name.out 2>@1 }] || ![file exists $folder/$name.txt] } {
