@@ -787,10 +787,18 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        (the scratch eco: 966 to 42, then 0); here the second walk stopped on the pins without access point at 657.
        A first reading blamed the stopped walk's wires, which the retry kept, and ``d4f79d5`` destroys the wires of
        the whole round before a retry; with it the retry routed all 623 nets again and came back to exactly 657, so
-       the cause is elsewhere, likely in state that the router keeps across the stopped attempt. Next tries: keep
-       legalization from leaving pins without access point, or retry in a fresh router session.
+       the cause is elsewhere, likely in state that the router keeps across the stopped attempt. ``b242a8f`` runs the
+       router's pin access on the placement in a session of its own before each reroute and moves every cell with a
+       signal pin left without a preferred access point. In the flow's eco of the top of C-45 that check found no such
+       pin, yet the round stopped on the same pin, ``part_bist_program[94]``'s ``SE``, at 40% of its second walk, and
+       the retry ended at exactly the 507 violations counted when it stopped: the pin has access points, and the
+       retry in the same session routes nothing. The router's worker takes a pin's access points only where they lie
+       inside its route box and stops when none does, so the pin most likely lies at a clip boundary of the second
+       walk (14 gcells, offset -7) with its access points outside. Open; next tries: move the cell that the router
+       names and route again in a session of its own, or take that walk's offset from the stock clips.
      - The eco by hand on the route stage's database, at ``4fd360e`` and at ``d4f79d5``: 657 violations after round 1
-       both times (runs/closure_clean_signoff.rst).
+       both times (runs/closure_clean_signoff.rst); the flow's eco of runs/closure_top_reset_race.rst: 507 after
+       round 1.
    * - C-43
      - high
      - A core reset of 0.4 to 8 ns that falls up to one APB cycle before the setup phase of a core register or table
@@ -809,3 +817,27 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        with a core reset of 0.4 to 7.9 ns placed from one APB cycle before to two after the setup phase, each target
        read back); it fails with 86 errors on the RTL before the change and passes after it
        (runs/closure_apb_reset_race.rst).
+   * - C-44
+     - medium
+     - No stage of the top repairs setup in mbist: every stage times with the functional constraints, where
+       ``test_mbist`` is 0. A placement of the top at the RTL of C-43 left mbist SS setup at -51.6 ps after the tree
+       stage, on the BIST start registers behind ``u_apb_core``'s command register (an ``SDFHx1`` driving 19 fF with a
+       302 ps slew, launched 120 ps later than the capture), while func met.
+     - The top's eco repairs setup in each mode of ``ECO_SETUP_MODES`` (mbist) at SS on the extracted wires, in a
+       session of its own that reads the mode's SDC, by sizing only, and takes over the masters that the session
+       changed (``flow/top/mode_setup.tcl``); its legalization and reroute treat them like its own repairs.
+     - On that tree stage's database the session took mbist SS from -51.6 to -0.0 ps with seven cells resized. The
+       placement of C-45 met mbist at the tree stage (+11.0 ps) without it; the eco of runs/closure_top_reset_race.rst
+       ran it on the routed top.
+   * - C-45
+     - high
+     - The top at the RTL of C-43 stopped at its global route with an overflow of 9,579, all in and beside the 3.9 um
+       west strip along partition 0: the second global placement, with the registers held in their channels, drew 615
+       side port buffers up into the top strip, and the move back after it (C-38) piled them beside their ports among
+       logic placed for them elsewhere.
+     - The side ports' buffers go back before the second global placement and are held there, after a legalization,
+       so that the logic is placed around them. Held overlapping, as the first placement left them, they overfilled
+       the strips' bins and the design repair inserted 25,833 repeaters, so the legalization comes first.
+     - Placement: no buffer had to go back, 983 repeaters; a global route of the placed database ends with overflow 0
+       (327,711 um of wire, against 539,216 um); the tree stage meets func and mbist at SS (+11.0 ps)
+       (runs/closure_top_reset_race.rst).

@@ -688,3 +688,25 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 657 violations (router, eco round 1)
      -
      - :doc:`closure_clean_signoff`
+   * - core reset against core writes (C-43), bench before and after the fix
+     - 045984b (RTL before), 322d686
+     - top
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`closure_apb_reset_race`
+   * - the top at the RTL of C-43: placement, route and eco
+     - f651069 (first placement), 377051a (placement, tree, route), d68856e (eco)
+     - top
+     - eco round 1 (stopped on DRT-1231, 507 violations after the retry)
+     - -32.8 (route stage, extracted)
+     - -32.8
+     - -4.5 (FF, route stage, extracted)
+     - 9,579 (first placement), 0
+     - 1 after detailed route; 507 after eco round 1
+     -
+     - :doc:`closure_top_reset_race`

@@ -1,0 +1,88 @@
+The top at the RTL of C-43
+==========================
+
+The top was built again from the RTL of C-43 on a replaced machine, on a partition rebuilt from RTL in the same
+build folder. The partition's whole sign-off read ``SIGNOFF PASS opb_part: 28 passed`` with setup +14.7 ps at SS and
+hold +7.9 ps at FF, the figures of runs/closure_clean_signoff.rst.
+
+Placement (C-45)
+----------------
+
+The first placement of this RTL ended its global route with an overflow of 9,579, all in and beside the 3.9 um west
+strip along partition 0 (y 640 to 740 um), and the route stage stopped before detailed routing::
+
+   route: global route, overflow 9579
+   route: after timing repair, overflow 9664
+
+The second global placement, with the registers held in their channels, had drawn 615 side port buffers up into the
+top strip (``place: 615 port buffers of side ports moved from the top strip back beside their ports``), and their
+return after it piled them beside their ports. Holding the buffers where the first placement left them, without a
+legalization, made the design repair insert 25,833 repeaters on 3,907 long wires, and a first try that held them
+from the start made global placement diverge (``GPL-0305``). The committed change legalizes after the first global
+placement and holds the side ports' buffers with the registers through the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - buffers moved back
+     - repeaters of the design repair
+     - global route of the placed database
+   * - before (``f651069``)
+     - 615, after the second global placement
+     - not recorded
+     - overflow 9,579 (route stage), 539,216 um
+   * - held overlapping (not committed)
+     - 0
+     - 25,833 on 4,838 nets
+     - not run
+   * - legal and held (``377051a``)
+     - 0
+     - 983 on 899 nets
+     - overflow 0, 327,711 um (scratch session)
+
+Tree stage of ``377051a``: func and mbist setup +11.0 ps at SS, hold +10.0 ps at FF, partition clock pins within
+1.3 ps at SS. The tree stage of the first placement had read mbist SS -51.6 ps on the BIST start registers (C-44).
+
+Route
+-----
+
+The route stage of ``377051a`` (3,606 s): global route overflow 0 after both repairs, then detailed routing from
+4,649 violations after its first iteration to 12 after the fifth (eleven M3 shorts and spacing violations against the
+supply rails in the top strip and one at the table macro's ``rdata_lo[44]`` pin on M2, as in C-41) and to 1 by the
+end of its 64 iterations, which went on to the eco. On the extracted wires (the stage's mode reports)::
+
+   route: func SS setup -32.8 ps (total -32.8 ps, 1 failing), hold 27.1 ps, 77 pins over the slew limit,
+          partition clock pins 436.6 447.7 442.9 424.4 ps (spread 23.3 ps)
+   route: func FF setup 143.7 ps, hold -4.5 ps (total -62.0 ps, 37 failing), 60 pins over the slew limit
+   route: mbist SS setup -32.8 ps (total -32.8 ps, 1 failing)
+
+The top after its tree stage (the stage's own picture):
+
+.. image:: closure_top_reset_race_cts.png
+   :width: 15%
+
+Eco
+---
+
+The flow's eco stage of ``d68856e`` on the route stage's database::
+
+   eco: routed, partition pins levelled, SS partition clock pins 446.9 447.7 442.9 452.7 ps, spread 9.8 ps
+   eco: routed, partition pins levelled, FF partition clock pins 307.9 311.2 307.7 308.3 ps, spread 3.5 ps
+   eco: 3 cells resized for setup in mbist
+   eco: 90 clock buffers inserted
+   eco: 75 buffers halfway along wires over the slew limit
+   eco: pass 1, the repair changed 485 nets
+   eco: round 1 reroutes 486 nets
+   eco: round 1, pin access 1: 0 cells with a signal pin without access point
+   [ERROR DRT-1231] Pin part_bist_program\[94\]$_DFF_P_/SE does not have access point
+   flow: handled DRT-1231
+   eco: round 1 routed in 38.3 min, 64 steps, 507 violations
+
+The check of ``b242a8f`` ran the router's pin access on the placement in a session of its own and found every
+signal pin with an access point, and the first attempt still stopped at 40% of its second walk on the pin where the
+eco by hand had stopped twice (runs/closure_clean_signoff.rst), and where the eco of the older RTL had stopped after 85
+minutes (runs/closure_top_route.rst). The retry's 64 steps ended at exactly the 507 violations counted when the
+attempt stopped, so it routed nothing. The router's worker keeps a pin's access points only where they lie inside its
+route box and stops when none is left (``DRT-1231`` in its net initialization), so the pin most likely lies on a clip
+boundary of the second walk (14 gcells, offset -7) with its access points outside it. C-42 stays open.

@@ -16,36 +16,34 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is **not signed off**: the partition is, the top is not. Figures below name their run, and the run table
-(`runs/index.rst`) gives each run's commit. This section describes the flow of `d4f79d5` and the runs of
-`runs/closure_clean_signoff.rst` and `runs/closure_top_eco_split.rst`.
+(`runs/index.rst`) gives each run's commit. This section describes the RTL of `322d686`, the flow of `d68856e` and
+the runs of `runs/closure_apb_reset_race.rst` and `runs/closure_top_reset_race.rst`.
 
-- The partition, built again from a clean checkout with an empty build folder with the folded flow (`7c91862`, the
-  clone advanced to `4fd360e` as the record says), got **SIGNOFF PASS** from two whole sign-offs (27 checks passed):
-  setup +14.7 ps at SS, hold +7.9 ps at FF, 21,045 cells, 27,094 um2. Every stage's database, the netlists, the LEF
-  and the three Liberty views are byte for byte those of the first clean build (`runs/closure_clean_rebuild.rst`),
-  so the folding changed nothing in the partition.
-- The top at this RTL, in the same clean build: placement with the change of C-38 and the route stage's new slew
-  margin routed it with 0 global route overflow; detailed routing ended its 64 iterations with one metal spacing
-  violation at a pin of the pattern table macro (C-41), on which the top's route stage then stopped. The route stage
-  now passes up to ten violations to the eco, as the partition's does.
-- The eco, run by hand on that route stage's database: the partitions' clock pins levelled from 22.0 to 8.7 ps of
-  spread at SS and from 19.4 to 1.8 ps at FF; its first reroute round (623 nets) stopped on two pins without access
-  point and its retry left 657 routing violations, also when the retry routed the whole round again (`d4f79d5`), so
-  C-42 is open. So no top of this RTL has a finished database, a sign-off or own checks.
-- Scratch runs of the top's route and eco decided three flow changes: a 10% slew margin in the route stage's design
-  repair (79 to 66 pins over the limit after routing), after the eco's halfway buffer at partition 0's north-west
-  corner kept shorts through three rounds (C-39); and output ports as endpoints of the eco's fast-corner hold check
-  (C-40), where that eco stopped after a first round with 0 violations.
-- The last finished top is that of `runs/closure_top_input_hold.rst` (eco and finish of `92664f4`, before the RTL
-  change of C-36), whose whole sign-off read **SIGNOFF OPEN** on `gatesim` (C-36) and `clocks` (the partition 1 reset
-  synchronizer 48.7 ps after the port registers' mean at SS, against 47.2 ps); 27 checks passed, among them DRC, LVS,
-  levels, slack, electrical, crossings and IR. Its top-level figures in the table below are that top's.
-- C-36 is fixed in the RTL, reviewed first as a changed plan, with a bench check that fails on the old netlist; the
-  sign-off's `gatesim` passed on the new RTL's scan-stage top netlist. C-37 (the reset synchronizers' far-sink
-  buffer) has not run in a finished top.
-- The IR own check's shift case runs the bench's own `shift_fill` run; on the databases of
-  `runs/closure_top_input_hold.rst` it passes (workload sum 1.48% VDD, shift sum 0.39%).
-- `make handoff` on final databases, `signoff run --release` and release 1.0 have not been done.
+- A short core reset just before a core register or table write could leave the write performed while the access
+  ended with `apb_pslverr` (C-43). After its reset the core's side of the crossing now takes a request only once it
+  has seen CORE_RESET rise and fall again. The `reset_core` bench run sweeps 650 writes against such resets; it fails
+  with 86 errors on the RTL before the change and passes after it, and the top's design, bench, coverage and mutants
+  checks pass (`runs/closure_apb_reset_race.rst`). The partition's RTL is unchanged.
+- The interface chapter states the rules that a verifier had to guess (lane positions, source-side withdrawal,
+  `wop_ready` after an accept, the table's held word, what a START clears, the result and write-back rates, ready
+  latencies after a reset and after a write-back pop, and what an APB reset leaves running).
+- The partition, rebuilt from RTL on a replaced machine at this flow, got **SIGNOFF PASS** (28 checks passed): setup
+  +14.7 ps at SS, hold +7.9 ps at FF, 21,045 cells, 27,094 um2, the figures of the two clean builds before it
+  (`runs/closure_clean_signoff.rst`). Its eco stamp predates the eco hook of `b242a8f`, which is given only at the
+  top, so `make views-part` would run the partition's eco again.
+- The top at this RTL has no finished database. Its first placement stopped at global route with an overflow of 9,579
+  beside partition 0 (C-45); with the side ports' buffers held beside their ports through the second global
+  placement it routed with overflow 0 and one detailed route violation, which went on to the eco. The eco levelled the
+  partitions' clock pins (23.3 to 9.8 ps of spread at SS, 20.0 to 3.5 ps at FF) and repaired mbist setup in a session
+  of its own (C-44), but its first reroute round stopped again on `part_bist_program[94]`'s `SE` pin (DRT-1231)
+  although the router's own pin access, run on the placement just before, gave every signal pin an access point, and
+  the retry in the same session routed nothing (C-42, open).
+- So the top's sign-off at this RTL, its own checks, `make handoff` on final databases, `signoff run --release` and
+  release 1.0 have not been done. The last finished top is that of `runs/closure_top_input_hold.rst` (eco and finish
+  of `92664f4`, an older RTL), whose whole sign-off read **SIGNOFF OPEN** on `gatesim` (C-36) and `clocks`; its
+  top-level figures in the table below are that top's and say nothing of the current RTL.
+- No eco script or metal patch outside the flow exists for this RTL; the top's eco is the flow's stage
+  (`flow/top/eco.tcl`).
 
 RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`, `67a2627`) each name their finding. The
 outline is a goal in the locked limits (27,400 um2 for the partition, 126,100 um2 for the top), and the IR shares are
@@ -54,7 +52,8 @@ outline is a goal in the locked limits (27,400 um2 for the partition, 126,100 um
 Closed:
 - Specification, interface, design review: two reviews of the plan, one of the partition's floorplan changes, one of
   the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
-  findings C-1 to C-42 (C-37 to C-41 not yet shown in a finished top, C-42 open).
+  findings C-1 to C-45 (C-37 to C-41, C-44 and C-45 not yet shown in a finished top, C-42 open). The interface
+  chapter with every rule that verification needs, each read against the RTL.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
@@ -62,6 +61,8 @@ Closed:
   `runs/closure_clean_signoff.rst`), as before with the input hold margin and with the buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
 - The table across a core reset and after scan (C-36): RTL, interface, bench check, and `gatesim` on the scan-stage
   top netlist.
+- Core register and table writes against a short core reset (C-43): RTL, interface, and the `reset_core` sweep, which
+  fails on the RTL before the change.
 - Hold at the partitions' inputs at the top (C-31), the top's DRC cut pitch (C-13), the flow timing as the sign-off
   does (C-9, C-26), the eco's slew buffers, buffer chains and fast-corner check (C-32 to C-34), the chain ends'
   crossings entry (C-35), and the earlier closure items (C-14, C-16 to C-18, C-23, C-25, C-27 to C-30), each with its
@@ -74,12 +75,14 @@ Closed:
   test enables of both scan stages (`enable_clock_gates`), checked byte for byte (`runs/closure_top_eco_split.rst`)
   and run in the second clean build.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a`, `b82a224` and `d4f79d5`.
+- CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a`, `b82a224`, `d4f79d5`, `4195340`
+  and `d68856e`.
 
 Open:
-- The top at this RTL: the eco's reroute after a pin without access point on the clean build's top (C-42); the route
-  stage's hand-off of its one violation (C-41), the eco's output ports (C-40) and the slew margin (C-39) have not run
-  in the flow through to a finished top. `clocks` (C-37), flat timing and flat port skew wait for a finished top.
+- The top at this RTL: the eco's stop on a pin without access point (C-42), and with it the top's finished database,
+  its whole sign-off, `clocks` (C-37) and the own checks (flat timing, targets, IR levels, four-state, gate-level BIST,
+  scan shift) on it. The route stage's hand-off of its one violation (C-41) and the eco's mbist session (C-44) have run
+  in the flow; the eco's output ports (C-40) and the slew margin (C-39) have not run through to a finished top.
 - Flat timing (own check) on the last finished top: func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift
   and capture FF hold -5.2 ps on 6 endpoints. Part of the setup miss is the budget reference: flat timing takes the
   mean clock arrival over every register, which the partitions' registers set some 16 to 20 ps later than the top's
@@ -118,10 +121,10 @@ name an older record keep its figures.
 | scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,425 at synthesis | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of C-43 | `runs/closure_part_input_hold.rst`, `runs/closure_apb_reset_race.rst` |
 | BIST at speed on the final netlists | pass | partition: pass; top: the mbist run fails from some initial states on the last finished top (C-36, fixed since in the RTL; `gatesim` passes on the new RTL's scan-stage top netlist) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
 | DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: pass (258 windows drawn) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (three builds, the last from a clean checkout); top: SIGNOFF OPEN on the last finished top (gatesim and clocks); the top at the current RTL stopped at global route | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); top: SIGNOFF OPEN on the last finished top (gatesim and clocks); the top at the current RTL has no finished database (its eco stopped, C-42) | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
 
 ## Tools
 
@@ -176,6 +179,11 @@ cache folder.
 
 ## Known weaknesses
 
+- After its own reset the core's side of the APB crossing waits for CORE_RESET to rise and fall (C-43). A scan load
+  that leaves that side in its reset states, or the run flag low, with no core reset after it (allowed in mbist, to
+  run a program loaded by scan) leaves every core register and table access waiting for its acknowledge until a core
+  reset. The bench asserts both resets after every scan, as the interface asks before functional use, so no run covers
+  the mbist case.
 - Mutants that survive the bench, none reachable by a test that keeps to the specification: at the top a staging read
   term that only adds dropped reads, the reset of the core side's request synchronizer and of the APB side's run flag
   synchronizer (both seen only around an APB reset or test mode, where the interface sets no latency), and the
