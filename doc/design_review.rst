@@ -793,9 +793,13 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        pin, yet the round stopped on the same pin, ``part_bist_program[94]``'s ``SE``, at 40% of its second walk, and
        the retry ended at exactly the 507 violations counted when it stopped: the pin has access points, and the
        retry in the same session routes nothing. The router's worker takes a pin's access points only where they lie
-       inside its route box and stops when none does, so the pin most likely lies at a clip boundary of the second
-       walk (14 gcells, offset -7) with its access points outside. Open; next tries: move the cell that the router
-       names and route again in a session of its own, or take that walk's offset from the stock clips.
+       inside its route box and stops when none does. The pin's box on the routed database reaches 3 dbu below the
+       gcell line y = 195,510 (gcell row 343 of 570 dbu, a clip boundary of the second walk's 14-gcell clips at offset
+       -7), while its access points lie above it, and the scan enable net that it belongs to runs through every clip,
+       so the clip below takes the pin with none of its access points. A record of an older top (C-29) shows rounds 2
+       and 3 after such a stop ending at the same count as round 1, so the session's router routes nothing after it.
+       Open; next tries: flag signal pins that cross a gcell line by less than their access points do and move their
+       cells off it before the reroute, or route a stopped round again in a session of its own.
      - The eco by hand on the route stage's database, at ``4fd360e`` and at ``d4f79d5``: 657 violations after round 1
        both times (runs/closure_clean_signoff.rst); the flow's eco of runs/closure_top_reset_race.rst: 507 after
        round 1.

@@ -84,5 +84,23 @@ signal pin with an access point, and the first attempt still stopped at 40% of i
 eco by hand had stopped twice (runs/closure_clean_signoff.rst), and where the eco of the older RTL had stopped after 85
 minutes (runs/closure_top_route.rst). The retry's 64 steps ended at exactly the 507 violations counted when the
 attempt stopped, so it routed nothing. The router's worker keeps a pin's access points only where they lie inside its
-route box and stops when none is left (``DRT-1231`` in its net initialization), so the pin most likely lies on a clip
-boundary of the second walk (14 gcells, offset -7) with its access points outside it. C-42 stays open.
+route box and stops when none is left (``DRT-1231`` in its net initialization). On the route stage's database (a
+scratch session that read it and ran the router's pin access):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (dbu, 1,000 per um)
+   * - ``part_bist_program[94]$_DFF_P_`` (``SDFHx1``, R0)
+     - at (122,472, 195,480)
+   * - its ``SE`` pin's box
+     - x 122,683 to 123,722, y 195,507 to 195,680
+   * - its preferred access point (M1)
+     - (225, 45) from the cell's origin, so y = 195,525
+   * - gcell grid
+     - 570 in x and y; row 343 starts at y = 195,510
+
+The pin reaches 3 dbu below the gcell line y = 195,510, which is a clip boundary of the second walk (343 = 14 x 24 +
+7), its access point lies 15 dbu above it, and its scan enable net runs through every clip, so the clip below takes the pin with none of its access points.
+C-42 stays open.
