@@ -796,9 +796,9 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        inside its route box and stops when none does. The pin's box on the routed database reaches 3 dbu below the
        gcell line y = 195,510 (gcell row 343 of 570 dbu, a clip boundary of the second walk's 14-gcell clips at offset
        -7), while its access points lie above it, and the scan enable net that it belongs to runs through every clip,
-       so the clip below takes the pin with none of its access points. A record of an older top (C-29) shows rounds 2
-       and 3 after such a stop ending at the same count as round 1, so the session's router routes nothing after it.
-       Open; next tries: flag signal pins that cross a gcell line by less than their access points do and move their
+       so the clip below takes the pin with none of its access points. The second round routed again (904 violations
+       after its first walk, 511 after its second), so the stopped attempt's damage stays in the wires and does not
+       come from a router that has stopped working. Open; next tries: flag signal pins that cross a gcell line by less than their access points do and move their
        cells off it before the reroute, or route a stopped round again in a session of its own.
      - The eco by hand on the route stage's database, at ``4fd360e`` and at ``d4f79d5``: 657 violations after round 1
        both times (runs/closure_clean_signoff.rst); the flow's eco of runs/closure_top_reset_race.rst: 507 after

@@ -102,5 +102,11 @@ scratch session that read it and ran the router's pin access):
      - 570 in x and y; row 343 starts at y = 195,510
 
 The pin reaches 3 dbu below the gcell line y = 195,510, which is a clip boundary of the second walk (343 = 14 x 24 +
-7), its access point lies 15 dbu above it, and its scan enable net runs through every clip, so the clip below takes the pin with none of its access points.
-C-42 stays open.
+7), its access point lies 15 dbu above it, and its scan enable net runs through every clip, so the clip below takes
+the pin with none of its access points.
+
+The second round rerouted the 280 nets of those violations: 904 violations after its first walk, 511 after its second,
+510 in its repair steps, with no stop. Its first round's 507 violations were 210 in the top strip, 168 in the channels,
+83 in the west strip and 46 in the east strip, 125 of them against VDD or VSS, and 29 recheck markers on M4 where the
+stopped walk had left work undone. The run was stopped there, since three rounds could not clear some 500 violations
+and no finish or sign-off could follow within the session. C-42 stays open.
