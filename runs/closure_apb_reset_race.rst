@@ -54,4 +54,8 @@ coverage, and mutants with the four survivors listed in the README. A pattern wr
 after the setup phase starts is performed and ends with ``apb_pslverr``, the table's third row. The seed changes the
 data only, not the timing, so the counts repeat for every seed.
 
-Not checked here: the top's layout and its sign-off at this RTL; see the README's status.
+The sign-off's ``crossings`` check on the netlist of the top's route stage at this RTL (``signoff run
+signoff/opb_top.toml --only crossings -D top_final=route``, flow of ``377051a``) passed, 15 of 15 items, with the new
+synchronizer under the listed ``apb_core_reset`` entry.
+
+Not checked here: the top's finished layout and its whole sign-off at this RTL; see the README's status.
