@@ -56,6 +56,7 @@ data only, not the timing, so the counts repeat for every seed.
 
 The sign-off's ``crossings`` check on the netlist of the top's route stage at this RTL (``signoff run
 signoff/opb_top.toml --only crossings -D top_final=route``, flow of ``377051a``) passed, 15 of 15 items, with the new
-synchronizer under the listed ``apb_core_reset`` entry.
+synchronizer under the listed ``apb_core_reset`` entry. Its ``gatesim`` check on the same netlist (the bench's BIST
+runs on the gates) passed, 24 of 24 items.
 
 Not checked here: the top's finished layout and its whole sign-off at this RTL; see the README's status.

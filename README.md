@@ -37,7 +37,9 @@ the runs of `runs/closure_apb_reset_race.rst` and `runs/closure_top_reset_race.r
   partitions' clock pins (23.3 to 9.8 ps of spread at SS, 20.0 to 3.5 ps at FF) and repaired mbist setup in a session
   of its own (C-44), but its first reroute round stopped again on `part_bist_program[94]`'s `SE` pin (DRT-1231)
   although the router's own pin access, run on the placement just before, gave every signal pin an access point, and
-  the retry in the same session routed nothing (C-42, open).
+  the retry in the same session routed nothing (C-42, open). The pin reaches 3 dbu past a clip boundary of the eco's
+  second walk with its access point on the other side. The second round routed again but left some 510 violations,
+  and the run was stopped there. The sign-off's `crossings` and `gatesim` checks pass on the route stage's netlist.
 - So the top's sign-off at this RTL, its own checks, `make handoff` on final databases, `signoff run --release` and
   release 1.0 have not been done. The last finished top is that of `runs/closure_top_input_hold.rst` (eco and finish
   of `92664f4`, an older RTL), whose whole sign-off read **SIGNOFF OPEN** on `gatesim` (C-36) and `clocks`; its
