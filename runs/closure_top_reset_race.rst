@@ -2,8 +2,10 @@ The top at the RTL of C-43
 ==========================
 
 The top was built again from the RTL of C-43 on a replaced machine, on a partition rebuilt from RTL in the same
-build folder. The partition's whole sign-off read ``SIGNOFF PASS opb_part: 28 passed`` with setup +14.7 ps at SS and
-hold +7.9 ps at FF, the figures of runs/closure_clean_signoff.rst.
+build folder (``make views-part``, 12 threads). The partition's whole sign-off read ``SIGNOFF PASS opb_part: 28
+passed`` with setup +14.7 ps at SS and hold +7.9 ps at FF, the figures of runs/closure_clean_signoff.rst. Its eco,
+run again after the common eco script gained the top's hooks (``b242a8f``), wrote a database with the same SHA-256,
+so its finish and views stayed up to date.
 
 Placement (C-45)
 ----------------

@@ -29,8 +29,8 @@ the runs of `runs/closure_apb_reset_race.rst` and `runs/closure_top_reset_race.r
   latencies after a reset and after a write-back pop, and what an APB reset leaves running).
 - The partition, rebuilt from RTL on a replaced machine at this flow, got **SIGNOFF PASS** (28 checks passed): setup
   +14.7 ps at SS, hold +7.9 ps at FF, 21,045 cells, 27,094 um2, the figures of the two clean builds before it
-  (`runs/closure_clean_signoff.rst`). Its eco stamp predates the eco hook of `b242a8f`, which is given only at the
-  top, so `make views-part` would run the partition's eco again.
+  (`runs/closure_clean_signoff.rst`). Its eco, run again with the eco hooks that only the top gives (`b242a8f`),
+  wrote a byte-identical database, so its finish and views stayed up to date.
 - The top at this RTL has no finished database. Its first placement stopped at global route with an overflow of 9,579
   beside partition 0 (C-45); with the side ports' buffers held beside their ports through the second global
   placement it routed with overflow 0 and one detailed route violation, which went on to the eco. The eco levelled the
