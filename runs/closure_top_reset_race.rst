@@ -110,5 +110,10 @@ the pin with none of its access points.
 The second round rerouted the 280 nets of those violations: 904 violations after its first walk, 511 after its second,
 510 in its repair steps, with no stop. Its first round's 507 violations were 210 in the top strip, 168 in the channels,
 83 in the west strip and 46 in the east strip, 125 of them against VDD or VSS, and 29 recheck markers on M4 where the
-stopped walk had left work undone. The run was stopped there, since three rounds could not clear some 500 violations
-and no finish or sign-off could follow within the session. C-42 stays open.
+stopped walk had left work undone. The run was stopped there, since the second round left as many violations as the
+first and no finish or sign-off could have followed within the session.
+
+A scratch count on the route stage's database for a check before the reroute: 5,711 standard cell signal pins have a
+box edge within 20 dbu of a gcell line on its inner side or touching it, 71 of them on nets of 32 pins or more (clock
+leaves, mostly), and the ``SE`` pin above is not among those 71. A check on that geometry alone would move thousands
+of cells, so it needs the router's own rule for which pins a clip takes. C-42 stays open.
