@@ -783,23 +783,25 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        walk (shorts and spacing with the supply and between nets on M1 to M3, in the channels and the top strip, and
        two scan flops' ``SE`` pins without access point, ``DRT-1231``), and the 64 steps after the retry left all 657;
        the scratch eco of the same flow on a scratch route of the same stages had routed 989 nets with 0.
-     - Open. The first walk of every eco round counts some 900 violations and the second walk repairs most of them
-       (the scratch eco: 966 to 42, then 0); here the second walk stopped on the pins without access point at 657.
-       A first reading blamed the stopped walk's wires, which the retry kept, and ``d4f79d5`` destroys the wires of
-       the whole round before a retry; with it the retry routed all 623 nets again and came back to exactly 657, so
-       the cause is elsewhere, likely in state that the router keeps across the stopped attempt. ``b242a8f`` runs the
-       router's pin access on the placement in a session of its own before each reroute and moves every cell with a
-       signal pin left without a preferred access point. In the flow's eco of the top of C-45 that check found no such
-       pin, yet the round stopped on the same pin, ``part_bist_program[94]``'s ``SE``, at 40% of its second walk, and
-       the retry ended at exactly the 507 violations counted when it stopped: the pin has access points, and the
-       retry in the same session routes nothing. The router's worker takes a pin's access points only where they lie
-       inside its route box and stops when none does. The pin's box on the routed database reaches 3 dbu below the
-       gcell line y = 195,510 (gcell row 343 of 570 dbu, a clip boundary of the second walk's 14-gcell clips at offset
-       -7), while its access points lie above it, and the scan enable net that it belongs to runs through every clip,
-       so the clip below takes the pin with none of its access points. The second round routed again (904 violations
-       after its first walk, 511 after its second), so the stopped attempt's damage stays in the wires and does not
-       come from a router that has stopped working. Open; next tries: flag signal pins that cross a gcell line by less than their access points do and move their
-       cells off it before the reroute, or route a stopped round again in a session of its own.
+     - Open. The first walk of every eco round counts some 900 violations and the second walk repairs most of them (the
+       scratch eco: 966 to 42, then 0); here the second walk stopped on the pins without access point at 657. A first
+       reading blamed the stopped walk's wires, which the retry kept, and ``d4f79d5`` destroys the wires of the whole
+       round before a retry; with it the retry routed all 623 nets again and came back to exactly 657, so the cause is
+       elsewhere, likely in state that the router keeps across the stopped attempt. ``b242a8f`` runs the router's pin
+       access on the placement in a session of its own before each reroute and moves every cell with a signal pin left
+       without a preferred access point. In the flow's eco of the top of C-45 that check found no such pin, yet the
+       round stopped on the same pin, ``part_bist_program[94]``'s ``SE``, at 40% of its second walk, and the retry ended
+       at exactly the 507 violations counted when it stopped: the pin has access points, and the retry in the same
+       session routes nothing. The router's worker takes a pin's access points only where they lie inside its route box
+       and stops when none does. The pin's box on the routed database reaches 3 dbu below the gcell line y = 195,510
+       (gcell row 343 of 570 dbu, a clip boundary of the second walk's 14-gcell clips at offset -7), while its access
+       point lies 15 dbu above it, so a clip below whose route box the pin's box reaches can take the pin with none of
+       its access points (how the router picks a clip's pins was not read). The second round routed again (904
+       violations after its first walk, 511 after its second), so the stopped attempt's damage stays in the wires and
+       does not come from a router that has stopped working. Open; next tries: flag the signal pins that a clip takes
+       without their access points, by the router's own rule (5,711 pins lie within 20 dbu of a gcell line, too many to
+       move on geometry alone), and move their cells before the reroute, or route a stopped round again in a session of
+       its own.
      - The eco by hand on the route stage's database, at ``4fd360e`` and at ``d4f79d5``: 657 violations after round 1
        both times (runs/closure_clean_signoff.rst); the flow's eco of runs/closure_top_reset_race.rst: 507 after
        round 1.

@@ -104,8 +104,8 @@ scratch session that read it and ran the router's pin access):
      - 570 in x and y; row 343 starts at y = 195,510
 
 The pin reaches 3 dbu below the gcell line y = 195,510, which is a clip boundary of the second walk (343 = 14 x 24 +
-7), its access point lies 15 dbu above it, and its scan enable net runs through every clip, so the clip below takes
-the pin with none of its access points.
+7), and its access point lies 15 dbu above it, so a clip below whose route box the pin's box reaches can take the pin
+with none of its access points (how the router picks a clip's pins was not read).
 
 The second round rerouted the 280 nets of those violations: 904 violations after its first walk, 511 after its second,
 510 in its repair steps, with no stop. Its first round's 507 violations were 210 in the top strip, 168 in the channels,
