@@ -804,7 +804,8 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        its own.
      - The eco by hand on the route stage's database, at ``4fd360e`` and at ``d4f79d5``: 657 violations after round 1
        both times (runs/closure_clean_signoff.rst); the flow's eco of runs/closure_top_reset_race.rst: 507 after
-       round 1.
+       round 1. A scratch copy of that eco that first moved ``part_bist_program[94]`` three rows up routed its first
+       round's 486 nets with 0 violations and no stop (same record), so the cell's place is the cause.
    * - C-43
      - high
      - A core reset of 0.4 to 8 ns that falls up to one APB cycle before the setup phase of a core register or table

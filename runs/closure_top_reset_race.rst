@@ -117,3 +117,24 @@ A scratch count on the route stage's database for a check before the reroute: 5,
 box edge within 20 dbu of a gcell line on its inner side or touching it, 71 of them on nets of 32 pins or more (clock
 leaves, mostly), and the ``SE`` pin above is not among those 71. A check on that geometry alone would move thousands
 of cells, so it needs the router's own rule for which pins a clip takes. C-42 stays open.
+
+Experiment: the cell moved
+--------------------------
+
+A scratch copy of the eco script, run on the same route stage's database in a session with the stage's settings,
+moved ``part_bist_program[94]$_DFF_P_`` before the first reroute to the nearest free place in the rows around it (none
+was free within 16 sites one row up; it went 3 rows up and 10 sites west) and destroyed its nets' wires. Everything
+else was the committed eco of ``d68856e``::
+
+   experiment: part_bist_program\[94\]$_DFF_P_ moved 3 rows and -10 sites
+   eco: round 1, pin access 1: 0 cells with a signal pin without access point
+   eco: round 1 routed in 21.6 min, 19 steps, 0 violations
+   eco: after pass 1, SS setup 7.9 ps (total 0.0 ps), hold 19.0 ps (total 0.0 ps)
+   eco: after pass 1, FF setup 152.1 ps (total 0.0 ps), hold -0.6 ps (total -1.3 ps)
+   eco: fast-corner hold check 1 inserted 84 buffers and changed 172 nets
+
+So the stop comes from that cell's place, and with the cell elsewhere the first round routes its 486 nets clean. The
+experiment was stopped in its second round to end the session; it wrote no database that the flow uses, and no
+finish or sign-off followed. The flow does not move that cell yet: the next step is to move, before the first
+reroute, each cell that the router has stopped on, named in a setting, and to find the router's rule for such pins.
+

@@ -39,7 +39,9 @@ the runs of `runs/closure_apb_reset_race.rst` and `runs/closure_top_reset_race.r
   although the router's own pin access, run on the placement just before, gave every signal pin an access point, and
   the retry in the same session routed nothing (C-42, open). The pin reaches 3 dbu past a clip boundary of the eco's
   second walk with its access point on the other side. The second round routed again but left some 510 violations,
-  and the run was stopped there. The sign-off's `crossings` and `gatesim` checks pass on the route stage's netlist.
+  and the run was stopped there. A scratch copy of the eco that moved that one cell three rows up first routed its
+  first round clean (486 nets, 0 violations; SS setup +7.9 ps, FF hold -0.6 ps before its fast-corner hold check),
+  so the flow needs that move; it does not make it yet. The sign-off's `crossings` and `gatesim` checks pass on the route stage's netlist.
 - So the top's sign-off at this RTL, its own checks, `make handoff` on final databases, `signoff run --release` and
   release 1.0 have not been done. The last finished top is that of `runs/closure_top_input_hold.rst` (eco and finish
   of `92664f4`, an older RTL), whose whole sign-off read **SIGNOFF OPEN** on `gatesim` (C-36) and `clocks`; its
