@@ -134,7 +134,8 @@ else was the committed eco of ``d68856e``::
    eco: fast-corner hold check 1 inserted 84 buffers and changed 172 nets
 
 So the stop comes from that cell's place, and with the cell elsewhere the first round routes its 486 nets clean. The
-experiment was stopped in its second round to end the session; it wrote no database that the flow uses, and no
+experiment was stopped in its second round (the fast-corner hold buffers' 172 nets, 231 violations after its
+first walk, no stop) to end the session; it wrote no database that the flow uses, and no
 finish or sign-off followed. The flow does not move that cell yet: the next step is to move, before the first
 reroute, each cell that the router has stopped on, named in a setting, and to find the router's rule for such pins.
 
