@@ -199,8 +199,25 @@ proc level_eco_edits {} {
 # point (DRT-1231), which no retry in that session got past (C-42). So before each reroute the router's pin access runs
 # on the placement in a session of its own, and every cell with a signal pin left without an access point moves along
 # its row to the nearest free place, its nets losing their wires, until no such pin is left.
+# That check found every pin with an access point on the top at the RTL of C-43, yet the first round stopped again on
+# part_bist_program[94]'s SE pin, which reaches 3 dbu past a clip boundary of the router's second walk with its access
+# point on the other side. A copy of the eco that first moved that cell three rows up routed its first round clean
+# (runs/closure_top_reset_race.rst). So the cells of ECO_MOVE_CELLS, named as the database holds them, move before the
+# first round to the nearest free place one to three rows up or down.
 proc check_pin_access { round } {
   set block [ord::get_db_block]
+  if { $round == 1 } {
+    foreach name [split [string trim $::env(ECO_MOVE_CELLS)]] {
+      if { $name eq "" } {
+        continue
+      }
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        error "eco: ECO_MOVE_CELLS names $name, which the design does not hold"
+      }
+      move_to_free_site $inst {1 -1 2 -2 3 -3} 64
+    }
+  }
   for { set pass 1 } { 1 } { incr pass } {
     set db $::env(STAGE_DIR)/access_$round.odb
     set report $::env(STAGE_DIR)/access_${round}_$pass.rpt
@@ -227,65 +244,71 @@ proc check_pin_access { round } {
       error "eco: pins without access point after $::env(ECO_ACCESS_MOVES) moves, see $report"
     }
     foreach name $names {
-      move_to_free_site [$block findInst $name]
+      move_to_free_site [$block findInst $name] {0} 16
     }
   }
 }
 
-# the nearest free place along the cell's row, up to 16 sites away, where its nets then lose their wires
-proc move_to_free_site { inst } {
+# The nearest free place in the rows the given number of rows away (0: the cell's own row), tried in that order, up
+# to reach sites to either side; the cell takes the row's orientation, and its nets lose their wires.
+proc move_to_free_site { inst offsets reach } {
   set block [ord::get_db_block]
-  lassign [$inst getLocation] x y
+  lassign [$inst getLocation] x0 y0
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  set row ""
-  foreach candidate [$block getRows] {
-    set box [$candidate getBBox]
-    if { [$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {
-      set row $candidate
-      break
-    }
-  }
-  if { $row eq "" } {
-    error "eco: [$inst getName] stands in no row"
-  }
-  set site [[$row getSite] getWidth]
-  set reach [expr { 16 * $site }]
+  set rows [$block getRows]
+  set site [tcl::mathfunc::max {*}[lmap row $rows { [$row getSite] getWidth }]]
+  set span [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]]
+  set low_x [expr { $x0 - $reach * $site }]
+  set high_x [expr { $x0 + $width + $reach * $site }]
+  set low_y [expr { $y0 - $span * $height }]
+  set high_y [expr { $y0 + ($span + 1) * $height }]
   set taken {}
-  foreach box [concat [lmap other [$block getInsts] { $other getBBox }] [lmap blockage [$block getBlockages] { $blockage getBBox }]] {
-    if { [$box yMin] < $y + $height && [$box yMax] > $y && [$box xMax] > $x - $reach && [$box xMin] < $x + $width + $reach } {
-      lappend taken [list [$box xMin] [$box xMax]]
+  foreach box [concat [lmap other [$block getInsts] { if { $other eq $inst } continue; $other getBBox }] \
+      [lmap blockage [$block getBlockages] { $blockage getBBox }]] {
+    if { [$box xMax] > $low_x && [$box xMin] < $high_x && [$box yMax] > $low_y && [$box yMin] < $high_y } {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set row_box [$row getBBox]
-  for { set step 1 } { $step <= 16 } { incr step } {
-    foreach sign {1 -1} {
-      set left [expr { $x + $sign * $step * $site }]
-      if { $left < [$row_box xMin] || $left + $width > [$row_box xMax] } {
+  foreach offset $offsets {
+    set y [expr { $y0 + $offset * $height }]
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if { [$row_box yMin] != $y || [$row_box xMin] > $x0 || [$row_box xMax] < $x0 } {
         continue
       }
-      set free 1
-      foreach span $taken {
-        lassign $span low high
-        if { $low < $left + $width && $high > $left && !($low == $x && $high == $x + $width) } {
-          set free 0
-          break
-        }
-      }
-      if { $free } {
-        $inst setLocation $left $y
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-            odb::dbWire_destroy [$net getWire]
+      set site [[$row getSite] getWidth]
+      for { set step [expr { $offset == 0 }] } { $step <= $reach } { incr step } {
+        foreach sign {1 -1} {
+          set x [expr { $x0 + $sign * $step * $site }]
+          if { $x < [$row_box xMin] || $x + $width > [$row_box xMax] } {
+            continue
+          }
+          set free 1
+          foreach box $taken {
+            lassign $box left bottom right top
+            if { $left < $x + $width && $right > $x && $bottom < $y + $height && $top > $y } {
+              set free 0
+              break
+            }
+          }
+          if { $free } {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+                odb::dbWire_destroy [$net getWire]
+              }
+            }
+            puts "eco: [$inst getName] moved $offset rows and [expr { $sign * $step }] sites"
+            return
           }
         }
-        puts "eco: [$inst getName] moved [expr { $sign * $step }] sites along its row"
-        return
       }
     }
   }
-  error "eco: no free place within 16 sites of [$inst getName]"
+  error "eco: no free place for [$inst getName] within $reach sites in rows $offsets away"
 }
 
 source $::env(FLOW_ROOT)/flow/common/eco.tcl

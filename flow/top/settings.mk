@@ -169,6 +169,9 @@ export ECO_ACCESS_RETRIES = 2
 # moves of cells with a signal pin without access point before each reroute, one place at a time
 export ECO_ACCESS_MOVES = 3
 export ECO_ACCESS_SCRIPT = flow/common/pin_access.tcl
+# cells that move one to three rows before the first reroute, named as the database holds them: the router stopped on
+# this flop's SE pin in four top ecos although the pin access check found its access point (C-42, flow/top/eco.tcl)
+export ECO_MOVE_CELLS = part_bist_program\[94\]$_DFF_P_
 # 1: a buffer halfway along each wire whose load is over the slew limit on the extracted wires, in the first pass
 export ECO_SLEW_SPLIT = 1
 # no removal of buffer chains: setup repair at the top sizes and swaps cells only
