@@ -729,8 +729,9 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        synchronizers) takes its buffer's input from the net ahead of the leaf driver.
      - A session on the routed top of runs/closure_top_input_hold.rst before its eco, with the eco's far-sink step
        and placement-estimated wires: partition 1's synchronizer at 1,086.8 ps behind the leaf and 1,068.0 ps from the
-       net ahead of it, against 1,036.8 to 1,042.4 ps for the other three; the sign-off's ``clocks`` on a rebuilt top
-       (not yet run: runs/closure_clean_rebuild.rst).
+       net ahead of it, against 1,036.8 to 1,042.4 ps for the other three. The whole sign-off of the top of
+       runs/closure_top_reset_race.rst: ``clocks`` passes, port skew 47.0 ps at SS in func, set by
+       ``u_pattern_table.pending_wdata_q[0]`` (limit 47.15 ps); the synchronizers are no longer the latest.
    * - C-38
      - high
      - The top at the RTL of C-36, built from a clean checkout, stopped at its global route with 200 overflow (148 on
@@ -743,7 +744,8 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        top strip back beside its port, where it stays a resident of the strip (106 moved in the run below).
      - A scratch run of placement, scan, tree and route from the clean build's grid database: global route overflow 0
        (200 before), also after both repairs; M6 demand 21,655 against 26,200; detailed route 0 violations
-       (runs/closure_clean_rebuild.rst). The top's eco and sign-off on it have not run.
+       (runs/closure_clean_rebuild.rst). With C-45 the placement of runs/closure_top_reset_race.rst moved no buffer
+       back, and that top went through eco and finish to SIGNOFF PASS.
    * - C-39
      - high
      - The top's eco on the scratch route with the placement of C-38 stopped after its three reroute rounds (2, 6 and 9
@@ -756,7 +758,9 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        channels get their repeaters before detailed routing, among all the nets, not in the eco among routed ones.
      - Scratch route from the same tree database: 108 slew violations found against 73, 66 pins over the limit after
        detailed routing against 79, 0 detailed route violations, the failing wire repeated in the route stage; the
-       eco on that route and the clean build's top (runs/closure_top_eco_split.rst).
+       eco on that route and the clean build's top (runs/closure_top_eco_split.rst). The top of
+       runs/closure_top_reset_race.rst: 77 pins over the limit after its route stage, 75 halfway buffers in the eco,
+       both reroute rounds with 0 violations, and the sign-off's ``electrical`` passes (worst slew 307.3 ps).
    * - C-40
      - high
      - The eco on the scratch route with the slew margin routed its first pass with 0 violations and then stopped in
@@ -766,8 +770,10 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - Output port endpoints take their setup slack from the eco's own session (their budgets leave 360 ps to 4.5 ns)
        and their delay buffers at the port. The check's sessions in ``corners.tcl`` are unchanged, since a change
        there restamps every stage of both levels.
-     - A session on that eco's database: the port lookups, their slacks and 38 port buffers placed; the check has not
-       yet run to its end in an eco (runs/closure_top_eco_split.rst).
+     - A session on that eco's database: the port lookups, their slacks and 38 port buffers placed
+       (runs/closure_top_eco_split.rst). The eco of runs/closure_top_reset_race.rst ran the check to its end: 84
+       buffers on 71 endpoints, 28 of them output ports, its round routed with 0 violations, and the sign-off's hold
+       at FF is +5.0 ps.
    * - C-41
      - medium
      - The clean build's top ended detailed routing with one metal spacing violation between the pattern table
@@ -776,14 +782,15 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - Up to ``ROUTE_ECO_VIOLATIONS`` (10) violations go on to the eco, whose first round reroutes their nets; more
        stop the stage.
      - The eco by hand on that route stage's database took the net into its first round
-       (runs/closure_clean_signoff.rst); no flow run of the top's route stage with the change yet.
+       (runs/closure_clean_signoff.rst). The route stage of runs/closure_top_reset_race.rst handed its one violation
+       to the flow's eco, whose first round ended with 0.
    * - C-42
      - high
      - The eco by hand on the clean build's top (C-41): its first round, 623 nets, read 657 violations in its first
        walk (shorts and spacing with the supply and between nets on M1 to M3, in the channels and the top strip, and
        two scan flops' ``SE`` pins without access point, ``DRT-1231``), and the 64 steps after the retry left all 657;
        the scratch eco of the same flow on a scratch route of the same stages had routed 989 nets with 0.
-     - Open. The first walk of every eco round counts some 900 violations and the second walk repairs most of them (the
+     - Closed for this placement (the last sentences). The first walk of every eco round counts some 900 violations and the second walk repairs most of them (the
        scratch eco: 966 to 42, then 0); here the second walk stopped on the pins without access point at 657. A first
        reading blamed the stopped walk's wires, which the retry kept, and ``d4f79d5`` destroys the wires of the whole
        round before a retry; with it the retry routed all 623 nets again and came back to exactly 657, so the cause is
@@ -798,14 +805,17 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        point lies 15 dbu above it, so a clip below whose route box the pin's box reaches can take the pin with none of
        its access points (how the router picks a clip's pins was not read). The second round routed again (904
        violations after its first walk, 511 after its second), so the stopped attempt's damage stays in the wires and
-       does not come from a router that has stopped working. Open; next tries: flag the signal pins that a clip takes
-       without their access points, by the router's own rule (5,711 pins lie within 20 dbu of a gcell line, too many to
-       move on geometry alone), and move their cells before the reroute, or route a stopped round again in a session of
-       its own.
+       does not come from a router that has stopped working. ``3b7d081``: the cells named in ``ECO_MOVE_CELLS``
+       (that flop) move before the first reroute to the nearest free place one to three rows up or down. Closed for
+       this placement; a new placement can put another pin on such a place, and the router's rule for the pins a clip
+       takes is still unread (5,711 pins lie within 20 dbu of a gcell line, too many to move on geometry alone), so a
+       stop on another pin needs that cell named in the setting.
      - The eco by hand on the route stage's database, at ``4fd360e`` and at ``d4f79d5``: 657 violations after round 1
        both times (runs/closure_clean_signoff.rst); the flow's eco of runs/closure_top_reset_race.rst: 507 after
        round 1. A scratch copy of that eco that first moved ``part_bist_program[94]`` three rows up routed its first
-       round's 486 nets with 0 violations and no stop (same record), so the cell's place is the cause.
+       round's 486 nets with 0 violations and no stop (same record), so the cell's place is the cause. The flow's
+       eco of ``3b7d081`` moved it to the same place (3 rows up, 10 sites west) and routed both rounds with 0
+       violations; the top signed off (same record).
    * - C-43
      - high
      - A core reset of 0.4 to 8 ns that falls up to one APB cycle before the setup phase of a core register or table
@@ -835,7 +845,7 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        changed (``flow/top/mode_setup.tcl``); its legalization and reroute treat them like its own repairs.
      - On that tree stage's database the session took mbist SS from -51.6 to -0.0 ps with seven cells resized. The
        placement of C-45 met mbist at the tree stage (+11.0 ps) without it; the eco of runs/closure_top_reset_race.rst
-       ran it on the routed top.
+       ran it on the routed top (3 cells resized), and that top's sign-off reads mbist setup +10.0 ps at SS.
    * - C-45
      - high
      - The top at the RTL of C-43 stopped at its global route with an overflow of 9,579, all in and beside the 3.9 um
@@ -846,5 +856,5 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        so that the logic is placed around them. Held overlapping, as the first placement left them, they overfilled
        the strips' bins and the design repair inserted 25,833 repeaters, so the legalization comes first.
      - Placement: no buffer had to go back, 983 repeaters; a global route of the placed database ends with overflow 0
-       (327,711 um of wire, against 539,216 um); the tree stage meets func and mbist at SS (+11.0 ps)
-       (runs/closure_top_reset_race.rst).
+       (327,711 um of wire, against 539,216 um); the tree stage meets func and mbist at SS (+11.0 ps); route, eco and
+       finish follow, and the top signs off (runs/closure_top_reset_race.rst).

@@ -135,7 +135,103 @@ else was the committed eco of ``d68856e``::
 
 So the stop comes from that cell's place, and with the cell elsewhere the first round routes its 486 nets clean. The
 experiment was stopped in its second round (the fast-corner hold buffers' 172 nets, 231 violations after its
-first walk, no stop) to end the session; it wrote no database that the flow uses, and no
-finish or sign-off followed. The flow does not move that cell yet: the next step is to move, before the first
-reroute, each cell that the router has stopped on, named in a setting, and to find the router's rule for such pins.
+first walk, no stop) to end its session; it wrote no database that the flow uses.
+
+Eco with the cell moved (``3b7d081``)
+-------------------------------------
+
+``3b7d081`` makes that move a step of the flow's eco: the cells named in ``ECO_MOVE_CELLS`` (here
+``part_bist_program\[94\]$_DFF_P_`` alone) go, before the first reroute, to the nearest free place one to three rows
+up or down, by the experiment's search. ``make eco-top`` on the same route stage's database (2,400 s, 8 threads)::
+
+   eco: part_bist_program\[94\]$_DFF_P_ moved 3 rows and -10 sites
+   eco: round 1, pin access 1: 0 cells with a signal pin without access point
+   eco: round 1 routed in 20.3 min, 19 steps, 0 violations
+   eco: after pass 1, SS setup 7.9 ps (total 0.0 ps), hold 19.0 ps (total 0.0 ps)
+   eco: after pass 1, FF setup 152.1 ps (total 0.0 ps), hold -0.6 ps (total -1.3 ps)
+   eco: fast-corner hold check 1 inserted 84 buffers and changed 172 nets
+   eco: round 2 routed in 16.5 min, 3 steps, 0 violations
+   eco: after fast-corner hold check 1, SS setup 7.9 ps (total 0.0 ps), hold 26.4 ps (total 0.0 ps)
+   eco: after fast-corner hold check 1, FF setup 151.9 ps (total 0.0 ps), hold 1.8 ps (total 0.0 ps)
+   eco: no routing violations after 2 rounds
+
+Everything before the first reroute (the partition pins levelled from 23.3 to 9.8 ps of spread at SS, 3 cells resized
+for mbist setup, 90 clock buffers, 75 halfway slew buffers, 485 nets changed) gave the experiment's 103 log lines
+up to the first reroute unchanged, with the figures of the eco of ``d68856e`` above, and the move found the
+experiment's place. The fast-corner hold check's buffers went on 71 endpoints, 28 of
+them output ports (``apb_prdata``, ``apb_pslverr``, ``scan_out``), the case of C-40; two scan inputs of the pattern
+table were left at 5.0 ps, the check's margin.
+
+Finish and sign-off
+-------------------
+
+``make finish-top`` (145 s), on the eco's database, every mode at each corner on the extracted wires::
+
+   finish: func SS setup 10.0 ps, hold 26.4 ps, 0 pins over the slew limit,
+           partition clock pins 452.6 458.7 444.3 456.9 ps (spread 14.4 ps)
+   finish: func FF setup 151.9 ps, hold 5.0 ps, partition clock pins 312.1 320.2 308.7 311.2 ps (spread 11.5 ps)
+   finish: mbist SS setup 10.0 ps, hold 32.5 ps; mbist FF hold 5.4 ps
+   finish: shift and capture FF hold 5.0 ps
+
+``make signoff-top SIGNOFF_JOBS=8`` on ``3b7d081`` (1,300 s)::
+
+   SIGNOFF PASS opb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup WNS
+     - +10.0 ps at SS in func and mbist (TT +100.9 ps, FF +151.9 ps)
+   * - hold WNS
+     - +5.0 ps at FF in func, shift and capture, +5.4 ps in mbist; +12.4 ps at TT, +26.4 ps at SS
+   * - port skew, clk_core
+     - 47.0 ps at SS in func (``u_pattern_table.pending_wdata_q[0]``, limit 47.15 ps), 32.3 ps at TT, 24.1 ps at FF;
+       mbist 14.8 ps at SS
+   * - static IR
+     - VDD 1.13%, VSS 1.06% (limit 1.4%)
+   * - DRC, LVS, routing
+     - 0 violations on the deck's 258 windows; 0 shorts and 0 opens of 22,801 nets; 0 router violations
+   * - wire, power
+     - 324,732 um; 144.1 mW on the workload at TT (138.6 mW of it in the macros)
+   * - top cells
+     - 6,403 at synthesis, 6,167 logic cells in the sign-off's count
+
+The partition's sign-off of this build folder (SIGNOFF PASS, 28 passed) is the one that the top's ``levels`` check
+read.
+
+Own checks
+----------
+
+``make -k -j 2 own-checks`` on the finished databases of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-shift-final``
+     - pass: the partition's 8 and the top's 4 chains shifted on the final netlists
+   * - ``four-state-final``
+     - pass
+   * - ``bist-gatesim``
+     - failed first on ``mbist_faults``, which passed its bench: the check read every "core period" in the log, and
+       that run also prints the period of its slow-core BIST_RESULT reads (8.000 ns). The check now reads the run's
+       header line, and its self-test gained a run at another period, which it fails. Then: mbist and mbist_faults
+       BENCH PASS at 0.943 ns, PASS
+   * - ``flat-timing``
+     - fails: func SS setup -27.8 ps (595 endpoints), mbist SS -28.4 ps (639), shift and capture FF hold -6.2 ps
+       (15 endpoints); func FF hold +2.9 ps
+   * - ``targets``
+     - fails: flat port skew for clk_core -41.3 to +48.3 ps at SS and -37.3 to +47.6 ps at FF about the mean,
+       against 47.2 ps; every other target met. Its self-test cannot show its late partition clock case failing,
+       since the design without it fails that item too
+   * - ``ir-levels``
+     - pass: workload sum 1.576% VDD, 1.439% VSS (limit 2.4%); scan shift sum 0.393% VDD, 0.376% VSS
+
+The top after its finish (the stage's picture):
+
+.. image:: closure_top_reset_race.png
+   :width: 15%
 

@@ -699,14 +699,15 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      -
      -
      - :doc:`closure_apb_reset_race`
-   * - the top at the RTL of C-43: placement, route and eco
-     - f651069 (first placement), 377051a (placement, tree, route), d68856e (eco)
+   * - the top at the RTL of C-43: placement, route, eco, finish and sign-off
+     - f651069 (first placement), 377051a (placement, tree, route), d68856e (eco, stopped), 3b7d081 (eco, finish,
+       sign-off, own checks)
      - top
-     - eco round 1 (stopped on DRT-1231, 507 violations after the retry)
-     - -32.8 (route stage, extracted)
-     - -32.8
-     - -4.5 (FF, route stage, extracted)
+     - whole sign-off: SIGNOFF PASS (29 passed); own checks: flat-timing and targets fail
+     - +10.0 (sign-off); flat -27.8
+     - 0 (sign-off); flat -3,547.0
+     - +5.0 (FF, sign-off); flat -6.2
      - 9,579 (first placement), 0
-     - 1 after detailed route; 507 after eco round 1
-     -
+     - 0 (sign-off, 258 windows; 507 after round 1 of the stopped eco)
+     - 2,223.9 (the top's own cells)
      - :doc:`closure_top_reset_race`

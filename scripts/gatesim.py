@@ -123,7 +123,8 @@ def judge(text, period):
     bench = [line for line in lines if line.strip() and not line.startswith("- ")]
     if not bench or bench[-1].strip() != "BENCH PASS":
         problems.append(f"the last line is '{bench[-1].strip() if bench else ''}', not BENCH PASS")
-    periods = [float(match[1]) for match in re.finditer(r"core period ([\d.]+) ns", text)]
+    # the period of the run's header line: a run may print other periods, such as mbist_faults' slow-core read
+    periods = [float(match[1]) for match in re.finditer(r"^run \S+: .*core period ([\d.]+) ns", text, re.M)]
     if not periods:
         problems.append("the bench did not print its core period")
     elif any(abs(value - period) > 0.0005 for value in periods):
@@ -271,6 +272,14 @@ def self_test(level, paths, seed, build):
             note(f"  expected a failure matching '{case['expect']}', got {'other failures' if problems else 'a pass'}, "
                  f"log {log}")
             passed = False
+
+    # a run whose header names another core period than the constraints' fails
+    text = f"run mbist: LANE_WINDOW 8, 2 permute stages, core period {period + 0.1:.3f} ns\nBENCH PASS\n"
+    if any("core period" in problem for problem in judge(text, period)):
+        note("self-test case wrong_period: failed as it must")
+    else:
+        note("  a run at another core period was not reported")
+        passed = False
 
     # a missing netlist stops the check before anything is compiled
     missing = build / "missing" / "opb_part.v"

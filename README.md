@@ -8,16 +8,18 @@ order, staged, and written back whenever the register file grants a write port. 
 copies of the hardened partition `opb_part` (one per SIMD, six `fakeram7_64x256` each), the wave-op sequencer, a
 128-entry pattern table in two `fakeram7_128x64` loaded over APB, memory BIST at speed, and staggered-clock scan.
 
-<img src="runs/top_closure_small.png" alt="The finished top level (runs/closure_top_input_hold.rst): the top strip with the two table macros above the four partitions" width="110">
+<img src="runs/closure_top_reset_race.png" alt="The finished top level (runs/closure_top_reset_race.rst): the top strip with the two table macros above the four partitions" width="110">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. Figures below name their run, and the run table
-(`runs/index.rst`) gives each run's commit. This section describes the RTL of `322d686`, the flow of `d68856e` and
-the runs of `runs/closure_apb_reset_race.rst` and `runs/closure_top_reset_race.rst`.
+Both levels get **SIGNOFF PASS** from the sign-off command, but the design is **not signed off** as the requirements
+define it, since two of the project's own checks fail on the finished databases: flat timing and the flat port skew
+target (below). Figures name their run, and the run table (`runs/index.rst`) gives each run's commit. This section
+describes the RTL of `322d686`, the flow of `3b7d081` and the runs of `runs/closure_apb_reset_race.rst` and
+`runs/closure_top_reset_race.rst`.
 
 - A short core reset just before a core register or table write could leave the write performed while the access
   ended with `apb_pslverr` (C-43). After its reset the core's side of the crossing now takes a request only once it
@@ -27,25 +29,21 @@ the runs of `runs/closure_apb_reset_race.rst` and `runs/closure_top_reset_race.r
 - The interface chapter states the rules that a verifier had to guess (lane positions, source-side withdrawal,
   `wop_ready` after an accept, the table's held word, what a START clears, the result and write-back rates, ready
   latencies after a reset and after a write-back pop, and what an APB reset leaves running).
-- The partition, rebuilt from RTL on a replaced machine at this flow, got **SIGNOFF PASS** (28 checks passed): setup
+- The partition, rebuilt from RTL on a replaced machine at this flow: **SIGNOFF PASS** (28 checks passed), setup
   +14.7 ps at SS, hold +7.9 ps at FF, 21,045 cells, 27,094 um2, the figures of the two clean builds before it
-  (`runs/closure_clean_signoff.rst`). Its eco, run again with the eco hooks that only the top gives (`b242a8f`),
-  wrote a byte-identical database, so its finish and views stayed up to date.
-- The top at this RTL has no finished database. Its first placement stopped at global route with an overflow of 9,579
-  beside partition 0 (C-45); with the side ports' buffers held beside their ports through the second global
-  placement it routed with overflow 0 and one detailed route violation, which went on to the eco. The eco levelled the
-  partitions' clock pins (23.3 to 9.8 ps of spread at SS, 20.0 to 3.5 ps at FF) and repaired mbist setup in a session
-  of its own (C-44), but its first reroute round stopped again on `part_bist_program[94]`'s `SE` pin (DRT-1231)
-  although the router's own pin access, run on the placement just before, gave every signal pin an access point, and
-  the retry in the same session routed nothing (C-42, open). The pin reaches 3 dbu past a clip boundary of the eco's
-  second walk with its access point on the other side. The second round routed again but left some 510 violations,
-  and the run was stopped there. A scratch copy of the eco that moved that one cell three rows up first routed its
-  first round clean (486 nets, 0 violations; SS setup +7.9 ps, FF hold -0.6 ps before its fast-corner hold check),
-  so the flow needs that move; it does not make it yet. The sign-off's `crossings` and `gatesim` checks pass on the route stage's netlist.
-- So the top's sign-off at this RTL, its own checks, `make handoff` on final databases, `signoff run --release` and
-  release 1.0 have not been done. The last finished top is that of `runs/closure_top_input_hold.rst` (eco and finish
-  of `92664f4`, an older RTL), whose whole sign-off read **SIGNOFF OPEN** on `gatesim` (C-36) and `clocks`; its
-  top-level figures in the table below are that top's and say nothing of the current RTL.
+  (`runs/closure_clean_signoff.rst`).
+- The top at this RTL, built by the flow's stages from its placement to its finish on that partition's views:
+  **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, faults and record not applicable), setup +10.0 ps at
+  SS in func and mbist, hold +5.0 ps at FF, port skew 47.0 ps at SS against 47.15 ps, static IR 1.13% against 1.4%,
+  DRC, LVS and routing clean (`runs/closure_top_reset_race.rst`, sign-off on `3b7d081`). Its eco first moves the one
+  flop on whose `SE` pin the router had stopped in four earlier ecos (C-42, `ECO_MOVE_CELLS`), and then routed both of
+  its rounds with 0 violations. The placement holds the side ports' buffers beside their ports (C-45), and the eco
+  repairs mbist setup in a session of its own (C-44).
+- Own checks on those finished databases: `scan-shift-final`, `four-state-final`, `bist-gatesim` and `ir-levels`
+  pass; `flat-timing` fails (func SS setup -27.8 ps, mbist -28.4 ps, shift and capture FF hold -6.2 ps) and `targets`
+  fails on the flat port skew (+48.3 ps at SS, +47.6 ps at FF against 47.2 ps). Both are in `signoff/pending`.
+- `make handoff` ran on these final databases (both levels handed off with sign-off PASS and lvs pass). The release
+  run (`signoff run --release`) and release 1.0 have not been done.
 - No eco script or metal patch outside the flow exists for this RTL; the top's eco is the flow's stage
   (`flow/top/eco.tcl`).
 
@@ -56,15 +54,17 @@ outline is a goal in the locked limits (27,400 um2 for the partition, 126,100 um
 Closed:
 - Specification, interface, design review: two reviews of the plan, one of the partition's floorplan changes, one of
   the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
-  findings C-1 to C-45 (C-37 to C-41, C-44 and C-45 not yet shown in a finished top, C-42 open). The interface
+  findings C-1 to C-45, C-37 to C-45 shown in the finished top of `runs/closure_top_reset_race.rst` (C-42 for that
+  placement only: the router's rule for such pins is unread, so the moved cell is named in a setting). The interface
   chapter with every rule that verification needs, each read against the RTL.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
 - The partition: SIGNOFF PASS from two clean checkouts (`runs/closure_clean_rebuild.rst`,
   `runs/closure_clean_signoff.rst`), as before with the input hold margin and with the buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
-- The table across a core reset and after scan (C-36): RTL, interface, bench check, and `gatesim` on the scan-stage
-  top netlist.
+- The top at the RTL of C-43: SIGNOFF PASS on `3b7d081` (`runs/closure_top_reset_race.rst`), with `gatesim`,
+  `clocks` and `crossings` among its passed checks.
+- The table across a core reset and after scan (C-36): RTL, interface, bench check, and `gatesim` on the final top.
 - Core register and table writes against a short core reset (C-43): RTL, interface, and the `reset_core` sweep, which
   fails on the RTL before the change.
 - Hold at the partitions' inputs at the top (C-31), the top's DRC cut pitch (C-13), the flow timing as the sign-off
@@ -79,21 +79,22 @@ Closed:
   test enables of both scan stages (`enable_clock_gates`), checked byte for byte (`runs/closure_top_eco_split.rst`)
   and run in the second clean build.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
-- CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a`, `b82a224`, `d4f79d5`, `4195340`
-  and `d68856e`.
+- CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a`, `b82a224`, `d4f79d5`, `4195340`,
+  `d68856e` and `3b7d081`.
 
 Open:
-- The top at this RTL: the eco's stop on a pin without access point (C-42), and with it the top's finished database,
-  its whole sign-off, `clocks` (C-37) and the own checks (flat timing, targets, IR levels, four-state, gate-level BIST,
-  scan shift) on it. The route stage's hand-off of its one violation (C-41) and the eco's mbist session (C-44) have run
-  in the flow; the eco's output ports (C-40) and the slew margin (C-39) have not run through to a finished top.
-- Flat timing (own check) on the last finished top: func SS setup -28.7 ps on 688 endpoints, mbist -26.8 ps, shift
-  and capture FF hold -5.2 ps on 6 endpoints. Part of the setup miss is the budget reference: flat timing takes the
-  mean clock arrival over every register, which the partitions' registers set some 16 to 20 ps later than the top's
-  own registers that the top's sign-off on views averages (`runs/closure_clean_rebuild.rst`).
-- Targets (own check) on the last finished top: flat port skew at SS -45.5 to +49.1 ps against 47.2 ps.
-- A clean `make -k signoff` through the top, `make handoff` on final databases, `signoff run --release` and
-  release 1.0.
+- Flat timing (own check) on the finished top of `runs/closure_top_reset_race.rst`: func SS setup -27.8 ps on 595
+  endpoints, mbist -28.4 ps on 639, shift and capture FF hold -6.2 ps on 15 endpoints. The worst setup path runs
+  from `mc0_feed_ready` through the top's input buffers into partition 0's `mc_feed_data[0]`: the port's 330 ps budget
+  is taken from the mean clock arrival of the port registers, 726.9 ps at SS in the flat design, where the partitions'
+  registers count, against 664.4 ps in the top's sign-off on views, and the capturing register's clock comes at
+  610.9 ps (`runs/closure_clean_rebuild.rst` first read the reference).
+- Targets (own check) on the same top: flat port skew for clk_core -41.3 to +48.3 ps at SS and -37.3 to +47.6 ps at
+  FF about the mean, against 47.2 ps. The self-test's late partition clock case cannot be seen to fail while the
+  design fails that item too.
+- `signoff run --release` and release 1.0. No single `make -k signoff` from a clean checkout has run through both
+  levels at this RTL: the databases were built stage by stage in one build folder as the flow changed (the top's eco
+  again on its route stage's database after `3b7d081`).
 - Known weaknesses are listed at the end of this file.
 
 ## Targets and results
@@ -101,34 +102,33 @@ Open:
 Partition figures are from the whole sign-off of the partition with the input hold margin, SIGNOFF PASS
 (`runs/closure_part_input_hold.rst`, flow and sign-off of `f7e0b95`), with the unchained partition's in brackets
 (`runs/closure_part_unchain.rst`, `b13ab74`; the clean rebuild of `runs/closure_clean_rebuild.rst` gave the same
-databases and the same figures within 0.1 ps, SIGNOFF PASS); top figures from
-the whole sign-off of the finished top on the margin partition's views, SIGNOFF OPEN (`runs/closure_top_input_hold.rst`: `build/top2`, flow of
-`f7e0b95`, eco and finish of `92664f4`, sign-off on `92664f4`), and own checks on the same databases. Rows that
-name an older record keep its figures.
+databases and the same figures within 0.1 ps, SIGNOFF PASS); top and flat figures from the whole sign-off of the top
+at the RTL of C-43, SIGNOFF PASS, and the own checks on its databases and the partition's (`runs/closure_top_reset_race.rst`,
+flow and sign-off of `3b7d081`). Rows that name an older record keep its figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition: +2.3 ps in func and mbist (+15.5 and +14.7 ps); top: +4.5 ps in func, +3.3 ps in mbist, shift and capture met; flat: -28.7 ps in func, -26.8 ps in mbist | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition: +13.9 ps at SS, +7.5 ps at FF (+12.0, +7.9 ps); top: +37.2 ps at SS, +19.1 ps at TT, +1.6 ps at FF; flat: -5.2 ps at FF in shift and capture | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
-| port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes at both levels | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition: +2.3 ps in func and mbist (+15.5 and +14.7 ps); top: +10.0 ps in func and mbist, shift and capture met; flat: -27.8 ps in func, -28.4 ps in mbist | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_reset_race.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition: +13.9 ps at SS, +7.5 ps at FF (+12.0, +7.9 ps); top: +26.4 ps at SS, +12.4 ps at TT, +5.0 ps at FF; flat: -6.2 ps at FF in shift and capture | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_reset_race.rst` |
+| port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes at both levels | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
 | tile latency, uncontended | at most 10 cycles | 7 cycles | bench run latency (`make function-top`) |
 | sustained feed rate | 100% | 100% (lowest partition) | bench run workload |
 | sustained result rate | 100% | 100% | bench run workload |
-| SLVT share | at most 32% of cells | 0% at both levels | `runs/closure_top_input_hold.rst` (targets) |
-| starting utilization, partition | 48% | 48.5% (the targets check on the floorplan) | `runs/closure_top_input_hold.rst` (targets) |
+| SLVT share | at most 32% of cells | 0% at both levels | `runs/closure_top_reset_race.rst` (targets) |
+| starting utilization, partition | 48% | 48.5% (the targets check on the floorplan) | `runs/closure_top_reset_race.rst` (targets) |
 | partition outline | goal at most 27,400 um2, edge ratio 1.4 | 139.374 x 194.400 um, 27,094 um2; edge ratio 1.401 | `runs/closure_part_input_hold.rst`, `make check-floorplan` |
-| top outline | goal at most 126,100 um2 | 126,040 um2 (the sign-off's die area) | `runs/closure_top_input_hold.rst` |
-| channels between partitions | at most 10 um | 4.32 um | `runs/closure_top_input_hold.rst` (targets) |
-| skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 48.7 ps at SS (the partition 1 reset synchronizer, 1 of 48), 40.9 ps at TT, 34.6 ps at FF; flat: -45.5 to +49.1 ps at SS | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: 1.12% VDD, 1.13% VSS (limit 1.4%); own check: partition 0.382%, top 1.096%, sum 1.478% VDD (VSS 1.453%) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst`, `runs/closure_clean_rebuild.rst` (own check) |
-| static IR, scan shift with random fill | as above | own check: partition 0.056%, top 0.331%, sum 0.387% VDD (VSS 0.349%) | `runs/closure_clean_rebuild.rst` (own check on the databases of `runs/closure_top_input_hold.rst`) |
-| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,425 at synthesis | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
+| top outline | goal at most 126,100 um2 | 126,040 um2 (the sign-off's die area) | `runs/closure_top_reset_race.rst` |
+| channels between partitions | at most 10 um | 4.32 um | `runs/closure_top_reset_race.rst` (targets) |
+| skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 47.0 ps at SS (`u_pattern_table.pending_wdata_q[0]`, the sign-off's bar 47.15 ps), 32.3 ps at TT, 24.1 ps at FF; flat: -41.3 to +48.3 ps at SS, -37.3 to +47.6 ps at FF | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: 1.13% VDD, 1.06% VSS (limit 1.4%); own check: partition 0.380%, top 1.196%, sum 1.576% VDD (VSS 1.439%) | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
+| static IR, scan shift with random fill | as above | own check: partition 0.056%, top 0.337%, sum 0.393% VDD (VSS 0.376%) | `runs/closure_top_reset_race.rst` |
+| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 to 626 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` (scan-shift-final) |
+| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,403 at synthesis, 6,167 logic cells in the sign-off's count | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
 | bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of C-43 | `runs/closure_part_input_hold.rst`, `runs/closure_apb_reset_race.rst` |
-| BIST at speed on the final netlists | pass | partition: pass; top: the mbist run fails from some initial states on the last finished top (C-36, fixed since in the RTL; `gatesim` passes on the new RTL's scan-stage top netlist) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: pass (258 windows drawn) | `runs/closure_part_input_hold.rst`, `runs/closure_top_input_hold.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); top: SIGNOFF OPEN on the last finished top (gatesim and clocks); the top at the current RTL has no finished database (its eco stopped, C-42) | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_input_hold.rst` |
+| BIST at speed on the final netlists | pass | partition: pass; top: pass (the sign-off's `gatesim`, and the own `bist-gatesim`: mbist and mbist_faults at 0.943 ns) | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
+| DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: pass (258 windows drawn, 0 shorts, 0 opens of 22,801 nets) | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); top: SIGNOFF PASS (29 passed) at the RTL of C-43; the own flat-timing and targets checks fail | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_reset_race.rst` |
 
 ## Tools
 
@@ -159,7 +159,7 @@ With `-k` every check runs even after one has failed.
 
 The hand-off, after the sign-off: `make handoff` puts each level's final database, GDS, abstract LEF, Liberty at SS,
 TT and FF, netlists, the sign-off's SPEF and SDC, and a manifest with checksums and the commit into `build/handoff/`.
-It has not yet run on final databases.
+It ran on the final databases of `runs/closure_top_reset_race.rst`.
 
 Other targets: `make route-part`, `make eco-part` (hold and setup repair on the extracted wires, and reroute of the changed nets and of any routing violation), `make finish-part`, `make place-top`, `make cts-top`, `make bumps-top` (the bump map in `signoff/opb_top.power.toml` from the top's grid), `make ir-top` (the top's
 static drop at planned power with the bump map), `make cell-counts`, and `make four-state` (with
@@ -182,6 +182,10 @@ cache folder.
 | `tests/` | test inputs the project writes (`cases/`) and its own check benches |
 
 ## Known weaknesses
+
+- The top's eco moves the cells named in `ECO_MOVE_CELLS` before its first reroute, because the router stopped on
+  one flop's `SE` pin (DRT-1231) although the pin access check found its access point (C-42). The rule by which the
+  router's clips take pins is unread, so another placement can stop on another pin, whose cell must then be named.
 
 - After its own reset the core's side of the APB crossing waits for CORE_RESET to rise and fall (C-43). A scan load
   that leaves that side in its reset states, or the run flag low, with no core reset after it (allowed in mbist, to
