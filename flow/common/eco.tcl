@@ -681,6 +681,31 @@ while { 1 } {
 }
 write_db $::env(STAGE_OUTPUT)
 
+# A level's own edits on the wires of the last reroute, where its eco script gives them, with a reroute round of their
+# own ahead of the fast-corner hold check, which then times them.
+if { [llength [info procs level_rerouted_edits]] > 0 } {
+  global_route -start_incremental
+  set before [net_signatures]
+  set masters [instance_masters]
+  set edits [level_rerouted_edits]
+  set changed {}
+  if { $edits > 0 } {
+    legalise_changes $masters
+    set changed [changed_nets $before]
+  }
+  puts "eco: $edits edits on the rerouted wires changed [llength $changed] nets"
+  if { [llength $changed] > 0 } {
+    incr round
+    set round [route_changes $changed $round]
+    write_db $::env(STAGE_OUTPUT)
+    set spef $reports/eco_rerouted.spef
+    extract_wires $::env(STAGE_OUTPUT) $spef
+    set slacks [worst_slacks "after the edits on the rerouted wires"]
+  } else {
+    global_route -end_incremental {*}$global_options
+  }
+}
+
 # Hold at the fast corner in each mode, timed as the sign-off times it, one corner and one mode a session: this
 # session, with both corners loaded, read FF hold +8.2 ps on three input ports where the sign-off read -5.2 ps
 # (runs/closure_part_rebuild.rst), since the port budgets' reference register is chosen for both corners at once. An

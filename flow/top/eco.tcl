@@ -107,6 +107,33 @@ proc level_clock_repair {} {
   return $edits
 }
 
+# The partition clock pins move again after the first reroute. On the top of runs/closure_top_reset_race.rst the eco
+# levelled them to 446.9, 447.7, 442.9 and 452.7 ps at SS on the route stage's wires, and the finish measured 452.6,
+# 458.7, 444.3 and 456.9 ps: the trunk net to the taps of partitions 0 and 1 gained 3.2 fF in the first reroute with
+# its own wire unchanged, from wires routed beside it, and partition 1's registers, 8.5 ps after the mean of the port
+# registers, took the flat port skew 1.1 ps over its limit (C-46). So where ECO_RELEVEL_PINS is 1 the pins are
+# levelled again on the wires of the first reroute, by the same rule, and where a buffer went in, setup is repaired
+# by sizing in func and in each mode of ECO_SETUP_MODES, ahead of the fast-corner hold check. The groups of registers
+# are not levelled again: the top's own port registers set its port skew, 47.0 ps at SS against 47.15 ps there.
+proc level_rerouted_edits {} {
+  if { !$::env(ECO_RELEVEL_PINS) } {
+    return 0
+  }
+  set ::balance_wires routed
+  report_partition_pins "rerouted, before levelling"
+  set edits [level_partition_pins]
+  if { $edits == 0 } {
+    return 0
+  }
+  report_partition_pins "rerouted, partition pins levelled"
+  repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+  foreach mode $::env(ECO_SETUP_MODES) {
+    puts "eco: [repair_mode_setup $mode [lindex $::env(CTS_CORNERS) 0] extracted $::env(ECO_SETUP_MARGIN_PS)] cells\
+      resized for setup in $mode"
+  }
+  return $edits
+}
+
 # Ports that placement left without a buffer: inputs under case analysis in the functional constraints (test_mbist),
 # since buffer_ports leaves them, and outputs that the clocking drives straight from a gate (scan_phase); the
 # sign-off's port_buffers check failed on both. Each gets a buffer beside its pin: an input's loads move behind it, and
