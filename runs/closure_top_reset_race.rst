@@ -230,6 +230,25 @@ Own checks
    * - ``ir-levels``
      - pass: workload sum 1.576% VDD, 1.439% VSS (limit 2.4%); scan shift sum 0.393% VDD, 0.376% VSS
 
+Reading of the two misses, from sessions of the checks' own scripts on the same databases:
+
+- Flat timing, func SS: the worst path (-27.8 ps) runs from the east input ``mc0_feed_ready`` through the top's input
+  buffers into partition 0's ``mc_feed_data[0]``. The port's 330 ps budget starts at the mean clock arrival of the
+  port registers, 726.9 ps at SS in the flat design, where the partitions' registers count, against 664.4 ps in the
+  top's sign-off on views; the capturing register's clock comes at 610.9 ps. The first 30 failing endpoints are all
+  ``mc_feed_data`` and ``u_tile_control.slot_valid`` registers of partitions 0, 1 and 3.
+- Flat port skew, func SS: of the 11,112 port registers, the top's own 1,084 average 705.0 ps, partitions 0 to 3
+  722.8, 731.1, 716.8 and 727.1 ps, against a mean of 722.6 ps. The latest, partition 1's ``u_input.last_q`` at
+  770.8 ps, sets +48.3 ps, and the earliest, in partition 2, -41.3 ps. The eco levelled the partition clock pins on
+  its estimate to 446.9, 447.7, 442.9 and 452.7 ps at SS, but the finish measured 452.6, 458.7, 444.3 and 456.9 ps:
+  partition 1's pin came 11.0 ps later after the eco's later repairs and reroutes, partition 2's 1.4 ps, and with
+  partition 1 8.5 ps after the mean the item misses by 1.1 ps. The nets from the partition muxes to the pins kept
+  their capacitance (111.8 fF in the eco's first extraction, 111.9 fF at finish, for partition 1), while the trunk
+  net ``core_clock_fork0_out``, from the east strip's fork buffer to the taps of partitions 0 and 1, went from 26.2
+  to 29.4 fF in the extraction after the first reroute round (its wire has the same 67 entries and length in the route stage's and the eco's
+  databases, so the likely source is coupling to wires routed beside it), and ``core_clock_middle_out`` from 49.4 to 50.3 fF. That
+  this accounts for the whole 11.0 ps was not shown by a timing session.
+
 The top after its finish (the stage's picture):
 
 .. image:: closure_top_reset_race.png
