@@ -705,11 +705,16 @@ asynchronously, so a core reset shorter than an APB cycle is still seen. It rele
 the synchronized run flag is low, and it reaches the access logic and the register through a further two-flop
 synchronizer, so it rises two to three APB cycles after ``rst_core_n`` is asserted. An APB_STATUS read that starts after
 ``rst_core_n`` was asserted therefore reads CORE_RESET high until the core has left reset. An access that starts before
-CORE_RESET is seen takes the path of the crossing table above. The crossing's synchronizers on ``clk_apb`` are cleared
-only in test mode, and every other ``clk_apb`` register is reset by ``rst_apb_n`` alone. After its own reset the core
-takes a request only after it has seen CORE_RESET rise and fall again, through a two-flop synchronizer on ``clk_core``.
-While CORE_RESET is high the APB side raises no request and ends a raised one with ``apb_pslverr`` high, so a request
-raised before the APB side saw the reset is never performed.
+CORE_RESET is seen takes the path of the crossing table above. The crossing's synchronizers on ``clk_apb`` act only in
+test mode, which clears the acknowledge's and sets the run flag's and CORE_RESET's, and every other ``clk_apb`` register
+is reset by ``rst_apb_n`` alone.
+
+The core sees CORE_RESET through a two-flop synchronizer on ``clk_core``, which test mode also sets. While it sees
+CORE_RESET high, the core takes no request and ends an access it has not acknowledged without an acknowledge. After its
+own reset it takes a request only once it has seen CORE_RESET rise and fall again. While CORE_RESET is high the APB side
+raises no request and ends a raised one with ``apb_pslverr`` high, so a request raised before the APB side saw the reset
+is never performed. After test mode, CORE_RESET reads high until the core's state has passed both synchronizers. Once
+it reads low, the core takes requests again, also when mbist is entered again after scan without a reset.
 
 Resets
 ------

@@ -776,6 +776,26 @@ module opb_tb;
     aborted = apb_reply_aborted;
   endtask
 
+  // An access still open after limit APB cycles is returned as hung and left open, so that the caller can report it
+  // and end it by a core reset before the master's own limit.
+  task automatic apb_access_within(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int limit, output logic [31:0] read_data, output bit error, output bit hung);
+    int cycles;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request_now = 1'b0;
+    apb_pending = 1'b1;
+    cycles = 0;
+    while (apb_pending && cycles < limit) begin
+      @(posedge clk_apb);
+      cycles++;
+    end
+    hung = apb_pending;
+    read_data = apb_reply_data;
+    error = apb_reply_error || apb_reply_aborted;
+  endtask
+
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
@@ -2377,6 +2397,114 @@ module opb_tb;
       scan_in = {4'(random32()), random32()};
   end
 
+  // scan in mbist soon after a core reset, then back to mbist with no reset
+  localparam int SCAN_RETURN_TRIALS = 14;
+  localparam int SCAN_RETURN_LIMIT = 40;
+
+  function automatic bit near_core_edge();
+    return $realtime - core_rise_time < 0.02 || core_rise_time + core_period - $realtime < 0.02;
+  endfunction
+
+  // A 5 ns core reset ends delay ns before test_mode rises, which can be before the core's side of the crossing has
+  // seen CORE_RESET. Once CORE_RESET reads 0 again, BIST_PROGRAM0 must read March C- and take a write.
+  task automatic mbist_scan_after_reset_trial(input real delay, output real measured, output bit hung);
+    realtime release_time;
+    realtime raise_time;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    string trial;
+    string steps [3];
+
+    // the clocks stop at the APB edge 30 ns after this one, and test_mode rises 2.0 to 2.5 ns after that
+    @(posedge clk_apb);
+    fork
+      begin
+        #(27.2 - delay);
+        if (near_core_edge())
+          #0.04;
+        rst_core_n = 1'b0;
+        #0.05;
+        check_outputs_low();
+        test_mbist = 1'b1;
+        #4.95;
+        if (near_core_edge())
+          #0.04;
+        release_time = $realtime;
+        core_reset_release();
+      end
+      begin
+        #29.5;
+        stop_clocks(1'b1);
+        scan_en = 1'b1;
+        raise_time = $realtime;
+        set_test_mode(1'b1);
+        start_clocks();
+      end
+    join
+
+    // eight shift cycles with both resets high
+    repeat (32) @(scan_edge_event);
+    stop_clocks(1'b0);
+    scan_en = 1'b0;
+    set_test_mode(1'b0);
+    start_clocks();
+    wait_core_running();
+
+    // read, write and read back, each with a time limit
+    measured = raise_time - release_time;
+    trial = $sformatf("BIST_PROGRAM0 after a scan in mbist with test_mode raised %0.1f ns after rst_core_n",
+                      measured);
+    do
+      data = random32();
+    while (data == MARCH_C_MINUS[31:0]);
+    hung = 1'b0;
+    steps = '{"read", "write", "read back"};
+    for (int step = 0; step < 3 && !hung; step++) begin
+      bit write;
+      logic [31:0] expected;
+      write = (step == 1);
+      expected = (step == 0) ? MARCH_C_MINUS[31:0] : data;
+      apb_access_within(write, BIST_PROGRAM_ADDRESS, data, SCAN_RETURN_LIMIT, value, error, hung);
+      if (hung)
+        fail($sformatf("%s: the %s hung, apb_pready low for %0d APB cycles", trial, steps[step], SCAN_RETURN_LIMIT));
+      else if (write && error)
+        fail($sformatf("%s: the write of %08h ended with apb_pslverr", trial, data));
+      else if (!write && (error || value != expected))
+        fail($sformatf("%s: the %s gave %08h error %0b, expected %08h", trial, steps[step], value, error, expected));
+    end
+
+    // a core reset ends a hung access with apb_pslverr
+    if (hung) begin
+      core_reset_pulse(core_period);
+      for (int i = 0; i < 30 && apb_pending; i++)
+        @(posedge clk_apb);
+      if (apb_pending) begin
+        fail("a hung APB access did not end after a core reset");
+        finish_bench();
+      end
+      wait_core_running();
+    end
+  endtask
+
+  task automatic mbist_scan_after_reset_sweep();
+    int hung_trials;
+    real first_delay;
+    real measured;
+    bit hung;
+    hung_trials = 0;
+    for (int i = 0; i < SCAN_RETURN_TRIALS; i++) begin
+      mbist_scan_after_reset_trial(6.0 + 19.0 * i / (SCAN_RETURN_TRIALS - 1), measured, hung);
+      if (i == 0)
+        first_delay = measured;
+      if (hung)
+        hung_trials++;
+    end
+    $display("scan in mbist after a core reset, test_mode raised %0.1f to %0.1f ns after rst_core_n: %0d of %0d hung",
+             first_delay, measured, hung_trials, SCAN_RETURN_TRIALS);
+    leave_mbist();
+  endtask
+
   task automatic run_shift();
     int kept [8];
     start_run();
@@ -2415,6 +2543,10 @@ module opb_tb;
     // the pattern table keeps its contents through shift and the resets
     for (int i = 0; i < 8; i++)
       check_pattern(kept[i]);
+
+    // This sweep stays out of the mbist runs, which are also simulated on the final netlists, where a scan load
+    // without a reset leaves scanned data in every register.
+    mbist_scan_after_reset_sweep();
 
     // one tile on every partition after the resets
     load_pattern(40, random_pattern());

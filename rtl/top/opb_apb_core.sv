@@ -74,9 +74,11 @@ module opb_apb_core (
     .q     (request_sync)
   );
 
-  // only test mode clears it, never an apb reset, which leaves the apb side's view of the core reset running
+  // Only test mode acts on it, never an apb reset, which leaves the apb side's view of the core reset running. Test
+  // mode sets it, as the apb side sets its own copy, so after test mode this side waits for the view to clear.
   opb_sync #(
-    .WIDTH(1)
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
   ) u_apb_core_reset_sync (
     .clk   (clk),
     .rst_n (sync_clear_n),
@@ -132,26 +134,26 @@ module opb_apb_core (
   end
 
   // handshake
-  // After a reset the core takes a request only once it has seen the apb side's view of the reset rise and then fall.
-  // While that view is high the apb side raises no request and ends a raised one with pslverr, so a request from before
-  // the reset, or one raised after the reset before the apb side saw it, is never performed. A request seen after the
-  // fall was raised after the apb side saw the reset clear, and is taken.
+  // While the apb side's view of the core reset is high, that side raises no request and ends a raised one with
+  // pslverr, so this side drops its access and waits for the view to clear. After its own reset it first waits for the
+  // view to rise, so a request from before the reset, or one raised before the apb side saw the reset, is never
+  // performed. Test mode sets the view on both sides, so whatever state scan leaves here ends in the same wait.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= WAIT_RESET;
       acknowledge <= 1'b0;
       acknowledge_error <= 1'b0;
+    end else if (apb_core_reset_sync) begin
+      state_q <= WAIT_CLEAR;
+      acknowledge <= 1'b0;
+      acknowledge_error <= 1'b0;
     end else begin
       case (state_q)
         WAIT_RESET: begin
-          if (apb_core_reset_sync) begin
-            state_q <= WAIT_CLEAR;
-          end
+          state_q <= WAIT_RESET;
         end
         WAIT_CLEAR: begin
-          if (!apb_core_reset_sync) begin
-            state_q <= IDLE;
-          end
+          state_q <= IDLE;
         end
         IDLE: begin
           if (request_sync) begin

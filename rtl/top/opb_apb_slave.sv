@@ -48,9 +48,10 @@ module opb_apb_slave (
   logic [31:0] local_rdata;
 
   // core domain signals
-  // Only test mode clears these, never the core reset, so no clk_apb register changes next to its edge when a core
+  // Only test mode acts on these, never the core reset, so no clk_apb register changes next to its edge when a core
   // reset starts, and an apb reset leaves them running, so the first access after it sees the true state. The run
-  // flag's copy is set in test mode, because a BIST unload toggles test mode without a core reset.
+  // flag's copy and the core reset state are set in test mode, because a scan unload or load toggles test mode without
+  // a core reset, and the core side must then see the reset state high before it takes a request again.
   opb_sync #(
     .WIDTH(1)
   ) u_acknowledge_sync (
@@ -73,12 +74,14 @@ module opb_apb_slave (
   // core reset state
   // core_held_n falls with the core reset pin and rises six apb edges after the pin rises. The synchronized run flag
   // can still show the run from before a short reset for three edges, so without the hold the state could read clear
-  // while the core is still in reset. The core side of the crossing takes requests only after it has seen this state
-  // rise and fall, so it never performs a request that this side ends with pslverr for the reset.
+  // while the core is still in reset. The core side of the crossing takes no request while it sees this state high,
+  // and after its own reset only once it has seen the state rise and fall, so it never performs a request that this
+  // side ends with pslverr for the reset.
   assign core_reset_state = !core_held_n || !core_run_sync;
 
   opb_sync #(
-    .WIDTH(1)
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
   ) u_core_reset_sync (
     .clk   (clk),
     .rst_n (sync_clear_n),

@@ -90,7 +90,10 @@ Open:
   registers count, against 664.4 ps in the top's sign-off on views, and the capturing register's clock comes at
   610.9 ps (`runs/closure_clean_rebuild.rst` first read the reference).
 - Targets (own check) on the same top: flat port skew for clk_core -41.3 to +48.3 ps at SS and -37.3 to +47.6 ps at
-  FF about the mean, against 47.2 ps. The self-test's late partition clock case cannot be seen to fail while the
+  FF about the mean, against 47.2 ps. Partition 1's clock pin, levelled by the eco on its estimate, came 11.0 ps later
+  at the finish, which puts that partition's registers 8.5 ps after the mean; the trunk net to its tap gained 3.2 fF
+  in the eco's first reroute, likely from wires routed beside it, which was not confirmed by a timing session
+  (`runs/closure_top_reset_race.rst`). The self-test's late partition clock case cannot be seen to fail while the
   design fails that item too.
 - `signoff run --release` and release 1.0. No single `make -k signoff` from a clean checkout has run through both
   levels at this RTL: the databases were built stage by stage in one build folder as the flow changed (the top's eco
@@ -187,11 +190,9 @@ cache folder.
   one flop's `SE` pin (DRT-1231) although the pin access check found its access point (C-42). The rule by which the
   router's clips take pins is unread, so another placement can stop on another pin, whose cell must then be named.
 
-- After its own reset the core's side of the APB crossing waits for CORE_RESET to rise and fall (C-43). A scan load
-  that leaves that side in its reset states, or the run flag low, with no core reset after it (allowed in mbist, to
-  run a program loaded by scan) leaves every core register and table access waiting for its acknowledge until a core
-  reset. The bench asserts both resets after every scan, as the interface asks before functional use, so no run covers
-  the mbist case.
+- Scan defines every register of the APB crossing. A scan load that leaves the core side in the state that performs an
+  access makes that register write at the first core edge after test mode, before the side waits for CORE_RESET to
+  clear. RTL simulation has no chains, so no bench run loads such a state.
 - Mutants that survive the bench, none reachable by a test that keeps to the specification: at the top a staging read
   term that only adds dropped reads, the reset of the core side's request synchronizer and of the APB side's run flag
   synchronizer (both seen only around an APB reset or test mode, where the interface sets no latency), and the
