@@ -718,6 +718,19 @@ set slow [lindex $::env(CTS_CORNERS) 0]
 for { set check 1 } { 1 } { incr check } {
   set ends [corner_hold_endpoints $fast $::env(ECO_FAST_HOLD_MODES) $::env(STAGE_OUTPUT) $spef \
     $::env(ECO_FAST_HOLD_MARGIN_PS) $::eco_views]
+  set margins [dict map {name slack} $ends { expr { $::env(ECO_FAST_HOLD_MARGIN_PS) } }]
+  # a level's endpoints with a margin of their own, each with its worst slack and the larger margin
+  if { [llength [info procs level_hold_endpoints]] > 0 } {
+    dict for {name item} [level_hold_endpoints $fast $spef] {
+      lassign $item slack margin
+      if { [dict exists $ends $name] } {
+        set slack [expr { min($slack, [dict get $ends $name]) }]
+        set margin [expr { max($margin, [dict get $margins $name]) }]
+      }
+      dict set ends $name $slack
+      dict set margins $name $margin
+    }
+  }
   # a level that repairs slew, by sizing or by splitting wires, counts what the last reroute left
   set slews [expr { $::env(ECO_SLEW_MARGIN_PCT) > 0 || $::env(ECO_SLEW_SPLIT) ? [sta::max_slew_violation_count] : 0 }]
   puts "eco: fast-corner hold check $check, [dict size $ends] endpoints under $::env(ECO_FAST_HOLD_MARGIN_PS) ps,\
@@ -773,7 +786,7 @@ for { set check 1 } { 1 } { incr check } {
     if { [llength $pin] != 1 || ![dict exists $setups $name] } {
       error "fast-corner hold: no single pin or port $name, or no setup slack at $slow"
     }
-    set cells [expr { int(ceil(($::env(ECO_FAST_HOLD_MARGIN_PS) - $slack) / $::env(ECO_FAST_HOLD_STEP_PS))) }]
+    set cells [expr { int(ceil(([dict get $margins $name] - $slack) / $::env(ECO_FAST_HOLD_STEP_PS))) }]
     if { $cells <= 0 } {
       continue
     }

@@ -134,6 +134,22 @@ proc level_rerouted_edits {} {
   return $edits
 }
 
+# Output ports take a larger hold margin at the fast corner in the modes of ECO_PORT_HOLD_MODES, where their budgets
+# leave them nanoseconds of setup. A port's budget starts at the mean clock arrival of the port registers, which the
+# views take without the partitions' own registers and flat timing with them: on the top of C-46 the apb outputs read
+# +5.0 ps of hold at FF in shift and capture on the views and -6.2 ps flat, their reference 11.2 ps later there.
+proc level_hold_endpoints { corner spef } {
+  set ends {}
+  dict for {name slack} [corner_hold_endpoints $corner $::env(ECO_PORT_HOLD_MODES) $::env(STAGE_OUTPUT) $spef \
+                           $::env(ECO_PORT_HOLD_MARGIN_PS) $::eco_views] {
+    set port [get_ports -quiet $name]
+    if { [llength $port] == 1 && [llength [get_pins -quiet $name]] == 0 && [get_property $port direction] eq "output" } {
+      dict set ends $name [list $slack $::env(ECO_PORT_HOLD_MARGIN_PS)]
+    }
+  }
+  return $ends
+}
+
 # Ports that placement left without a buffer: inputs under case analysis in the functional constraints (test_mbist),
 # since buffer_ports leaves them, and outputs that the clocking drives straight from a gate (scan_phase); the
 # sign-off's port_buffers check failed on both. Each gets a buffer beside its pin: an input's loads move behind it, and

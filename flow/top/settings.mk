@@ -194,6 +194,9 @@ export ECO_LEVEL_GROUPS = 1
 export ECO_LEVEL_MIN_PS = 20
 # 1: the partition clock pins are levelled again on the wires of the first reroute (flow/top/eco.tcl)
 export ECO_RELEVEL_PINS = 1
+# output ports in the test modes at the fast corner, whose flat reference comes later than on the views (flow/top/eco.tcl)
+export ECO_PORT_HOLD_MODES = shift capture
+export ECO_PORT_HOLD_MARGIN_PS = 20
 # the buffer of each input port that placement left without one
 export ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # One pass, then one round of the fast-corner hold check: the session's hold at FF, with both corners loaded, read
