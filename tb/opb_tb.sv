@@ -2408,7 +2408,9 @@ module opb_tb;
   // A 5 ns core reset ends delay ns before test_mode rises, which can be before the core's side of the crossing has
   // seen CORE_RESET. Once CORE_RESET reads 0 again, BIST_PROGRAM0 must read March C- and take a write.
   task automatic mbist_scan_after_reset_trial(input real delay, output real measured, output bit hung);
+    realtime start_time;
     realtime release_time;
+    bit chains_moved;
     realtime raise_time;
     logic [31:0] data;
     logic [31:0] value;
@@ -2416,35 +2418,37 @@ module opb_tb;
     string trial;
     string steps [3];
 
-    // the clocks stop at the APB edge 30 ns after this one, and test_mode rises 2.0 to 2.5 ns after that
+    // The clocks stop at the APB edge 30 ns after this one, and test_mode rises 2.0 to 2.5 ns after that. The reset
+    // ends by 26.3 ns, so the steps run in one thread, which the traced builds need.
     @(posedge clk_apb);
-    fork
-      begin
-        #(27.2 - delay);
-        if (near_core_edge())
-          #0.04;
-        rst_core_n = 1'b0;
-        #0.05;
-        check_outputs_low();
-        test_mbist = 1'b1;
-        #4.95;
-        if (near_core_edge())
-          #0.04;
-        release_time = $realtime;
-        core_reset_release();
-      end
-      begin
-        #29.5;
-        stop_clocks(1'b1);
-        scan_en = 1'b1;
-        raise_time = $realtime;
-        set_test_mode(1'b1);
-        start_clocks();
-      end
-    join
+    start_time = $realtime;
+    #(27.2 - delay);
+    if (near_core_edge())
+      #0.04;
+    rst_core_n = 1'b0;
+    #0.05;
+    check_outputs_low();
+    test_mbist = 1'b1;
+    #4.95;
+    if (near_core_edge())
+      #0.04;
+    release_time = $realtime;
+    core_reset_release();
+    #(start_time + 29.5 - $realtime);
+    stop_clocks(1'b1);
+    scan_en = 1'b1;
+    raise_time = $realtime;
+    set_test_mode(1'b1);
+    start_clocks();
 
-    // eight shift cycles with both resets high
-    repeat (32) @(scan_edge_event);
+    // Eight shift cycles with both resets high. Where scan_out moves, the netlist's chains have shifted and loaded
+    // BIST_PROGRAM0 too, so its first read is then not compared with March C-.
+    chains_moved = 1'b0;
+    repeat (32) begin
+      @(scan_edge_event);
+      if (scan_out != '0)
+        chains_moved = 1'b1;
+    end
     stop_clocks(1'b0);
     scan_en = 1'b0;
     set_test_mode(1'b0);
@@ -2470,7 +2474,7 @@ module opb_tb;
         fail($sformatf("%s: the %s hung, apb_pready low for %0d APB cycles", trial, steps[step], SCAN_RETURN_LIMIT));
       else if (write && error)
         fail($sformatf("%s: the write of %08h ended with apb_pslverr", trial, data));
-      else if (!write && (error || value != expected))
+      else if (!write && (error || (value != expected && (step == 2 || !chains_moved))))
         fail($sformatf("%s: the %s gave %08h error %0b, expected %08h", trial, steps[step], value, error, expected));
     end
 
