@@ -858,3 +858,59 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - Placement: no buffer had to go back, 983 repeaters; a global route of the placed database ends with overflow 0
        (327,711 um of wire, against 539,216 um); the tree stage meets func and mbist at SS (+11.0 ps); route, eco and
        finish follow, and the top signs off (runs/closure_top_reset_race.rst).
+   * - C-46
+     - medium
+     - On the top signed off at ``3b7d081`` the eco had levelled the partitions' clock pins on the route stage's wires,
+       but its first reroute moved them: partition 1's pin came 11.0 ps later at SS at the finish, with the trunk net to
+       its tap 3.2 fF heavier from wires routed beside it. Partition 1's registers came 8.5 ps after the mean of the
+       port registers, and the own flat port skew check read +48.3 ps at SS and +47.6 ps at FF against 47.2 ps.
+     - The common eco calls a level's edits on the wires of its first reroute, with a reroute round of their own, ahead
+       of the fast-corner hold check. The top levels the partition pins again there by the same rule, and where a
+       buffer went in it repairs setup by sizing in func and mbist. The partition defines no such edits, and its eco
+       rerun wrote a byte-identical database.
+     - The eco of ``d475508`` on the databases of ``3b7d081``: pins 452.6, 458.7, 453.7 and 456.9 ps at SS after one
+       delay buffer at partition 2; ``targets`` on its finish passed (flat port skew -42.6 to +46.1 ps at SS, -39.0 to
+       +45.9 ps at FF). The top laid out again for C-47 levelled the pins to a spread of 10.2 ps at SS and 2.3 ps at FF
+       on the rerouted wires (runs/closure_mbist_scan_hang.rst).
+   * - C-47
+     - high
+     - A scan entered in mbist within about 8 to 21 ns of the rise of ``rst_core_n``, and left back to mbist without a
+       reset: test mode cleared both CORE_RESET synchronizers to 0 and the reset hold and run flag finished on the
+       shift phases, so CORE_RESET read 0 after the scan while the core's side of the crossing, which had not seen it
+       high, stayed in WAIT_RESET. Every core register and table access then waited for its acknowledge until the next
+       core reset.
+     - Test mode sets both synchronizers, so CORE_RESET reads high after test mode until the core's state has passed
+       them. While the core's side sees CORE_RESET high it goes to WAIT_CLEAR from every state and drops its
+       acknowledge, so every state that scan can leave there ends in that wait and reaches IDLE once CORE_RESET falls.
+       After its own reset it still waits for CORE_RESET to rise first (C-43).
+     - ``shift`` (``mbist_scan_after_reset_sweep``: 14 trials with ``test_mode`` raised 5.8 to 25.0 ns after
+       ``rst_core_n``, eight shift cycles, back to mbist with no reset, then BIST_PROGRAM0 read, written and read back,
+       each within 40 APB cycles); 7 of 14 trials hang on the RTL before the change and none after it. ``reset_core``
+       still passes (runs/closure_mbist_scan_hang.rst).
+   * - C-48
+     - medium
+     - Flat timing of the top failed hold at FF in shift and capture at -6.2 ps on 15 endpoints, all ``apb_pready`` and
+       ``apb_prdata`` outputs, which the sign-off on views and the eco's fast-corner check read at +5.0 ps. A port's
+       budget starts at the mean clock arrival of the port registers, and flat timing counts the partitions' own
+       registers there, 11.2 ps later at FF for ``clk_shift3``.
+     - The top's eco gives its output ports a hold margin of 20 ps at the fast corner in shift and capture
+       (``ECO_PORT_HOLD_MODES``, ``ECO_PORT_HOLD_MARGIN_PS``), where their budgets leave them nanoseconds of setup,
+       through a hook of the common eco's fast-corner hold check. The check's setup guard stands as it was.
+     - The partition's eco rerun with the hook wrote a byte-identical database; the top of C-47 is judged in
+       runs/closure_mbist_scan_hang.rst.
+   * - C-49
+     - high
+     - The sweep of C-47 on the final netlist of the top, where the chains really shift: after eight shift cycles the
+       APB side's state register holds scanned data. Synthesis encodes that state machine one-hot, so the scanned
+       value can set several state bits or none, from which only an APB reset returns, and the request register can
+       be left high outside REQUEST, which the core side takes as a request and then waits in ACK for it to fall while
+       the APB side waits for the acknowledge to fall. Every later APB access hangs until ``rst_apb_n``. RTL
+       simulation has no chains and cannot show it.
+     - Not fixed in the RTL yet. The APB side's control registers must leave test mode in IDLE with the request low,
+       for example by clearing them in test mode as the crossing's synchronizers are, and the sweep must then pass on
+       the final netlist.
+     - The sign-off's ``gatesim`` on the top of runs/closure_mbist_scan_hang.rst: the ``shift`` run fails on the final
+       netlist from every start (14 of 14 trials hung) and passes on the synthesized netlist; a debug copy of the bench
+       printing the state registers of the same netlist showed the APB side's state bits at ``11101`` and ``10011``
+       after the scan and the request high, then both sides held one state each, with the request still high, for the 40
+       APB cycles of the access (same record). Listed in signoff/pending.

@@ -506,8 +506,8 @@ The results can also be unloaded by scan without a reset, since they are cleared
 2. Shift the chains out with ``scan_en`` high. Capture is not used, because it is timed with ``test_mbist`` low.
 3. Either stop ``clk_scan`` in the divider's first state and ``clk_core`` and ``clk_apb`` low and lower ``test_mode``,
    which returns to mbist without a reset (a program and start state loaded by scan can then be run, and core
-   registers can be accessed once APB_STATUS reads CORE_RESET low), or leave test
-   mode with both resets as after scan. In that reset, lower ``test_mbist`` before the clocks run: the table's BIST
+   registers can be accessed once APB_STATUS reads CORE_RESET low, after an APB reset where the chains were loaded),
+   or leave test mode with both resets as after scan. In that reset, lower ``test_mbist`` before the clocks run: the table's BIST
    engine is not held off the macros after scan, so that a state loaded by scan runs from its first edge, and until
    the reset clears it its scanned state could write the table.
 
@@ -752,8 +752,10 @@ Known limitations
   the first finished top wrote address 127 from them). The table's BIST engine is not gated that way (see Memory BIST
   results by scan). The partitions' macros are not gated either: a partition reset empties its banks, so their
   contents after a reset are not part of the interface.
-* Flat timing of the finished netlists fails: setup at SS -28.7 ps in func, hold at FF -5.2 ps in shift and capture,
-  and the port registers spread -45.5 to +49.1 ps about their mean at SS against 47.2 ps.
+* Flat timing of the finished netlists fails on setup at SS, -17.5 ps in func and -17.7 ps in mbist, at the east
+  ``mc<k>_feed_ready`` inputs. Flat hold and the spread of the port registers about their mean are met.
+* After a scan load with the chains shifting, the APB side holds scanned state until ``rst_apb_n`` is asserted.
+* One spine result input of the top has 396.5 ps of slew at SS against the 320 ps limit.
 * The clock muxes are combinational ``AO22`` cells, so ``test_mode`` may change only with the clocks stopped as
   described under Test mode. RTL simulation cannot show that the muxes make no glitch.
 * The core side's request synchronizer is still cleared by the APB reset. The sign-off does not judge reset domain

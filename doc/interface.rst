@@ -714,7 +714,10 @@ CORE_RESET high, the core takes no request and ends an access it has not acknowl
 own reset it takes a request only once it has seen CORE_RESET rise and fall again. While CORE_RESET is high the APB side
 raises no request and ends a raised one with ``apb_pslverr`` high, so a request raised before the APB side saw the reset
 is never performed. After test mode, CORE_RESET reads high until the core's state has passed both synchronizers. Once
-it reads low, the core takes requests again, also when mbist is entered again after scan without a reset.
+it reads low, the core takes requests again, also when mbist is entered again after scan without a reset. The APB
+side's own state and request registers are in the chains and are not cleared by test mode, so after a scan load with
+the chains shifting they hold scanned values, and an access can then wait for ever; ``rst_apb_n`` must be asserted
+after such a load before the first APB access.
 
 Resets
 ------

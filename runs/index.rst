@@ -711,3 +711,14 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 (sign-off, 258 windows; 507 after round 1 of the stopped eco)
      - 2,223.9 (the top's own cells)
      - :doc:`closure_top_reset_race`
+   * - scan in mbist soon after a core reset (C-47): RTL, bench sweep, and the top laid out again from synthesis
+     - 63ae5a3 (RTL), 20d396d (bench), e57b5ef (flow: route, eco, finish, sign-off, own checks)
+     - top
+     - whole sign-off: SIGNOFF FAIL (26 passed; gatesim, electrical, levels failed); own checks: flat-timing fails
+     - +9.5 (sign-off); flat -17.5
+     - 0 (sign-off); flat -922.5
+     - +3.1 (FF, sign-off); flat +5.0
+     - 0
+     - 0 (sign-off)
+     -
+     - :doc:`closure_mbist_scan_hang`

@@ -8,42 +8,41 @@ order, staged, and written back whenever the register file grants a write port. 
 copies of the hardened partition `opb_part` (one per SIMD, six `fakeram7_64x256` each), the wave-op sequencer, a
 128-entry pattern table in two `fakeram7_128x64` loaded over APB, memory BIST at speed, and staggered-clock scan.
 
-<img src="runs/closure_top_reset_race.png" alt="The finished top level (runs/closure_top_reset_race.rst): the top strip with the two table macros above the four partitions" width="110">
+<img src="runs/closure_mbist_scan_hang.png" alt="The finished top level (runs/closure_mbist_scan_hang.rst): the top strip with the two table macros above the four partitions" width="110">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Both levels get **SIGNOFF PASS** from the sign-off command, but the design is **not signed off** as the requirements
-define it, since two of the project's own checks fail on the finished databases: flat timing and the flat port skew
-target (below). Figures name their run, and the run table (`runs/index.rst`) gives each run's commit. This section
-describes the RTL of `322d686`, the flow of `3b7d081` and the runs of `runs/closure_apb_reset_race.rst` and
-`runs/closure_top_reset_race.rst`.
+The design is **not signed off**. The partition gets **SIGNOFF PASS**. The top, laid out again at the RTL of C-47,
+fails two checks of the sign-off command, `gatesim` and `electrical` (both in `signoff/pending`), and the own flat
+timing check still fails on setup. Figures name their run, and the run table (`runs/index.rst`) gives each run's
+commit. This section describes the RTL and bench of `20d396d`, the flow of `e57b5ef` and the runs of
+`runs/closure_mbist_scan_hang.rst`.
 
-- A short core reset just before a core register or table write could leave the write performed while the access
-  ended with `apb_pslverr` (C-43). After its reset the core's side of the crossing now takes a request only once it
-  has seen CORE_RESET rise and fall again. The `reset_core` bench run sweeps 650 writes against such resets; it fails
-  with 86 errors on the RTL before the change and passes after it, and the top's design, bench, coverage and mutants
-  checks pass (`runs/closure_apb_reset_race.rst`). The partition's RTL is unchanged.
-- The interface chapter states the rules that a verifier had to guess (lane positions, source-side withdrawal,
-  `wop_ready` after an accept, the table's held word, what a START clears, the result and write-back rates, ready
-  latencies after a reset and after a write-back pop, and what an APB reset leaves running).
-- The partition, rebuilt from RTL on a replaced machine at this flow: **SIGNOFF PASS** (28 checks passed), setup
-  +14.7 ps at SS, hold +7.9 ps at FF, 21,045 cells, 27,094 um2, the figures of the two clean builds before it
-  (`runs/closure_clean_signoff.rst`).
-- The top at this RTL, built by the flow's stages from its placement to its finish on that partition's views:
-  **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, faults and record not applicable), setup +10.0 ps at
-  SS in func and mbist, hold +5.0 ps at FF, port skew 47.0 ps at SS against 47.15 ps, static IR 1.13% against 1.4%,
-  DRC, LVS and routing clean (`runs/closure_top_reset_race.rst`, sign-off on `3b7d081`). Its eco first moves the one
-  flop on whose `SE` pin the router had stopped in four earlier ecos (C-42, `ECO_MOVE_CELLS`), and then routed both of
-  its rounds with 0 violations. The placement holds the side ports' buffers beside their ports (C-45), and the eco
-  repairs mbist setup in a session of its own (C-44).
-- Own checks on those finished databases: `scan-shift-final`, `four-state-final`, `bist-gatesim` and `ir-levels`
-  pass; `flat-timing` fails (func SS setup -27.8 ps, mbist -28.4 ps, shift and capture FF hold -6.2 ps) and `targets`
-  fails on the flat port skew (+48.3 ps at SS, +47.6 ps at FF against 47.2 ps). Both are in `signoff/pending`.
-- `make handoff` ran on these final databases (both levels handed off with sign-off PASS and lvs pass). The release
-  run (`signoff run --release`) and release 1.0 have not been done.
+- A scan entered in mbist within about 8 to 21 ns of a core reset, and left back to mbist without a reset, left every
+  core register and table access waiting for ever (C-47). Test mode now sets both CORE_RESET synchronizers, and the
+  core's side of the crossing waits in WAIT_CLEAR from any state while it sees CORE_RESET high. The `shift` bench run
+  gains a sweep of 14 such trials; on the RTL before the change 7 hang, after it none, and all twelve bench runs pass,
+  the `reset_core` write sweep of C-43 among them.
+- On the final netlist, where the chains really shift, the same sweep still hangs from every start (C-49): the APB
+  side's one-hot state register and its request register keep scanned values that only an APB reset clears. The
+  sign-off's `gatesim` fails on that run alone (23 of 24 items). The RTL mend for the APB side is not made yet.
+- The top, at that RTL, from synthesis to its finish with the flow of `e57b5ef`: setup +9.5 ps at SS in func and
+  mbist, hold +3.1 ps at FF, DRC, LVS and routing clean, static IR passed, and every timing, clock, crossing and
+  equivalence check passed. The sign-off's `electrical` check fails on one spine result input of `u_bist_control`,
+  396.5 ps of slew at SS against 320 ps, which the eco's last reroute left (three such inputs after one round of its
+  hold check, one after two).
+- The flat figures that the top had before C-43 are met or bettered: flat setup at SS -17.5 ps in func (300
+  endpoints) and -17.7 ps in mbist (310), flat hold at FF +5.0 ps in shift and capture (C-48), and the flat port skew
+  -37.8 to +45.2 ps at SS and -37.2 to +42.6 ps at FF against 47.2 ps (`targets` passes). Flat setup still fails.
+- The partition's RTL and databases are unchanged: **SIGNOFF PASS** (28 checks passed) at this RTL, setup +14.7 ps at
+  SS, hold +7.9 ps at FF (`runs/closure_clean_signoff.rst`); its eco, rerun with the flow changes of this record,
+  wrote a byte-identical database. The top's `levels` check, which failed in its whole sign-off because that ran
+  before the partition's at this RTL, passed when run again after it.
+- `make handoff`, the release run and release 1.0 were not run on these databases. The hand-off of
+  `runs/closure_top_reset_race.rst` describes the top at the RTL of C-43, which has the hang of C-47.
 - No eco script or metal patch outside the flow exists for this RTL; the top's eco is the flow's stage
   (`flow/top/eco.tcl`).
 
@@ -54,16 +53,21 @@ outline is a goal in the locked limits (27,400 um2 for the partition, 126,100 um
 Closed:
 - Specification, interface, design review: two reviews of the plan, one of the partition's floorplan changes, one of
   the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
-  findings C-1 to C-45, C-37 to C-45 shown in the finished top of `runs/closure_top_reset_race.rst` (C-42 for that
-  placement only: the router's rule for such pins is unread, so the moved cell is named in a setting). The interface
+  findings C-1 to C-48, C-37 to C-45 shown in the finished top of `runs/closure_top_reset_race.rst` (C-42 for that
+  placement only: the router's rule for such pins is unread, so the moved cell is named in a setting), and C-46 to
+  C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49 is open. The interface
   chapter with every rule that verification needs, each read against the RTL.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
 - The partition: SIGNOFF PASS from two clean checkouts (`runs/closure_clean_rebuild.rst`,
   `runs/closure_clean_signoff.rst`), as before with the input hold margin and with the buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
-- The top at the RTL of C-43: SIGNOFF PASS on `3b7d081` (`runs/closure_top_reset_race.rst`), with `gatesim`,
-  `clocks` and `crossings` among its passed checks.
+- The top at the RTL of C-43: SIGNOFF PASS on `3b7d081` (`runs/closure_top_reset_race.rst`). That RTL has the hang
+  of C-47, so the top of the current RTL replaces it.
+- Scan in mbist soon after a core reset (C-47): RTL, interface, and the `shift` sweep, which fails on the RTL before
+  the change (`runs/closure_mbist_scan_hang.rst`). Its gate-level part is open (C-49).
+- Flat hold of the APB outputs in shift and capture (C-48) and the flat port skew (C-46): met on the top of
+  `runs/closure_mbist_scan_hang.rst`.
 - The table across a core reset and after scan (C-36): RTL, interface, bench check, and `gatesim` on the final top.
 - Core register and table writes against a short core reset (C-43): RTL, interface, and the `reset_core` sweep, which
   fails on the RTL before the change.
@@ -83,21 +87,20 @@ Closed:
   `d68856e` and `3b7d081`.
 
 Open:
-- Flat timing (own check) on the finished top of `runs/closure_top_reset_race.rst`: func SS setup -27.8 ps on 595
-  endpoints, mbist -28.4 ps on 639, shift and capture FF hold -6.2 ps on 15 endpoints. The worst setup path runs
-  from `mc0_feed_ready` through the top's input buffers into partition 0's `mc_feed_data[0]`: the port's 330 ps budget
-  is taken from the mean clock arrival of the port registers, 726.9 ps at SS in the flat design, where the partitions'
-  registers count, against 664.4 ps in the top's sign-off on views, and the capturing register's clock comes at
-  610.9 ps (`runs/closure_clean_rebuild.rst` first read the reference).
-- Targets (own check) on the same top: flat port skew for clk_core -41.3 to +48.3 ps at SS and -37.3 to +47.6 ps at
-  FF about the mean, against 47.2 ps. Partition 1's clock pin, levelled by the eco on its estimate, came 11.0 ps later
-  at the finish, which puts that partition's registers 8.5 ps after the mean; the trunk net to its tap gained 3.2 fF
-  in the eco's first reroute, likely from wires routed beside it, which was not confirmed by a timing session
-  (`runs/closure_top_reset_race.rst`). The self-test's late partition clock case cannot be seen to fail while the
-  design fails that item too.
-- `signoff run --release` and release 1.0. No single `make -k signoff` from a clean checkout has run through both
-  levels at this RTL: the databases were built stage by stage in one build folder as the flow changed (the top's eco
-  again on its route stage's database after `3b7d081`).
+- The APB side after a scan load on the final netlist (C-49): the sign-off's `gatesim` fails on the `shift` run of the
+  top's final netlist, 14 of 14 trials of the C-47 sweep hung from every start. The APB side's control registers must
+  leave test mode idle with the request low; this needs an RTL change, the top laid out again and its sign-off.
+- Slew at one input of the top (`electrical`): `u_bist_control.part_result[36]`, 396.5 ps at SS against 320 ps, left
+  by the eco's last reroute; each reroute of these 200 um spine result wires has left others slow (three after the
+  first round of the hold check, one after the second).
+- Flat timing (own check) on the top of `runs/closure_mbist_scan_hang.rst`: setup at SS -17.5 ps in func on 300
+  endpoints and -17.7 ps in mbist on 310; hold passes. The worst paths run from the east `mc<k>_feed_ready` inputs
+  into the partitions' `mc_feed_data` registers. Read on the databases of `runs/closure_top_reset_race.rst`, the
+  port's 330 ps budget starts at the mean clock arrival of the port registers, 726.9 ps at SS in the flat design
+  where the partitions' registers count, against 664.4 ps on the views, the capturing register's clock comes at
+  610.9 ps, and the input carries a 30 ps hold buffer from the top's hold repair on the views.
+- `make handoff`, `signoff run --release` and release 1.0 on the current databases. No single `make -k signoff` from a
+  clean checkout has run through both levels at this RTL.
 - Known weaknesses are listed at the end of this file.
 
 ## Targets and results
@@ -106,13 +109,14 @@ Partition figures are from the whole sign-off of the partition with the input ho
 (`runs/closure_part_input_hold.rst`, flow and sign-off of `f7e0b95`), with the unchained partition's in brackets
 (`runs/closure_part_unchain.rst`, `b13ab74`; the clean rebuild of `runs/closure_clean_rebuild.rst` gave the same
 databases and the same figures within 0.1 ps, SIGNOFF PASS); top and flat figures from the whole sign-off of the top
-at the RTL of C-43, SIGNOFF PASS, and the own checks on its databases and the partition's (`runs/closure_top_reset_race.rst`,
-flow and sign-off of `3b7d081`). Rows that name an older record keep its figures.
+at the RTL of C-47, SIGNOFF FAIL on `gatesim` and `electrical`, and the own checks on its databases and the
+partition's (`runs/closure_mbist_scan_hang.rst`, flow of `e57b5ef`, sign-off of this commit's RTL). Rows that name an
+older record keep its figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition: +2.3 ps in func and mbist (+15.5 and +14.7 ps); top: +10.0 ps in func and mbist, shift and capture met; flat: -27.8 ps in func, -28.4 ps in mbist | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_reset_race.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition: +13.9 ps at SS, +7.5 ps at FF (+12.0, +7.9 ps); top: +26.4 ps at SS, +12.4 ps at TT, +5.0 ps at FF; flat: -6.2 ps at FF in shift and capture | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_reset_race.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition: +2.3 ps in func and mbist (+15.5 and +14.7 ps); top: +9.5 ps in func and mbist, shift and capture met; flat: -17.5 ps in func, -17.7 ps in mbist | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition: +13.9 ps at SS, +7.5 ps at FF (+12.0, +7.9 ps); top: +11.3 ps at SS, +8.6 ps at TT, +3.1 ps at FF; flat: +5.0 ps at FF in shift and capture, met in every mode | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst` |
 | port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes at both levels | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
 | tile latency, uncontended | at most 10 cycles | 7 cycles | bench run latency (`make function-top`) |
 | sustained feed rate | 100% | 100% (lowest partition) | bench run workload |
@@ -122,16 +126,16 @@ flow and sign-off of `3b7d081`). Rows that name an older record keep its figures
 | partition outline | goal at most 27,400 um2, edge ratio 1.4 | 139.374 x 194.400 um, 27,094 um2; edge ratio 1.401 | `runs/closure_part_input_hold.rst`, `make check-floorplan` |
 | top outline | goal at most 126,100 um2 | 126,040 um2 (the sign-off's die area) | `runs/closure_top_reset_race.rst` |
 | channels between partitions | at most 10 um | 4.32 um | `runs/closure_top_reset_race.rst` (targets) |
-| skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 47.0 ps at SS (`u_pattern_table.pending_wdata_q[0]`, the sign-off's bar 47.15 ps), 32.3 ps at TT, 24.1 ps at FF; flat: -41.3 to +48.3 ps at SS, -37.3 to +47.6 ps at FF | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: 1.13% VDD, 1.06% VSS (limit 1.4%); own check: partition 0.380%, top 1.196%, sum 1.576% VDD (VSS 1.439%) | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
-| static IR, scan shift with random fill | as above | own check: partition 0.056%, top 0.337%, sum 0.393% VDD (VSS 0.376%) | `runs/closure_top_reset_race.rst` |
-| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 to 626 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` (scan-shift-final) |
-| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,403 at synthesis, 6,167 logic cells in the sign-off's count | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
+| skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 21.2 ps at SS, 17.0 ps at TT, 15.9 ps at FF (the sign-off's bar 47.15 ps); flat: -37.8 to +45.2 ps at SS, -37.2 to +42.6 ps at FF | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: 1.04% (limit 1.4%); own check: partition 0.380%, top 0.839%, sum 1.219% VDD (VSS 1.168%) | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
+| static IR, scan shift with random fill | as above | own check: partition 0.056%, top 0.310%, sum 0.366% VDD | `runs/closure_mbist_scan_hang.rst` |
+| scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 to 626 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` (scan-shift-final) |
+| cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,408 at synthesis, 6,165 logic cells in the sign-off's count | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of C-43 | `runs/closure_part_input_hold.rst`, `runs/closure_apb_reset_race.rst` |
-| BIST at speed on the final netlists | pass | partition: pass; top: pass (the sign-off's `gatesim`, and the own `bist-gatesim`: mbist and mbist_faults at 0.943 ns) | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
-| DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: pass (258 windows drawn, 0 shorts, 0 opens of 22,801 nets) | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); top: SIGNOFF PASS (29 passed) at the RTL of C-43; the own flat-timing and targets checks fail | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_reset_race.rst` |
+| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of C-47 | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
+| BIST at speed on the final netlists | pass | partition: pass; top: the own `bist-gatesim` passes (mbist and mbist_faults at 0.943 ns); the sign-off's `gatesim` fails on the `shift` run of the final netlist (C-49) | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
+| DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: DRC, LVS and routing pass | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at this RTL); the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst` |
 
 ## Tools
 
