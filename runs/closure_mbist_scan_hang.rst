@@ -123,7 +123,9 @@ Sign-off
 The electrical items are the one slow input above, at every mode and corner (396.5 ps at SS). The ``gatesim`` item
 is ``final/test=shift`` (C-49). ``levels`` failed because the partition's sign-off report predates the top's RTL
 change. ``make signoff-part SIGNOFF_JOBS=8`` at this RTL then gave SIGNOFF PASS for the partition (28 passed), and
-``signoff run signoff/opb_top.toml --only levels`` passed on the top after it. Every other check passed, among them slack
+``signoff run signoff/opb_top.toml --only levels`` passed on the top after it. A whole run of the top's sign-off after
+the pending rows were written, without ``--record``, ended ``SIGNOFF OPEN opb_top (not signed off): 28 passed; open:
+gatesim, electrical``. Every other check passed, among them slack
 (setup +9.5 ps at SS in func and mbist, hold +3.1 ps at FF in mbist), clocks (port skew of ``clk_core`` 21.2 ps at SS
 against 47.15 ps), crossings, equiv, rtl, bench, coverage, mutants (the four survivors of the README), DRC, LVS,
 routing and static IR (1.04% against 1.4%). Wire 325,698 um, power 144.1 mW.

@@ -16,7 +16,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is **not signed off**. The partition gets **SIGNOFF PASS**. The top, laid out again at the RTL of C-47,
-fails two checks of the sign-off command, `gatesim` and `electrical` (both in `signoff/pending`), and the own flat
+fails two checks of the sign-off command, `gatesim` and `electrical` (both in `signoff/pending`, so its whole run
+ends SIGNOFF OPEN with 28 passed), and the own flat
 timing check still fails on setup. Figures name their run, and the run table (`runs/index.rst`) gives each run's
 commit. This section describes the RTL and bench of `20d396d`, the flow of `e57b5ef` and the runs of
 `runs/closure_mbist_scan_hang.rst`.
