@@ -199,12 +199,13 @@ export ECO_PORT_HOLD_MODES = shift capture
 export ECO_PORT_HOLD_MARGIN_PS = 20
 # the buffer of each input port that placement left without one
 export ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_R
-# One pass, then two rounds of the fast-corner hold check: the session's hold at FF, with both corners loaded, read
+# One pass, then three rounds of the fast-corner hold check: the session's hold at FF, with both corners loaded, read
 # -15.6 ps where the sign-off's one-corner timing read -34.4 ps, so the fast-corner check does most of the hold
-# repair. Its second round splits the wires that the first round's reroute left over the slew limit: the top of C-47
-# had three spine result inputs at 346 to 417 ps against 320 ps after one round.
+# repair. Its later rounds split the wires that the previous round's reroute left over the slew limit: the top of C-47
+# had three spine result inputs at 346 to 417 ps against 320 ps after one round, and one after two (396.5 ps, a
+# 198 um result wire at 6.3 kohm against 3.4 kohm for its neighbours, rerouted in the second round).
 export ECO_TIMING_PASSES = 1
-export ECO_FAST_HOLD_ROUNDS = 2
+export ECO_FAST_HOLD_ROUNDS = 3
 # sizing only, with no slew repair: buffering stopped with RSZ-0074 on a net whose guides reached one of its pins
 export ECO_SLEW_MARGIN_PCT = 0
 export ECO_SETUP_BUFFERING = 0

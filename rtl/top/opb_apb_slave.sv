@@ -49,9 +49,10 @@ module opb_apb_slave (
 
   // core domain signals
   // Only test mode acts on these, never the core reset, so no clk_apb register changes next to its edge when a core
-  // reset starts, and an apb reset leaves them running, so the first access after it sees the true state. The run
-  // flag's copy and the core reset state are set in test mode, because a scan unload or load toggles test mode without
-  // a core reset, and the core side must then see the reset state high before it takes a request again.
+  // reset starts, and an apb reset leaves them running, so the first access after it sees the true state. Test mode
+  // clears the acknowledge's and the run flag's copies and sets the core reset state, because a scan unload or load
+  // toggles test mode without a core reset: after test mode the state reads high until the run flag has been seen high
+  // through the synchronizer, and the core side waits for it to fall before it takes a request again.
   opb_sync #(
     .WIDTH(1)
   ) u_acknowledge_sync (
@@ -62,8 +63,7 @@ module opb_apb_slave (
   );
 
   opb_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(1'b1)
+    .WIDTH(1)
   ) u_run_sync (
     .clk   (clk),
     .rst_n (sync_clear_n),
@@ -109,6 +109,7 @@ module opb_apb_slave (
   end
 
   // access
+  // rst_n is also asserted for two edges after test mode, so no state that scan loaded here remains
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;

@@ -22,6 +22,8 @@ module opb_clocking (
   logic       phase1_q;
   logic [3:0] clk_shift;
   logic [3:0] scan_en_q;
+  logic       rst_apb_clear_n;
+  logic       rst_apb_stage_n;
 
   // test mode seen on the scan clock
   // the pin also clears both stages, so the divider stops at once and stays defined without a scan clock
@@ -157,12 +159,18 @@ module opb_clocking (
     );
   end
 
+  // Test mode also clears the stages, so leaving test mode resets the apb side as rst_apb_n does, for two clk_apb edges,
+  // and no state that scan loaded into it remains. In shift and capture the pin drives the reset, as for the core.
+  assign rst_apb_clear_n = rst_apb_n && !test_mode;
+
   opb_reset_sync u_reset_sync_apb (
     .clk       (clk_apb_group),
-    .rst_in_n  (rst_apb_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_apb_sync_n)
+    .rst_in_n  (rst_apb_clear_n),
+    .test_mode (1'b0),
+    .rst_out_n (rst_apb_stage_n)
   );
+
+  assign rst_apb_sync_n = test_mode ? rst_apb_n : rst_apb_stage_n;
 
   // the core reset as the apb side sees it
   opb_reset_hold #(

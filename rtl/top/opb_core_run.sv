@@ -18,12 +18,14 @@ module opb_core_run (
 
   // run flags, all rising 12 cycles after release
   // the copy for partition k starts k + 1 cycles early, because it then passes spine stages 0 to k
+  // The top's flag falls only in a reset, also when scan loaded it high with the count below 11, because the apb side's
+  // view of the core reset follows it and must not fall and rise again without a core reset.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       run <= 1'b0;
       spine_run <= 4'd0;
     end else begin
-      run <= count_q >= 4'd11;
+      run <= run || count_q >= 4'd11;
       spine_run[0] <= count_q >= 4'd10;
       spine_run[1] <= count_q >= 4'd9;
       spine_run[2] <= count_q >= 4'd8;
