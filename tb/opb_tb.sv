@@ -779,12 +779,13 @@ module opb_tb;
   // An access still open after limit APB cycles is returned as hung and left open, so that the caller can report it
   // and end it by a core reset before the master's own limit.
   task automatic apb_access_within(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                   input int limit, output logic [31:0] read_data, output bit error, output bit hung);
+                                   input int limit, output logic [31:0] read_data, output bit error, output bit hung,
+                                   input bit now = 1'b0);
     int cycles;
     apb_request_write = write;
     apb_request_address = address;
     apb_request_data = data;
-    apb_request_now = 1'b0;
+    apb_request_now = now;
     apb_pending = 1'b1;
     cycles = 0;
     while (apb_pending && cycles < limit) begin
@@ -2509,6 +2510,170 @@ module opb_tb;
     leave_mbist();
   endtask
 
+  // scan in mbist just after a core reset, then a core write as the APB reset ends
+  localparam int SCAN_EXIT_TRIALS = 48;
+  localparam int SCAN_EXIT_POLLS = 20;
+
+  // The clocks stop stop_delay ns after rst_core_n rises, before the core's run flag, so after test mode CORE_RESET
+  // must read high until the core has run, and must never read 0 and then 1 again. A core write in the first APB cycle
+  // after the APB reset is then either refused with apb_pslverr or performed, never both. Where scan_out moved, the
+  // netlist's chains have loaded BIST_PROGRAM0, so a refused write is checked there only not to have written its word,
+  // and elsewhere also to have left March C-.
+  task automatic scan_exit_write_trial(input real stop_delay, input real mode_delay, input real scan_delay,
+                                       input int cycles, input real release_delay, inout int refused,
+                                       inout int performed);
+    realtime start_time;
+    bit chains_moved;
+    bit now;
+    bit hung;
+    bit error;
+    bit write_error;
+    bit seen_low;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] status;
+    string trial;
+
+    // a 5 ns core reset, then the clocks stop high at the APB edge 20 ns after this one
+    @(posedge clk_apb);
+    start_time = $realtime;
+    #(15.0 - stop_delay);
+    if (near_core_edge())
+      #0.04;
+    rst_core_n = 1'b0;
+    #0.05;
+    check_outputs_low();
+    test_mbist = 1'b1;
+    #4.95;
+    if (near_core_edge())
+      #0.04;
+    core_reset_release();
+    if ($realtime < start_time + 19.5)
+      #(start_time + 19.5 - $realtime);
+    stop_clocks(1'b1);
+    #(mode_delay - TEST_MODE_QUIET_NS);
+    scan_en = 1'b1;
+    set_test_mode(1'b1);
+    #(scan_delay - TEST_MODE_QUIET_NS);
+    start_clocks();
+
+    // shift with both resets high
+    chains_moved = 1'b0;
+    repeat (4 * cycles) begin
+      @(scan_edge_event);
+      if (scan_out != '0)
+        chains_moved = 1'b1;
+    end
+
+    // APB reset from before the fall of test_mode
+    stop_clocks(1'b0);
+    rst_apb_n = 1'b0;
+    #1.0;
+    scan_en = 1'b0;
+    set_test_mode(1'b0);
+
+    // A zero delay releases rst_apb_n in the time step of the clocks' first edge but ahead of it, so that its
+    // synchronizer takes the release at that edge. Otherwise the write's setup is driven at once when clk_apb is low,
+    // so that the first APB edge after the release takes it.
+    if (release_delay == 0.0)
+      rst_apb_n = 1'b1;
+    start_clocks();
+    if (release_delay > 0.0) begin
+      #(release_delay);
+      rst_apb_n = 1'b1;
+    end
+    now = release_delay > 0.0 && !clk_apb;
+    trial = $sformatf("write after scan, stop %0.2f, test_mode %0.2f, clk_scan %0.2f, release %0.2f ns, %0d cycles",
+                      stop_delay, mode_delay, scan_delay, release_delay, cycles);
+    do
+      data = random32();
+    while (data == MARCH_C_MINUS[31:0]);
+    apb_access_within(1'b1, BIST_PROGRAM_ADDRESS, data, SCAN_RETURN_LIMIT, value, write_error, hung, now);
+    if (hung)
+      fail($sformatf("%s: the write hung, apb_pready low for %0d APB cycles", trial, SCAN_RETURN_LIMIT));
+    else if (write_error)
+      refused++;
+    else
+      performed++;
+
+    // poll, where a performed write counts as CORE_RESET seen low
+    seen_low = !write_error;
+    status = 32'h1;
+    for (int i = 0; i < SCAN_EXIT_POLLS && status[0] && !hung; i++) begin
+      apb_access_within(1'b0, APB_STATUS_ADDRESS, 32'h0, SCAN_RETURN_LIMIT, status, error, hung);
+      if (hung)
+        fail($sformatf("%s: an APB_STATUS read hung", trial));
+      else if (error)
+        fail($sformatf("%s: an APB_STATUS read ended with apb_pslverr", trial));
+      else if (status[0] && seen_low)
+        fail($sformatf("%s: CORE_RESET read 0 and then 1 again", trial));
+    end
+    if (!hung && status[0])
+      fail($sformatf("%s: CORE_RESET still set after %0d reads", trial, SCAN_EXIT_POLLS));
+
+    // read back, then CORE_RESET once more
+    if (!hung) begin
+      apb_access_within(1'b0, BIST_PROGRAM_ADDRESS, 32'h0, SCAN_RETURN_LIMIT, value, error, hung);
+      if (hung)
+        fail($sformatf("%s: the read back hung", trial));
+      else if (error)
+        fail($sformatf("%s: the read back ended with apb_pslverr", trial));
+      else if (!write_error && value != data)
+        fail($sformatf("%s: the write of %08h ended without apb_pslverr and BIST_PROGRAM0 reads %08h", trial, data,
+                       value));
+      else if (write_error && (value == data || (value != MARCH_C_MINUS[31:0] && !chains_moved)))
+        fail($sformatf("%s: the write of %08h ended with apb_pslverr and BIST_PROGRAM0 reads %08h", trial, data,
+                       value));
+    end
+    if (!hung) begin
+      apb_access_within(1'b0, APB_STATUS_ADDRESS, 32'h0, SCAN_RETURN_LIMIT, status, error, hung);
+      if (hung || error || status[0])
+        fail($sformatf("%s: CORE_RESET read 0 and then gave %08h, apb_pslverr %0b, hung %0b", trial, status, error,
+                       hung));
+    end
+
+    // a core reset ends a hung access with apb_pslverr
+    if (hung) begin
+      core_reset_pulse(core_period);
+      for (int i = 0; i < 30 && apb_pending; i++)
+        @(posedge clk_apb);
+      if (apb_pending) begin
+        fail("a hung APB access did not end after a core reset");
+        finish_bench();
+      end
+      wait_core_running();
+    end
+  endtask
+
+  // Each delay takes its own stride through its range, so that the trials meet many combinations. Every eighth release
+  // is at the clocks' first edge, the earliest that the APB side can leave its reset.
+  task automatic scan_exit_write_sweep();
+    int refused;
+    int performed;
+    int failed;
+    refused = 0;
+    performed = 0;
+    failed = 0;
+    for (int i = 0; i < SCAN_EXIT_TRIALS; i++) begin
+      int errors_before;
+      real stop_delay;
+      real mode_delay;
+      real scan_delay;
+      real release_delay;
+      errors_before = errors;
+      stop_delay = 0.6 + 3.8 * ((5 * i) % SCAN_EXIT_TRIALS) / (SCAN_EXIT_TRIALS - 1);
+      mode_delay = 3.0 + 5.0 * ((11 * i) % SCAN_EXIT_TRIALS) / (SCAN_EXIT_TRIALS - 1);
+      scan_delay = 3.0 + 5.0 * ((19 * i) % SCAN_EXIT_TRIALS) / (SCAN_EXIT_TRIALS - 1);
+      release_delay = 12.5 * (i % 8) / 8;
+      scan_exit_write_trial(stop_delay, mode_delay, scan_delay, 6 + i % 3, release_delay, refused, performed);
+      if (errors != errors_before)
+        failed++;
+    end
+    $display("core write after scan in mbist: %0d trials, %0d ended with apb_pslverr, %0d performed, %0d failed",
+             SCAN_EXIT_TRIALS, refused, performed, failed);
+    leave_mbist();
+  endtask
+
   task automatic run_shift();
     int kept [8];
     start_run();
@@ -2548,9 +2713,10 @@ module opb_tb;
     for (int i = 0; i < 8; i++)
       check_pattern(kept[i]);
 
-    // This sweep stays out of the mbist runs, which are also simulated on the final netlists, where a scan load
+    // These sweeps stay out of the mbist runs, which are also simulated on the final netlists, where a scan load
     // without a reset leaves scanned data in every register.
     mbist_scan_after_reset_sweep();
+    scan_exit_write_sweep();
 
     // one tile on every partition after the resets
     load_pattern(40, random_pattern());
