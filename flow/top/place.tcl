@@ -49,7 +49,7 @@ foreach tie_cell $::env(PLACE_TIE_CELLS) {
 if { $::env(PLACE_TIMING_DRIVEN) } {
   global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 } else {
-  global_placement -density $::env(PLACE_DENSITY)
+  global_placement -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW)
 }
 
 # Each register group's registers belong between its partition and the one to the north, group 0's and the APB
@@ -125,7 +125,11 @@ if { $moved > 0 } {
   foreach {inst west port_y} [side_port_buffers] {
     $inst setPlacementStatus FIRM
   }
-  global_placement -density $::env(PLACE_DENSITY)
+  set second_options [list -density $::env(PLACE_DENSITY)]
+  if { !$::env(PLACE_SECOND_NESTEROV) } {
+    lappend second_options -skip_nesterov_place
+  }
+  global_placement {*}$second_options
   foreach {inst west port_y} [side_port_buffers] {
     $inst setPlacementStatus PLACED
   }

@@ -65,6 +65,9 @@ export PDN_MACRO_M6_PITCH_UM = 5.4
 # placement
 export PLACE_DENSITY = 0.60
 export PLACE_TIMING_DRIVEN = 0
+# At 12 threads the first global placement bounced from 14 to 19% overflow and went back to a snapshot at 20%; at 7 it
+# reached 10% one iteration later. It now stops at 15%, which the legalization takes up.
+export PLACE_OVERFLOW = 0.15
 export PLACE_WIRE_LAYERS = M2 M4 M6 M7
 export PLACE_MAX_SLEW_PS = 320
 export PLACE_TIE_CELLS = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
@@ -73,6 +76,14 @@ export PLACE_TEST_PORTS = test_mode test_mbist scan_en
 # own repeater spacing on these layers is 238 um
 export PLACE_MAX_WIRE_UM = 240
 export PLACE_SETUP_MARGIN_PS = 0
+# The second global placement, around the registers held in their channels, is the conjugate-gradient initial
+# placement alone, which puts the logic at the wire length's minimum for the registers' places and leaves the spreading
+# to the legalization. Its density-driven iterations were unstable there, since the held registers fill the channels'
+# bins: for the RTL of C-49 and C-50, in four runs at 12 threads, they flung cells across the die (wire length up ten
+# times) and stalled at 20% overflow, and the design repair found 3,816 and 3,919 long wires in the two that reached
+# it (25,397 repeaters in one, whose legalization then failed, DPL-0036); two runs at 7 threads converged. Without them
+# the repair took 998 repeaters and setup was met after the timing repair (scratch run at 6 threads).
+export PLACE_SECOND_NESTEROV = 0
 
 # bumps and static drop
 export IR_BUMP_PITCH_UM = 50
