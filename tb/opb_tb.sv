@@ -2398,6 +2398,33 @@ module opb_tb;
       scan_in = {4'(random32()), random32()};
   end
 
+  // a 5 ns core reset that enters mbist, with neither edge next to a core edge
+  task automatic mbist_core_reset(output realtime release_time);
+    if (near_core_edge())
+      #0.04;
+    rst_core_n = 1'b0;
+    #0.05;
+    check_outputs_low();
+    test_mbist = 1'b1;
+    #4.95;
+    if (near_core_edge())
+      #0.04;
+    release_time = $realtime;
+    core_reset_release();
+  endtask
+
+  // a core reset ends a hung access with apb_pslverr
+  task automatic end_hung_access();
+    core_reset_pulse(core_period);
+    for (int i = 0; i < 30 && apb_pending; i++)
+      @(posedge clk_apb);
+    if (apb_pending) begin
+      fail("a hung APB access did not end after a core reset");
+      finish_bench();
+    end
+    wait_core_running();
+  endtask
+
   // scan in mbist soon after a core reset, then back to mbist with no reset
   localparam int SCAN_RETURN_TRIALS = 14;
   localparam int SCAN_RETURN_LIMIT = 40;
@@ -2424,17 +2451,7 @@ module opb_tb;
     @(posedge clk_apb);
     start_time = $realtime;
     #(27.2 - delay);
-    if (near_core_edge())
-      #0.04;
-    rst_core_n = 1'b0;
-    #0.05;
-    check_outputs_low();
-    test_mbist = 1'b1;
-    #4.95;
-    if (near_core_edge())
-      #0.04;
-    release_time = $realtime;
-    core_reset_release();
+    mbist_core_reset(release_time);
     #(start_time + 29.5 - $realtime);
     stop_clocks(1'b1);
     scan_en = 1'b1;
@@ -2479,17 +2496,8 @@ module opb_tb;
         fail($sformatf("%s: the %s gave %08h error %0b, expected %08h", trial, steps[step], value, error, expected));
     end
 
-    // a core reset ends a hung access with apb_pslverr
-    if (hung) begin
-      core_reset_pulse(core_period);
-      for (int i = 0; i < 30 && apb_pending; i++)
-        @(posedge clk_apb);
-      if (apb_pending) begin
-        fail("a hung APB access did not end after a core reset");
-        finish_bench();
-      end
-      wait_core_running();
-    end
+    if (hung)
+      end_hung_access();
   endtask
 
   task automatic mbist_scan_after_reset_sweep();
@@ -2524,6 +2532,7 @@ module opb_tb;
                                        inout int performed);
     realtime start_time;
     bit chains_moved;
+    realtime release_time;
     bit now;
     bit hung;
     bit error;
@@ -2538,16 +2547,7 @@ module opb_tb;
     @(posedge clk_apb);
     start_time = $realtime;
     #(15.0 - stop_delay);
-    if (near_core_edge())
-      #0.04;
-    rst_core_n = 1'b0;
-    #0.05;
-    check_outputs_low();
-    test_mbist = 1'b1;
-    #4.95;
-    if (near_core_edge())
-      #0.04;
-    core_reset_release();
+    mbist_core_reset(release_time);
     if ($realtime < start_time + 19.5)
       #(start_time + 19.5 - $realtime);
     stop_clocks(1'b1);
@@ -2632,17 +2632,8 @@ module opb_tb;
                        hung));
     end
 
-    // a core reset ends a hung access with apb_pslverr
-    if (hung) begin
-      core_reset_pulse(core_period);
-      for (int i = 0; i < 30 && apb_pending; i++)
-        @(posedge clk_apb);
-      if (apb_pending) begin
-        fail("a hung APB access did not end after a core reset");
-        finish_bench();
-      end
-      wait_core_running();
-    end
+    if (hung)
+      end_hung_access();
   endtask
 
   // Each delay takes its own stride through its range, so that the trials meet many combinations. Every eighth release
