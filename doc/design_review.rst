@@ -906,11 +906,41 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        be left high outside REQUEST, which the core side takes as a request and then waits in ACK for it to fall while
        the APB side waits for the acknowledge to fall. Every later APB access hangs until ``rst_apb_n``. RTL
        simulation has no chains and cannot show it.
-     - Not fixed in the RTL yet. The APB side's control registers must leave test mode in IDLE with the request low,
-       for example by clearing them in test mode as the crossing's synchronizers are, and the sweep must then pass on
-       the final netlist.
+     - Test mode also clears the stages of the APB reset synchronizer, while the pin still drives the reset in shift
+       and capture, so the APB side is reset for two ``clk_apb`` edges after ``test_mode`` falls, as by ``rst_apb_n``,
+       and leaves in IDLE with the request low. Its registers stay in the chains.
      - The sign-off's ``gatesim`` on the top of runs/closure_mbist_scan_hang.rst: the ``shift`` run fails on the final
        netlist from every start (14 of 14 trials hung) and passes on the synthesized netlist; a debug copy of the bench
        printing the state registers of the same netlist showed the APB side's state bits at ``11101`` and ``10011``
        after the scan and the request high, then both sides held one state each, with the request still high, for the 40
-       APB cycles of the access (same record). Listed in signoff/pending.
+       APB cycles of the access (same record). With the fix, a Verilator build of the bench on the scan stage's
+       netlist of the next top (chains stitched) hung in none of the 14 trials (runs/closure_scan_exit.rst); the final
+       netlist of that RTL has not been built, so the sign-off's ``gatesim`` has not judged it.
+   * - C-50
+     - high
+     - A core register write could be performed and still end with ``apb_pslverr`` after a scan in mbist that ended
+       before the core's run flag had risen. Test mode set the APB side's copy of the run flag to 1, so CORE_RESET fell
+       for two ``clk_apb`` edges after test mode and rose again when the real flag, still low, reached the copy. The
+       core's side took the request that the APB side raised in that low and performed it, while the APB side saw
+       CORE_RESET high again before the acknowledge and ended the access with ``apb_pslverr``.
+     - Test mode clears the run flag's copy, so CORE_RESET stays high after test mode until the run flag has been seen
+       high. The top's run flag, once set, stays set until a core reset, also where scan loads it high with its count
+       below 11, so CORE_RESET cannot fall and rise again without a core reset. C-43 and C-47 stand.
+     - ``shift`` (``scan_exit_write_sweep``: 48 trials, the clocks stopped 0.6 to 4.4 ns after ``rst_core_n`` rises,
+       6 to 8 shift cycles, ``rst_apb_n`` released 0 to 10.9 ns into the first APB cycle, a BIST_PROGRAM0 write in the
+       first APB cycle after that reset); 6 of 48 trials fail on the RTL before the change, each a write refused yet
+       performed, all with the release at the clocks' first edge, and none after it (runs/closure_scan_exit.rst).
+   * - C-51
+     - medium
+     - A core reset asserted while the table's BIST engine runs leaves both table macros enabled at the second
+       ``clk_core`` edge after ``rst_core_n`` falls. The engine's enable is a register, and the engine is reset by the
+       run flag, which the reset synchronizer clears only at the first edge, so the engine issues once more. The
+       interface allows only the first edge. No bench run resets the core during a table BIST; on the netlist, scan
+       loads the engine running, and every core reset of the ``shift`` run's sweeps after a scan then meets it.
+     - Not fixed. The engine's enables can be gated with the run flag, which falls at the first edge. Gating them with
+       the pin registers' enable instead, which test mode clears, would drop the first operation of an engine that
+       runs on from a scan-loaded state after test mode.
+     - RTL, a copy of the bench with a run that starts a table BIST, waits 300 cycles and asserts ``rst_core_n`` 0.02
+       to 0.92 ns after a core edge: both macros enabled at the second edge at every offset, and the bench's
+       assertion fails; with the run flag's gate the second edge is clear and all twelve runs pass. The copy and the
+       gate are not committed. Netlist: see runs/closure_scan_exit.rst.

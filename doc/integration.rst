@@ -448,8 +448,9 @@ The clock muxes are combinational, so ``test_mode`` must change only while no mu
 6. Assert ``rst_core_n`` and ``rst_apb_n``, at the latest as ``test_mode`` falls, lower ``test_mode`` and release the
    resets as after power-up.
 
-Scan leaves every scanned register as the chains loaded it, so the ports are undefined from the end of scan until the
-resets act. The handshake outputs are low from the assertion of ``rst_core_n``.
+Scan leaves every scanned register of the core domain as the chains loaded it, so the ports are undefined from the end
+of scan until the resets act. The handshake outputs are low from the assertion of ``rst_core_n``. The APB side is reset
+for two ``clk_apb`` edges when ``test_mode`` falls.
 
 Memory BIST by APB
 ~~~~~~~~~~~~~~~~~~
@@ -747,6 +748,8 @@ Known limitations
   hold margin*, eco of ``92664f4``): DRC, LVS, slack (setup +3.3 ps at SS, hold +1.6 ps at FF), electrical, crossings,
   levels and IR (1.12% VDD, 1.13% VSS) pass; the BIST gate simulation and one port register's skew (the partition 1
   reset synchronizer, 48.7 ps from the mean at SS against 47.2 ps) are open.
+* A core reset during a table BIST enables both table macros at the second core edge after ``rst_core_n`` falls, where
+  the interface allows only the first (C-51, open). The table is being overwritten by the BIST at that time.
 * After scan, the table's functional pin registers hold the chains' values until the core reset clears them; a
   register that test mode clears keeps them off the macros (C-36, fixed in the RTL after the gate-level BIST run of
   the first finished top wrote address 127 from them). The table's BIST engine is not gated that way (see Memory BIST
@@ -754,13 +757,13 @@ Known limitations
   contents after a reset are not part of the interface.
 * Flat timing of the finished netlists fails on setup at SS, -17.5 ps in func and -17.7 ps in mbist, at the east
   ``mc<k>_feed_ready`` inputs. Flat hold and the spread of the port registers about their mean are met.
-* After a scan load with the chains shifting, the APB side holds scanned state until ``rst_apb_n`` is asserted.
 * One spine result input of the top has 396.5 ps of slew at SS against the 320 ps limit.
 * The clock muxes are combinational ``AO22`` cells, so ``test_mode`` may change only with the clocks stopped as
   described under Test mode. RTL simulation cannot show that the muxes make no glitch.
 * The core side's request synchronizer is still cleared by the APB reset. The sign-off does not judge reset domain
   crossings, and the bench's reset runs pass.
-* After a scan unload, CORE_RESET follows the scanned run flag until the resets act.
+* After a scan load, CORE_RESET follows the scanned run flag: a flag loaded high lets CORE_RESET fall after test mode
+  while the core domain still holds scanned state, until the resets act.
 * A read of BIST_RESULT within 16 core cycles of a BIST_SELECT write can only be reached in simulation by slowing
   ``clk_core``, since the APB crossing itself takes longer.
 * The SRAM macros have typical views only, so timing at the macros is an estimate, and the macro power in the drop

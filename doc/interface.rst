@@ -706,18 +706,18 @@ the synchronized run flag is low, and it reaches the access logic and the regist
 synchronizer, so it rises two to three APB cycles after ``rst_core_n`` is asserted. An APB_STATUS read that starts after
 ``rst_core_n`` was asserted therefore reads CORE_RESET high until the core has left reset. An access that starts before
 CORE_RESET is seen takes the path of the crossing table above. The crossing's synchronizers on ``clk_apb`` act only in
-test mode, which clears the acknowledge's and sets the run flag's and CORE_RESET's, and every other ``clk_apb`` register
-is reset by ``rst_apb_n`` alone.
+test mode, which clears the acknowledge's and the run flag's and sets CORE_RESET's. Every other ``clk_apb`` register is
+reset by ``rst_apb_n``, and also for two ``clk_apb`` edges after ``test_mode`` falls.
 
 The core sees CORE_RESET through a two-flop synchronizer on ``clk_core``, which test mode also sets. While it sees
 CORE_RESET high, the core takes no request and ends an access it has not acknowledged without an acknowledge. After its
 own reset it takes a request only once it has seen CORE_RESET rise and fall again. While CORE_RESET is high the APB side
 raises no request and ends a raised one with ``apb_pslverr`` high, so a request raised before the APB side saw the reset
-is never performed. After test mode, CORE_RESET reads high until the core's state has passed both synchronizers. Once
-it reads low, the core takes requests again, also when mbist is entered again after scan without a reset. The APB
-side's own state and request registers are in the chains and are not cleared by test mode, so after a scan load with
-the chains shifting they hold scanned values, and an access can then wait for ever; ``rst_apb_n`` must be asserted
-after such a load before the first APB access.
+is never performed. After test mode, CORE_RESET reads high until the core's run flag has been seen high through the run
+flag's synchronizer and then CORE_RESET's, and it does not fall before that. Once it reads low, the core takes requests
+again, also when mbist is entered again after scan without a reset, and it rises again only with a core reset or test
+mode. The APB side's state and request registers are in the chains, and the reset after test mode clears what scan
+loaded into them, so an access may start in the first APB cycle after that reset ends.
 
 Resets
 ------
@@ -797,9 +797,10 @@ Chains. Partition k has eight chains from ``scan_in[8k+j]`` to ``scan_out[8k+j]`
 four chains from ``scan_in[32+k]`` to ``scan_out[32+k]``. Every top chain starts in group 0 and crosses forward through
 groups 1, 2 and 3, with a lockup latch at each crossing, and takes a quarter of every group's flops.
 
-After scan. Shift and capture leave every scanned register as the chains loaded it, including the partitions' ready,
-slot and bank state, the top's run flag and the APB registers. The ports are therefore undefined after scan until the
-resets act. Before functional use ``rst_core_n`` and ``rst_apb_n`` must both be asserted, at the latest when
+After scan. Shift and capture leave every scanned register of the core domain as the chains loaded it, including the
+partitions' ready, slot and bank state and the top's run flag, which once loaded high stays high until a core reset.
+The APB side is reset for two ``clk_apb`` edges when ``test_mode`` falls. The ports are therefore undefined after scan
+until the resets act. Before functional use ``rst_core_n`` and ``rst_apb_n`` must both be asserted, at the latest when
 ``test_mode`` falls, and released as after power-up. The handshake outputs are then low from the moment ``rst_core_n``
 is asserted, as for any core reset.
 

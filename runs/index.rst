@@ -722,3 +722,15 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 (sign-off)
      -
      - :doc:`closure_mbist_scan_hang`
+   * - the APB side after scan (C-49, C-50): RTL, bench sweep, placement change, and the top laid out again, stopped
+       in the eco
+     - 5607e65 (RTL), add4253 and c5d6ee7 (bench), 19fe44d (placement; scan, tree, route, eco)
+     - top
+     - eco, stopped in the reroute of its first fast-corner hold check; partition sign-off: SIGNOFF PASS
+     - +6.8 (eco, after the edits on the rerouted wires)
+     - 0 (eco)
+     - -7.7 (FF, eco, before its hold check)
+     - 0 (route stage)
+     - 0 (route stage and the eco's first reroutes)
+     -
+     - :doc:`closure_scan_exit`

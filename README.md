@@ -15,35 +15,35 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The partition gets **SIGNOFF PASS**. The top, laid out again at the RTL of C-47,
-fails two checks of the sign-off command, `gatesim` and `electrical` (both in `signoff/pending`, so its whole run
-ends SIGNOFF OPEN with 28 passed), and the own flat
-timing check still fails on setup. Figures name their run, and the run table (`runs/index.rst`) gives each run's
-commit. This section describes the RTL and bench of `20d396d`, the flow of `e57b5ef` and the runs of
-`runs/closure_mbist_scan_hang.rst`.
+The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL. The top's RTL changed for
+C-49 and C-50 (`5607e65`), and its layout at that RTL was stopped in the eco, so the top has no finished database
+and no sign-off at the current RTL. The last finished top (`runs/closure_mbist_scan_hang.rst`, RTL of C-47, flow of
+`e57b5ef`) failed `gatesim` and `electrical`, and the own flat timing check still fails on setup. Figures name their
+run, and the run table (`runs/index.rst`) gives each run's commit. This section describes the RTL of `5607e65`, the
+bench of `c5d6ee7`, the flow of `19fe44d` and the runs of `runs/closure_scan_exit.rst`.
 
-- A scan entered in mbist within about 8 to 21 ns of a core reset, and left back to mbist without a reset, left every
-  core register and table access waiting for ever (C-47). Test mode now sets both CORE_RESET synchronizers, and the
-  core's side of the crossing waits in WAIT_CLEAR from any state while it sees CORE_RESET high. The `shift` bench run
-  gains a sweep of 14 such trials; on the RTL before the change 7 hang, after it none, and all twelve bench runs pass,
-  the `reset_core` write sweep of C-43 among them.
-- On the final netlist, where the chains really shift, the same sweep still hangs from every start (C-49): the APB
-  side's one-hot state register and its request register keep scanned values that only an APB reset clears. The
-  sign-off's `gatesim` fails on that run alone (23 of 24 items). The RTL mend for the APB side is not made yet.
-- The top, at that RTL, from synthesis to its finish with the flow of `e57b5ef`: setup +9.5 ps at SS in func and
-  mbist, hold +3.1 ps at FF, DRC, LVS and routing clean, static IR passed, and every timing, clock, crossing and
-  equivalence check passed. The sign-off's `electrical` check fails on one spine result input of `u_bist_control`,
-  396.5 ps of slew at SS against 320 ps, which the eco's last reroute left (three such inputs after one round of its
-  hold check, one after two).
-- The flat figures that the top had before C-43 are met or bettered: flat setup at SS -17.5 ps in func (300
-  endpoints) and -17.7 ps in mbist (310), flat hold at FF +5.0 ps in shift and capture (C-48), and the flat port skew
-  -37.8 to +45.2 ps at SS and -37.2 to +42.6 ps at FF against 47.2 ps (`targets` passes). Flat setup still fails.
-- The partition's RTL and databases are unchanged: **SIGNOFF PASS** (28 checks passed) at this RTL, setup +14.7 ps at
-  SS, hold +7.9 ps at FF (`runs/closure_clean_signoff.rst`); its eco, rerun with the flow changes of this record,
-  wrote a byte-identical database. The top's `levels` check, which failed in its whole sign-off because that ran
-  before the partition's at this RTL, passed when run again after it.
-- `make handoff`, the release run and release 1.0 were not run on these databases. The hand-off of
-  `runs/closure_top_reset_race.rst` describes the top at the RTL of C-43, which has the hang of C-47.
+- After a real scan load the APB side's one-hot state and request registers kept scanned values, and every access of
+  the C-47 sweep hung on the final netlist (C-49). Test mode now also clears the APB reset synchronizer's stages, so
+  the APB side is reset for two `clk_apb` edges after test mode. On the scan stage's netlist of the new top (a
+  Verilator build made for the record, not a project check) none of the 14 trials hung.
+- A core register write in the first APB cycle after a scan that ended before the run flag rose could be performed and
+  still end with `apb_pslverr` (C-50). The run flag's copy is now cleared in test mode, and the run flag stays set
+  until a core reset. The `shift` run gains a sweep of 48 such trials, written from the interface by an engineer who
+  did not write the RTL: 6 fail on the RTL before the change, none after it, and all twelve bench runs pass. The
+  top's function checks (lock, design, bench, coverage, mutants) pass on this RTL.
+- A core reset during a table BIST enables both table macros at the second core edge, where the interface allows only
+  the first (C-51, found on that netlist and shown on the RTL with a copy of the bench). It is not fixed; the sign-off's
+  `gatesim` of the `shift` run on a netlist of this RTL is expected to fail on it.
+- The top's placement at this RTL failed legalization twice: the second global placement diverged. It is now the
+  initial placement alone (`19fe44d`). Scan, tree and route then ran (route 4,007 s, 0 violations), and the eco ran its
+  pass and first reroutes (SS setup +6.8 ps) before it was stopped in its first fast-corner hold check, which left ten
+  partition inputs under its margin at FF (down to -17.0 ps). Whether this placement closes is open.
+- The slew pin of the last top (`u_bist_control.part_result[36]`, 396.5 ps against 320 ps) is to be taken by a third
+  round of the eco's hold check (`ECO_FAST_HOLD_ROUNDS = 3`), which has not run yet.
+- The partition's RTL and databases are unchanged: **SIGNOFF PASS** (28 checks passed) at the current RTL, setup
+  +14.7 ps at SS, hold +7.9 ps at FF (`runs/closure_clean_signoff.rst`, run again in `runs/closure_scan_exit.rst`).
+- `make handoff`, the release run and release 1.0 were not run at this RTL. The hand-off of
+  `runs/closure_top_reset_race.rst` describes the top at the RTL of C-43, which has the hangs of C-47 and C-49.
 - No eco script or metal patch outside the flow exists for this RTL; the top's eco is the flow's stage
   (`flow/top/eco.tcl`).
 
@@ -56,8 +56,9 @@ Closed:
   the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
   findings C-1 to C-48, C-37 to C-45 shown in the finished top of `runs/closure_top_reset_race.rst` (C-42 for that
   placement only: the router's rule for such pins is unread, so the moved cell is named in a setting), and C-46 to
-  C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49 is open. The interface
-  chapter with every rule that verification needs, each read against the RTL.
+  C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49 and C-50 are fixed in the RTL and its bench, and their
+  gate-level and layout parts are open; C-51 is open. The interface chapter with every rule that verification needs,
+  each read against the RTL.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
@@ -67,6 +68,8 @@ Closed:
   of C-47, so the top of the current RTL replaces it.
 - Scan in mbist soon after a core reset (C-47): RTL, interface, and the `shift` sweep, which fails on the RTL before
   the change (`runs/closure_mbist_scan_hang.rst`). Its gate-level part is open (C-49).
+- A core register write after a scan that ends before the run flag rises (C-50): RTL, interface, and the `shift`
+  sweep, which fails on the RTL before the change (`runs/closure_scan_exit.rst`).
 - Flat hold of the APB outputs in shift and capture (C-48) and the flat port skew (C-46): met on the top of
   `runs/closure_mbist_scan_hang.rst`.
 - The table across a core reset and after scan (C-36): RTL, interface, bench check, and `gatesim` on the final top.
@@ -88,12 +91,18 @@ Closed:
   `d68856e` and `3b7d081`.
 
 Open:
-- The APB side after a scan load on the final netlist (C-49): the sign-off's `gatesim` fails on the `shift` run of the
-  top's final netlist, 14 of 14 trials of the C-47 sweep hung from every start. The APB side's control registers must
-  leave test mode idle with the request low; this needs an RTL change, the top laid out again and its sign-off.
-- Slew at one input of the top (`electrical`): `u_bist_control.part_result[36]`, 396.5 ps at SS against 320 ps, left
-  by the eco's last reroute; each reroute of these 200 um spine result wires has left others slow (three after the
-  first round of the hold check, one after the second).
+- The top at the current RTL: its eco (stopped in its first fast-corner hold check, `runs/closure_scan_exit.rst`),
+  finish, whole sign-off and own checks. Its eco restarts from the route stage's database.
+- The APB side after a scan load on the final netlist (C-49): fixed in the RTL of `5607e65`, which a netlist of the
+  scan stage showed; the sign-off's `gatesim` has not run on a final netlist of it.
+- A core reset during a table BIST (C-51): both table macros are enabled at the second core edge. The mend (the
+  engine's enables gated with the run flag) and a bench run that resets the core during a table BIST are still to be
+  committed, then the top laid out again. Until then `gatesim` is expected to fail on the `shift` run.
+- Slew at one input of the last top (`electrical`): `u_bist_control.part_result[36]`, 396.5 ps at SS against 320 ps,
+  left by the eco's last reroute; each reroute of these 200 um spine result wires has left others slow (three after
+  the first round of the hold check, one after the second). A third round is set and has not run.
+- Hold at the partitions' inputs on the new placement: the eco's first hold check left ten under its margin at FF,
+  four at -10.7 to -17.0 ps, where setup at SS could not pay for buffers.
 - Flat timing (own check) on the top of `runs/closure_mbist_scan_hang.rst`: setup at SS -17.5 ps in func on 300
   endpoints and -17.7 ps in mbist on 310; hold passes. The worst paths run from the east `mc<k>_feed_ready` inputs
   into the partitions' `mc_feed_data` registers. Read on the databases of `runs/closure_top_reset_race.rst`, the
@@ -111,7 +120,8 @@ Partition figures are from the whole sign-off of the partition with the input ho
 (`runs/closure_part_unchain.rst`, `b13ab74`; the clean rebuild of `runs/closure_clean_rebuild.rst` gave the same
 databases and the same figures within 0.1 ps, SIGNOFF PASS); top and flat figures from the whole sign-off of the top
 at the RTL of C-47, SIGNOFF FAIL on `gatesim` and `electrical`, and the own checks on its databases and the
-partition's (`runs/closure_mbist_scan_hang.rst`, flow of `e57b5ef`, sign-off of this commit's RTL). Rows that name an
+partition's (`runs/closure_mbist_scan_hang.rst`, flow of `e57b5ef`, RTL of `63ae5a3`, before the RTL of C-49 and
+C-50). No top of the current RTL has been finished, so no top figure below is of the current RTL. Rows that name an
 older record keep its figures.
 
 | target | required | measured | run |
@@ -133,10 +143,10 @@ older record keep its figures.
 | scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 to 626 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` (scan-shift-final) |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,408 at synthesis, 6,165 logic cells in the sign-off's count | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of C-47 | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
+| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of `5607e65` with the bench of `c5d6ee7` (`make function-top`) | `runs/closure_part_input_hold.rst`, `runs/closure_scan_exit.rst` |
 | BIST at speed on the final netlists | pass | partition: pass; top: the own `bist-gatesim` passes (mbist and mbist_faults at 0.943 ns); the sign-off's `gatesim` fails on the `shift` run of the final netlist (C-49) | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: DRC, LVS and routing pass | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at this RTL); the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); partition again SIGNOFF PASS at the RTL of `5607e65`; top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at that RTL), none at the current RTL; the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst`, `runs/closure_scan_exit.rst` |
 
 ## Tools
 
@@ -195,9 +205,10 @@ cache folder.
   one flop's `SE` pin (DRT-1231) although the pin access check found its access point (C-42). The rule by which the
   router's clips take pins is unread, so another placement can stop on another pin, whose cell must then be named.
 
-- Scan defines every register of the APB crossing. A scan load that leaves the core side in the state that performs an
-  access makes that register write at the first core edge after test mode, before the side waits for CORE_RESET to
-  clear. RTL simulation has no chains, so no bench run loads such a state.
+- Scan defines every register of the core side of the APB crossing (the APB side is reset after test mode). A scan
+  load that leaves the core side in the state that performs an access makes that register write at the first core
+  edge after test mode, before the side waits for CORE_RESET to clear. RTL simulation has no chains, so no bench run
+  loads such a state.
 - Mutants that survive the bench, none reachable by a test that keeps to the specification: at the top a staging read
   term that only adds dropped reads, the reset of the core side's request synchronizer and of the APB side's run flag
   synchronizer (both seen only around an APB reset or test mode, where the interface sets no latency), and the
@@ -208,8 +219,16 @@ cache folder.
   section of the interface states and the bench now asserts. RTL simulation cannot show that the muxes make no glitch.
 - The core side's request synchronizer is still cleared by the APB reset (the mirror of C-4 on the other side); the
   sign-off does not judge reset-domain crossings, and the bench's reset runs pass.
-- After a scan unload, CORE_RESET follows the scanned run flag until the resets act; the interface says only that the
-  ports are undefined after scan until the resets.
+- After a scan load that sets the run flag, CORE_RESET falls after test mode although the core domain holds scanned
+  state; the interface says only that the ports are undefined after scan until the resets.
+- On the RTL every write of the C-50 sweep is refused with `apb_pslverr`, since the run flag has not risen by then,
+  so its check of a performed write is reached only on netlists, where scan can load the run flag high (4 of 48 on
+  the scan stage's netlist of `runs/closure_scan_exit.rst`).
+- The top's global placement depends on the thread count: at 12 threads its density iterations diverged where runs at
+  7 converged. The second pass is now the initial placement alone; the first still runs them, stopped at 15%.
+- A core reset during a table BIST enables both table macros at the second core edge (C-51, open): the engine's
+  enable is a register, and its reset, the run flag, falls only at the first edge. No bench run resets the core during
+  a table BIST; on the netlist, scan loads the engine running and the `shift` run's sweeps meet it.
 - A read of BIST_RESULT within 16 core cycles of a BIST_SELECT write can only be reached in simulation by slowing
   `clk_core`, since the APB crossing itself takes longer; the bench does so for part of its BIST run.
 - The partition is 12% below the planned 26,000 cells at the chosen lane window (22,898 at synthesis), because the
