@@ -657,7 +657,9 @@ word 1 or 3 are acknowledged two core cycles after their macro edge, so a table 
 effect.
 
 No table macro is enabled at a core edge while ``rst_core_n`` is low, except at the first edge after it fell, which
-still makes an access issued before it. After shift or capture the table's pin registers hold the chains' values until
+still makes an access issued before it. In mbist the BIST engine's enables reach the macros only while the core's run
+flag is high, which the core reset clears at that first edge, so a core reset also stops a running table BIST there.
+After shift or capture the table's pin registers hold the chains' values until
 the core reset clears them; a register that test mode clears keeps them off the macros, so a core reset that follows
 scan with the clocks stopped keeps the table's contents. The table's BIST engine is not gated that way, so that a
 program and start state loaded by scan run from the first edge: after scan with ``test_mbist`` high, lower

@@ -168,8 +168,10 @@ module opb_pattern_table (
   end
 
   // the engine owns the macros in mbist, and neither owns them while scan shifts
-  assign macro_ce_lo = !scan_en && (test_mbist ? bist_ce : pin_enable_q && pin_ce_lo_q);
-  assign macro_ce_hi = !scan_en && (test_mbist ? bist_ce : pin_enable_q && pin_ce_hi_q);
+  // The run flag resets the engine one edge after a core reset starts, when the engine has issued once more, so its
+  // enables pass only while the flag is high. Test mode leaves the flag alone, so an engine loaded by scan runs on.
+  assign macro_ce_lo = !scan_en && (test_mbist ? bist_ce && rst_n : pin_enable_q && pin_ce_lo_q);
+  assign macro_ce_hi = !scan_en && (test_mbist ? bist_ce && rst_n : pin_enable_q && pin_ce_hi_q);
   assign macro_we = test_mbist ? bist_we : pin_we_q;
   assign macro_addr = test_mbist ? bist_addr : pin_addr_q;
   assign macro_wdata = test_mbist ? bist_wdata : pin_wdata_q;
