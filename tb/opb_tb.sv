@@ -2199,6 +2199,37 @@ module opb_tb;
     return march;
   endfunction
 
+  // core resets during a table bist
+  task automatic core_reset_table_bist_sweep();
+    real offsets [5] = '{0.02, 0.2, 0.45, 0.7, 0.92};
+    logic [31:0] status;
+    int trials;
+    trials = 0;
+    enter_mbist();
+
+    foreach (offsets[i]) begin
+      apb_write(BIST_CTRL_ADDRESS, 32'h21);
+      apb_read(BIST_STATUS_ADDRESS, status);
+      if (status[4:0] != 5'h10)
+        fail($sformatf("BIST_STATUS %08h after a START of the table engine alone", status));
+      wait_cycles(300);
+
+      @(posedge clk_core);
+      #(offsets[i]);
+      rst_core_n = 1'b0;
+      wait_cycles(6);
+      #(core_period * 0.4);
+      core_reset_release();
+      wait_core_running();
+
+      apb_expect(BIST_STATUS_ADDRESS, 32'h0, 32'h11f1f);
+      trials++;
+    end
+    $display("core reset during a table BIST, %0.2f to %0.2f ns after a core edge: %0d trials", offsets[0],
+             offsets[4], trials);
+    leave_mbist();
+  endtask
+
   task automatic run_mbist();
     logic [127:0] kept;
     start_run();
@@ -2240,6 +2271,7 @@ module opb_tb;
     shift_scan(200);
     leave_test_mode(1'b1, 5.0);
     start_run();
+    core_reset_table_bist_sweep();
 
     for (int i = 0; i < 4; i++)
       load_pattern(i, random_pattern());
