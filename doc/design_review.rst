@@ -937,10 +937,10 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        run flag, which the reset synchronizer clears only at the first edge, so the engine issues once more. The
        interface allows only the first edge. No bench run resets the core during a table BIST; on the netlist, scan
        loads the engine running, and every core reset of the ``shift`` run's sweeps after a scan then meets it.
-     - Not fixed. The engine's enables can be gated with the run flag, which falls at the first edge. Gating them with
-       the pin registers' enable instead, which test mode clears, would drop the first operation of an engine that
-       runs on from a scan-loaded state after test mode.
-     - RTL, a copy of the bench with a run that starts a table BIST, waits 300 cycles and asserts ``rst_core_n`` 0.02
-       to 0.92 ns after a core edge: both macros enabled at the second edge at every offset, and the bench's
-       assertion fails; with the run flag's gate the second edge is clear and all twelve runs pass. The copy and the
-       gate are not committed. Netlist: see runs/closure_scan_exit.rst.
+     - In mbist the engine's enables reach the macros only while the run flag is high, which falls at the first
+       edge. Gating them with the pin registers' enable instead, which test mode clears, would drop the first operation
+       of an engine that runs on from a scan-loaded state after test mode.
+     - ``mbist`` (``core_reset_table_bist_sweep``: the table engine started alone, 300 cycles, then ``rst_core_n``
+       asserted 0.02 to 0.92 ns after a core edge); on the RTL before the change all five trials fail with two macro
+       accesses at the second edge, and none after it, with all twelve runs passing (runs/closure_scan_exit.rst). Not
+       yet run on a netlist.

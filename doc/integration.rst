@@ -748,8 +748,6 @@ Known limitations
   hold margin*, eco of ``92664f4``): DRC, LVS, slack (setup +3.3 ps at SS, hold +1.6 ps at FF), electrical, crossings,
   levels and IR (1.12% VDD, 1.13% VSS) pass; the BIST gate simulation and one port register's skew (the partition 1
   reset synchronizer, 48.7 ps from the mean at SS against 47.2 ps) are open.
-* A core reset during a table BIST enables both table macros at the second core edge after ``rst_core_n`` falls, where
-  the interface allows only the first (C-51, open). The table is being overwritten by the BIST at that time.
 * After scan, the table's functional pin registers hold the chains' values until the core reset clears them; a
   register that test mode clears keeps them off the macros (C-36, fixed in the RTL after the gate-level BIST run of
   the first finished top wrote address 127 from them). The table's BIST engine is not gated that way (see Memory BIST

@@ -80,8 +80,27 @@ the first core edge. Scan loads the table's BIST engine running, and each trial'
 engine. A copy of the bench with a run that resets the core during a table BIST showed the same on the RTL (C-51,
 open): the engine's enable is a register, and its reset, the run flag, falls only at the first edge, so both macros
 are enabled at the second. Gating the engine's enables with the run flag cleared it there, with all twelve runs
-passing; neither the gate nor that run is committed, and the sign-off's ``gatesim`` of this RTL is expected to fail on
-the ``shift`` run for it.
+passing. The gate was then committed with a bench run of its own (below); the stopped layout is of the RTL before it.
+
+C-51 in the RTL
+---------------
+
+``27da4b9`` gates the table engine's enables with the run flag, which the core reset clears at its first edge; test
+mode leaves the flag alone, so an engine loaded by scan still runs from the first edge after it. Gating them with the
+pin registers' enable, which test mode clears, was tried in the copy of the bench and dropped: an engine paused by
+test mode with the clocks stopped lost its first operation after it and reported a false failure at table address
+107.
+
+``core_reset_table_bist_sweep`` in the ``mbist`` run (``3c83dca``, written from the interface by an engineer who did
+not write the RTL, ports only) starts the table engine alone, waits 300 cycles and asserts ``rst_core_n`` 0.02, 0.2,
+0.45, 0.7 and 0.92 ns after a core edge; the bench's assertion on table macro accesses in a core reset judges each
+trial. On the RTL of ``653b79b`` the ``mbist`` run fails in all five::
+
+   BENCH FAIL: cycle 13366 time 12649000: 2 table macro accesses while rst_core_n was low, the first in
+   opb_tb.dut.u_pattern_table.u_table_hi.u_macro
+   BENCH FAIL: 5 errors in run mbist
+
+On the RTL of ``27da4b9`` all twelve runs pass.
 
 Placement
 ---------
@@ -146,6 +165,8 @@ known to close; it has to be judged at the end of its eco before it is kept. The
 (``ECO_FAST_HOLD_ROUNDS = 3``), which is to take the slew that the second round's reroute leaves, did not run.
 
 Not run at this RTL: the top's finish, its sign-off, the own checks on its final netlist, ``make handoff`` and the
-release run. The partition's whole sign-off at this RTL (``make signoff-part SIGNOFF_JOBS=3``) gave SIGNOFF PASS, 28
-checks passed, setup +14.7 ps at SS and hold +7.9 ps at FF, as before. The top's function checks (``make
-function-top``) passed: lock, design, bench (17 items), coverage and mutants, with the four survivors of the README.
+release run. The partition's whole sign-off at the RTL of ``5607e65`` (``make signoff-part SIGNOFF_JOBS=3``) gave
+SIGNOFF PASS, 28 checks passed, setup +14.7 ps at SS and hold +7.9 ps at FF, as before, and again at the RTL of
+``27da4b9`` with the bench of ``3c83dca`` (``SIGNOFF_JOBS=6``, SIGNOFF PASS, 28 passed). The top's function checks
+(``make function-top``) passed at the RTL of ``5607e65`` and again at ``27da4b9`` with the bench of ``3c83dca``:
+lock, design, bench (17 items), coverage and mutants, with the four survivors of the README.

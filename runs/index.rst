@@ -722,9 +722,10 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 (sign-off)
      -
      - :doc:`closure_mbist_scan_hang`
-   * - the APB side after scan (C-49, C-50): RTL, bench sweep, placement change, and the top laid out again, stopped
-       in the eco
-     - 5607e65 (RTL), add4253 and c5d6ee7 (bench), 19fe44d (placement; scan, tree, route, eco)
+   * - the APB side after scan (C-49, C-50) and the table BIST in a core reset (C-51): RTL, bench, placement change,
+       and the top laid out again, stopped in the eco
+     - 5607e65 (RTL), add4253 and c5d6ee7 (bench), 19fe44d (placement; scan, tree, route, eco), 27da4b9 and 3c83dca
+       (C-51)
      - top
      - eco, stopped in the reroute of its first fast-corner hold check; partition sign-off: SIGNOFF PASS
      - +6.8 (eco, after the edits on the rerouted wires)

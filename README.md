@@ -15,12 +15,13 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL. The top's RTL changed for
-C-49 and C-50 (`5607e65`), and its layout at that RTL was stopped in the eco, so the top has no finished database
-and no sign-off at the current RTL. The last finished top (`runs/closure_mbist_scan_hang.rst`, RTL of C-47, flow of
-`e57b5ef`) failed `gatesim` and `electrical`, and the own flat timing check still fails on setup. Figures name their
-run, and the run table (`runs/index.rst`) gives each run's commit. This section describes the RTL of `5607e65`, the
-bench of `c5d6ee7`, the flow of `19fe44d` and the runs of `runs/closure_scan_exit.rst`.
+The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL. The top's RTL changed for C-49
+and C-50 (`5607e65`) and C-51 (`27da4b9`), and its layout at the first of them was stopped in the eco, so the top has no
+finished database and no sign-off at the current RTL. The last finished top (`runs/closure_mbist_scan_hang.rst`, RTL of
+C-47, flow of `e57b5ef`) failed `gatesim` and `electrical`, and the own flat timing check still fails on setup. Figures
+name their run, and the run table (`runs/index.rst`) gives each run's commit. This section describes the RTL of
+`27da4b9`, the bench of `3c83dca`, the flow of `19fe44d` and the runs of `runs/closure_scan_exit.rst`; the stopped
+layout was of the RTL of `5607e65`.
 
 - After a real scan load the APB side's one-hot state and request registers kept scanned values, and every access of
   the C-47 sweep hung on the final netlist (C-49). Test mode now also clears the APB reset synchronizer's stages, so
@@ -30,10 +31,12 @@ bench of `c5d6ee7`, the flow of `19fe44d` and the runs of `runs/closure_scan_exi
   still end with `apb_pslverr` (C-50). The run flag's copy is now cleared in test mode, and the run flag stays set
   until a core reset. The `shift` run gains a sweep of 48 such trials, written from the interface by an engineer who
   did not write the RTL: 6 fail on the RTL before the change, none after it, and all twelve bench runs pass. The
-  top's function checks (lock, design, bench, coverage, mutants) pass on this RTL.
-- A core reset during a table BIST enables both table macros at the second core edge, where the interface allows only
-  the first (C-51, found on that netlist and shown on the RTL with a copy of the bench). It is not fixed; the sign-off's
-  `gatesim` of the `shift` run on a netlist of this RTL is expected to fail on it.
+  top's function checks (lock, design, bench, coverage, mutants) pass on the RTL of `27da4b9`, with the four
+  survivors listed under Known weaknesses.
+- A core reset during a table BIST enabled both table macros at the second core edge, where the interface allows only
+  the first (C-51, found on that netlist). The engine's enables now pass only while the run flag is high (`27da4b9`),
+  and the `mbist` run gains five such resets, which fail on the RTL before the change and pass after it. No netlist
+  of this RTL has been built.
 - The top's placement at this RTL failed legalization twice: the second global placement diverged. It is now the
   initial placement alone (`19fe44d`). Scan, tree and route then ran (route 4,007 s, 0 violations), and the eco ran its
   pass and first reroutes (SS setup +6.8 ps) before it was stopped in its first fast-corner hold check, which left ten
@@ -56,9 +59,9 @@ Closed:
   the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
   findings C-1 to C-48, C-37 to C-45 shown in the finished top of `runs/closure_top_reset_race.rst` (C-42 for that
   placement only: the router's rule for such pins is unread, so the moved cell is named in a setting), and C-46 to
-  C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49 and C-50 are fixed in the RTL and its bench, and their
-  gate-level and layout parts are open; C-51 is open. The interface chapter with every rule that verification needs,
-  each read against the RTL.
+  C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49, C-50 and C-51 are fixed in the RTL and its bench, and
+  their gate-level and layout parts are open. The interface chapter with every rule that verification needs, each read
+  against the RTL.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
@@ -95,9 +98,8 @@ Open:
   finish, whole sign-off and own checks. Its eco restarts from the route stage's database.
 - The APB side after a scan load on the final netlist (C-49): fixed in the RTL of `5607e65`, which a netlist of the
   scan stage showed; the sign-off's `gatesim` has not run on a final netlist of it.
-- A core reset during a table BIST (C-51): both table macros are enabled at the second core edge. The mend (the
-  engine's enables gated with the run flag) and a bench run that resets the core during a table BIST are still to be
-  committed, then the top laid out again. Until then `gatesim` is expected to fail on the `shift` run.
+- A core reset during a table BIST (C-51): fixed in the RTL of `27da4b9` with its `mbist` bench trials; the top is
+  to be laid out at this RTL and its `gatesim` run on the final netlist.
 - Slew at one input of the last top (`electrical`): `u_bist_control.part_result[36]`, 396.5 ps at SS against 320 ps,
   left by the eco's last reroute; each reroute of these 200 um spine result wires has left others slow (three after
   the first round of the hold check, one after the second). A third round is set and has not run.
@@ -143,7 +145,7 @@ older record keep its figures.
 | scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 to 626 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` (scan-shift-final) |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,408 at synthesis, 6,165 logic cells in the sign-off's count | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of `5607e65` with the bench of `c5d6ee7` (`make function-top`) | `runs/closure_part_input_hold.rst`, `runs/closure_scan_exit.rst` |
+| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of `27da4b9` with the bench of `3c83dca` (`make function-top`) | `runs/closure_part_input_hold.rst`, `runs/closure_scan_exit.rst` |
 | BIST at speed on the final netlists | pass | partition: pass; top: the own `bist-gatesim` passes (mbist and mbist_faults at 0.943 ns); the sign-off's `gatesim` fails on the `shift` run of the final netlist (C-49) | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: DRC, LVS and routing pass | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); partition again SIGNOFF PASS at the RTL of `5607e65`; top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at that RTL), none at the current RTL; the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst`, `runs/closure_scan_exit.rst` |
@@ -226,9 +228,6 @@ cache folder.
   the scan stage's netlist of `runs/closure_scan_exit.rst`).
 - The top's global placement depends on the thread count: at 12 threads its density iterations diverged where runs at
   7 converged. The second pass is now the initial placement alone; the first still runs them, stopped at 15%.
-- A core reset during a table BIST enables both table macros at the second core edge (C-51, open): the engine's
-  enable is a register, and its reset, the run flag, falls only at the first edge. No bench run resets the core during
-  a table BIST; on the netlist, scan loads the engine running and the `shift` run's sweeps meet it.
 - A read of BIST_RESULT within 16 core cycles of a BIST_SELECT write can only be reached in simulation by slowing
   `clk_core`, since the APB crossing itself takes longer; the bench does so for part of its BIST run.
 - The partition is 12% below the planned 26,000 cells at the chosen lane window (22,898 at synthesis), because the
