@@ -507,7 +507,7 @@ The results can also be unloaded by scan without a reset, since they are cleared
 2. Shift the chains out with ``scan_en`` high. Capture is not used, because it is timed with ``test_mbist`` low.
 3. Either stop ``clk_scan`` in the divider's first state and ``clk_core`` and ``clk_apb`` low and lower ``test_mode``,
    which returns to mbist without a reset (a program and start state loaded by scan can then be run, and core
-   registers can be accessed once APB_STATUS reads CORE_RESET low, after an APB reset where the chains were loaded),
+   registers can be accessed once APB_STATUS reads CORE_RESET low),
    or leave test mode with both resets as after scan. In that reset, lower ``test_mbist`` before the clocks run: the table's BIST
    engine is not held off the macros after scan, so that a state loaded by scan runs from its first edge, and until
    the reset clears it its scanned state could write the table.
