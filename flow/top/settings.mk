@@ -1,7 +1,8 @@
 # design
 export DESIGN = opb_top
-# The top runs after the partition's flow, beside its sign-off; results repeat only at a fixed count.
-export THREADS = 8
+# The top runs after the partition's flow, beside the partition's sign-off at three jobs; results repeat only at a fixed
+# count, and the placement of runs/closure_scan_exit.rst was judged at twelve.
+export THREADS = 12
 export SDC = sdc/opb_top/func.sdc
 # the forwarded scan phase passes a gate that test_mode closes in the functional constraints
 export SDC_STOPPED_CLOCKS = clk_shift0_out
