@@ -33,13 +33,47 @@ proc pin_distance { pins k } {
   return $worst
 }
 
+# Delay buffers level the pins to the latest, and a later partition clock pin takes hold from the partition's inputs
+# at FF. On the routed top of runs/closure_top_relayout.rst partitions 1 and 2 came 16 to 17 ps later at FF and 19 ps
+# at SS than partitions 0 and 3, in the wires from their forks to their taps, and their inputs missed hold at FF by
+# up to 11.7 ps with 43 ps of setup at SS, where two delay buffers cost 57 ps; levelling partitions 0 and 3 up to them
+# would have taken theirs (+5.6 ps) down as far. So a pin more than ECO_LEVEL_MIN_PS later than the earliest in the
+# sum of the corners first gets the faster master of its mux (ECO_PART_MUX_FAST_CELL): on that database the low-Vt mux
+# brought partitions 1 and 2 7.3 ps earlier at FF and 16 ps at SS, their inputs to -4.6 ps of hold with 26 ps of setup.
+proc speed_late_partition_pins { pins } {
+  set block [ord::get_db_block]
+  set fast [[ord::get_db] findMaster $::env(ECO_PART_MUX_FAST_CELL)]
+  if { $fast eq "NULL" } {
+    error "no master $::env(ECO_PART_MUX_FAST_CELL)"
+  }
+  set sums [lmap pin $pins { corner_sum clock_arrival $pin }]
+  set earliest [tcl::mathfunc::min {*}$sums]
+  set edits 0
+  for { set k 0 } { $k < 4 } { incr k } {
+    set mux [$block findInst [string map [list @ $k] $::env(CTS_PART_MUX)]]
+    if { [lindex $sums $k] - $earliest <= $::env(ECO_LEVEL_MIN_PS) || [$mux getMaster] eq $fast } {
+      continue
+    }
+    set before [[$mux getMaster] getName]
+    if { ![$mux swapMaster $fast] } {
+      error "the mux of partition $k does not take $::env(ECO_PART_MUX_FAST_CELL)"
+    }
+    set after [corner_sum clock_arrival [lindex $pins $k]]
+    puts [format "eco: partition %d clock pin %.1f ps after the earliest in the sum of the corners, %.1f ps with its mux\
+      %s for %s" $k [expr { [lindex $sums $k] - $earliest }] [expr { $after - $earliest }] $::env(ECO_PART_MUX_FAST_CELL) \
+      $before]
+    incr edits
+  }
+  return $edits
+}
+
 proc level_partition_pins {} {
   set block [ord::get_db_block]
   set name $::env(CTS_PART_CLOCK_PIN)
   set pins [lmap k {0 1 2 3} { get_pins u_part$k/$name }]
+  set edits [speed_late_partition_pins $pins]
   set sums [lmap pin $pins { corner_sum clock_arrival $pin }]
   set latest [tcl::mathfunc::max {*}$sums]
-  set edits 0
   for { set k 0 } { $k < 4 } { incr k } {
     if { $latest - [lindex $sums $k] <= $::env(ECO_LEVEL_MIN_PS) } {
       continue

@@ -204,6 +204,8 @@ export ECO_FREE_RADIUS_UM = 5
 # 1: the groups of registers are levelled with their partitions again on the routed wires (flow/top/eco.tcl)
 export ECO_LEVEL_GROUPS = 1
 export ECO_LEVEL_MIN_PS = 20
+# the faster master that a late partition's clock mux takes before the others are delayed to it (flow/top/eco.tcl)
+export ECO_PART_MUX_FAST_CELL = AO22x2_ASAP7_75t_L
 # 1: the partition clock pins are levelled again on the wires of the first reroute (flow/top/eco.tcl)
 export ECO_RELEVEL_PINS = 1
 # output ports in the test modes at the fast corner, whose flat reference comes later than on the views (flow/top/eco.tcl)
@@ -218,6 +220,14 @@ export ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # 198 um result wire at 6.3 kohm against 3.4 kohm for its neighbours, rerouted in the second round).
 export ECO_TIMING_PASSES = 1
 export ECO_FAST_HOLD_ROUNDS = 3
+# The fast-corner hold check's delay buffer, its hold per buffer at FF and its setup cost at SS, as measured at the
+# partitions' inputs on the routed top of runs/closure_top_relayout.rst (one-corner sessions on its extracted wires):
+# BUFx2_ASAP7_75t_L gave 9.2 ps at FF for 17.3 to 19.2 ps at SS, and BUFx2_ASAP7_75t_R 10.8 to 11.4 ps for 22.5 to
+# 26.0 ps. With the low-Vt partition muxes those inputs missed hold by 4.6 ps with 26 ps of setup, which one low-Vt
+# buffer pays (+4.6 ps of hold, +9.9 ps of setup there) and the 30 ps that the shared setting assumes did not.
+export ECO_FAST_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+export ECO_FAST_HOLD_STEP_PS = 9
+export ECO_FAST_HOLD_SETUP_COST_PS = 19
 # sizing only, with no slew repair: buffering stopped with RSZ-0074 on a net whose guides reached one of its pins
 export ECO_SLEW_MARGIN_PCT = 0
 export ECO_SETUP_BUFFERING = 0
