@@ -280,7 +280,8 @@ proc level_eco_edits {} {
 # part_bist_program[94]'s SE pin, which reaches 3 dbu past a clip boundary of the router's second walk with its access
 # point on the other side. A copy of the eco that first moved that cell three rows up routed its first round clean
 # (runs/closure_top_reset_race.rst). So the cells of ECO_MOVE_CELLS, named as the database holds them, move before the
-# first round to the nearest free place one to three rows up or down.
+# first round to the nearest free place one to six rows up or down, within 128 sites: on the top of
+# runs/closure_top_relayout.rst the eco's first pass left no free place within three rows and 64 sites.
 proc check_pin_access { round } {
   set block [ord::get_db_block]
   if { $round == 1 } {
@@ -292,7 +293,7 @@ proc check_pin_access { round } {
       if { $inst eq "NULL" } {
         error "eco: ECO_MOVE_CELLS names $name, which the design does not hold"
       }
-      move_to_free_site $inst {1 -1 2 -2 3 -3} 64
+      move_to_free_site $inst {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} 128
     }
   }
   for { set pass 1 } { 1 } { incr pass } {
