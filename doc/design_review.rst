@@ -944,3 +944,19 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        asserted 0.02 to 0.92 ns after a core edge); on the RTL before the change all five trials fail with two macro
        accesses at the second edge, and none after it, with all twelve runs passing (runs/closure_scan_exit.rst). Not
        yet run on a netlist.
+   * - C-52
+     - high
+     - On the routed top, partitions 1 and 2 took their clock 16 to 17 ps later at FF and 19 ps later at SS than
+       partitions 0 and 3, in the wires from each fork to its inner tap, and 223 of their inputs missed hold at FF
+       (down to -11.7 ps at ``simd_rd_valid`` and ``mc_feed_ready``, with 43 ps of setup at SS). The eco levelled the
+       pins by delaying the early ones to the latest, which takes every partition's inputs there, and a delay buffer
+       costs about twice its hold at SS, so setup could not pay for the repair (ten inputs left at -10.7 to -17.0 ps in
+       the stopped eco of runs/closure_scan_exit.rst).
+     - The eco first gives a partition clock pin more than 20 ps after the earliest (sum of the corners) the low-Vt
+       master of its mux, and delays the others only for what is left; the top's fast-corner hold check buffers with
+       ``BUFx2_ASAP7_75t_L`` at its measured hold per buffer (9 ps at FF) and setup cost (19 ps at SS). The tree stage
+       still balances the pins on placement estimates, which do not show the slow routed wires.
+     - One-corner sessions on the route stage's database and wires: with the low-Vt muxes, 47 endpoints under 5 ps at
+       FF (from 223), the worst -4.6 ps with 26 ps of setup; with one low-Vt buffer on the pin as well, +4.6 ps of hold
+       and +9.9 ps of setup (runs/closure_top_relayout.rst). The eco's own session put the pins 3.9 ps apart at SS and
+       12.4 ps at FF. The finished top's sign-off judges it.

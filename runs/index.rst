@@ -735,3 +735,15 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 (route stage and the eco's first reroutes)
      -
      - :doc:`closure_scan_exit`
+   * - the top laid out again at the current RTL on an empty build folder (the partition built again and signed off),
+       and the partition clock pins at its inputs' hold (C-52)
+     - de3f4e7 (partition), 456c3de (top to route), 8487907 and 951b5a9 (eco)
+     - both
+     - partition: SIGNOFF PASS; top: route (0 violations), eco stopped in the second attempt of its first reroute
+     - -5.0 (top, route stage, one endpoint)
+     - -5.0 (top, route stage)
+     - -11.7 (FF, top, route stage)
+     - 0 (top)
+     - 0 (top, route stage)
+     -
+     - :doc:`closure_top_relayout`

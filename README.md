@@ -15,36 +15,31 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL. The top's RTL changed for C-49
-and C-50 (`5607e65`) and C-51 (`27da4b9`), and its layout at the first of them was stopped in the eco, so the top has no
-finished database and no sign-off at the current RTL. The last finished top (`runs/closure_mbist_scan_hang.rst`, RTL of
-C-47, flow of `e57b5ef`) failed `gatesim` and `electrical`, and the own flat timing check still fails on setup. Figures
-name their run, and the run table (`runs/index.rst`) gives each run's commit. This section describes the RTL of
-`27da4b9`, the bench of `3c83dca`, the flow of `19fe44d` and the runs of `runs/closure_scan_exit.rst`; the stopped
-layout was of the RTL of `5607e65`.
+The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL. The top has **no finished
+database and no sign-off at the current RTL**: its layout at this RTL (`runs/closure_top_relayout.rst`) routed cleanly
+and was stopped in its eco when the session's time ran out. The last finished top is that of
+`runs/closure_mbist_scan_hang.rst` (RTL of `63ae5a3`, flow of `e57b5ef`), which has the faults of C-49, C-50 and C-51
+and failed `gatesim` and `electrical`; its own flat timing check fails on setup. Figures name their run, and the run
+table (`runs/index.rst`) gives each run's commit. This section describes the RTL of `27da4b9`, the bench of `3c83dca`
+and the flow of `951b5a9`.
 
-- After a real scan load the APB side's one-hot state and request registers kept scanned values, and every access of
-  the C-47 sweep hung on the final netlist (C-49). Test mode now also clears the APB reset synchronizer's stages, so
-  the APB side is reset for two `clk_apb` edges after test mode. On the scan stage's netlist of the new top (a
-  Verilator build made for the record, not a project check) none of the 14 trials hung.
-- A core register write in the first APB cycle after a scan that ended before the run flag rose could be performed and
-  still end with `apb_pslverr` (C-50). The run flag's copy is now cleared in test mode, and the run flag stays set
-  until a core reset. The `shift` run gains a sweep of 48 such trials, written from the interface by an engineer who
-  did not write the RTL: 6 fail on the RTL before the change, none after it, and all twelve bench runs pass. The
-  top's function checks (lock, design, bench, coverage, mutants) pass on the RTL of `27da4b9`, with the four
-  survivors listed under Known weaknesses.
-- A core reset during a table BIST enabled both table macros at the second core edge, where the interface allows only
-  the first (C-51, found on that netlist). The engine's enables now pass only while the run flag is high (`27da4b9`),
-  and the `mbist` run gains five such resets, which fail on the RTL before the change and pass after it. No netlist
-  of this RTL has been built.
-- The top's placement at this RTL failed legalization twice: the second global placement diverged. It is now the
-  initial placement alone (`19fe44d`). Scan, tree and route then ran (route 4,007 s, 0 violations), and the eco ran its
-  pass and first reroutes (SS setup +6.8 ps) before it was stopped in its first fast-corner hold check, which left ten
-  partition inputs under its margin at FF (down to -17.0 ps). Whether this placement closes is open.
-- The slew pin of the last top (`u_bist_control.part_result[36]`, 396.5 ps against 320 ps) is to be taken by a third
-  round of the eco's hold check (`ECO_FAST_HOLD_ROUNDS = 3`), which has not run yet.
-- The partition's RTL and databases are unchanged: **SIGNOFF PASS** (28 checks passed) at the current RTL, setup
-  +14.7 ps at SS, hold +7.9 ps at FF (`runs/closure_clean_signoff.rst`, run again in `runs/closure_scan_exit.rst`).
+- RTL: after a scan load the APB side is reset for two `clk_apb` edges after test mode (C-49); the run flag's copy is
+  cleared in test mode and the run flag stays set until a core reset, so a core register write after a scan is either
+  refused with `apb_pslverr` or performed, never both (C-50); the table's BIST engine reaches its macros only while
+  the run flag is high, so a core reset during a table BIST enables no macro after its first edge (C-51). The
+  `shift` run's 48-trial sweep of C-50 and the `mbist` run's five core resets of C-51 fail on the RTL before each
+  change and pass after it; all twelve bench runs pass. None of the three has been judged on a final netlist.
+- The build folder started empty in `runs/closure_top_relayout.rst`, so the partition was built again from its RTL:
+  its whole sign-off gave SIGNOFF PASS (28 checks) with the same figures as before, setup +14.7 ps at SS and hold
+  +7.9 ps at FF.
+- The top at the current RTL: placement (1,021 repeaters), scan, tree and route ran (route 5,921 s, global route
+  overflow 0, 0 violations). On the routed wires partitions 1 and 2 took their clock 16 to 17 ps later at FF than
+  partitions 0 and 3, and 223 of their inputs missed hold at FF, down to -11.7 ps, where setup at SS (43 ps) could not
+  pay for delay buffers (C-52). The eco now gives a late partition's clock mux its low-Vt master before it delays the
+  other pins (`8487907`); in one-corner trials on the routed database that left -4.6 ps, and one low-Vt buffer on the
+  pin +4.6 ps of hold with +9.9 ps of setup. The eco with that change was stopped before it finished; see Open.
+- The slew pin of the last finished top (`u_bist_control.part_result[36]`, 396.5 ps against 320 ps) is to be taken by
+  a third round of the eco's hold check (`ECO_FAST_HOLD_ROUNDS = 3`), which has not run yet.
 - `make handoff`, the release run and release 1.0 were not run at this RTL. The hand-off of
   `runs/closure_top_reset_race.rst` describes the top at the RTL of C-43, which has the hangs of C-47 and C-49.
 - No eco script or metal patch outside the flow exists for this RTL; the top's eco is the flow's stage
@@ -60,13 +55,15 @@ Closed:
   findings C-1 to C-48, C-37 to C-45 shown in the finished top of `runs/closure_top_reset_race.rst` (C-42 for that
   placement only: the router's rule for such pins is unread, so the moved cell is named in a setting), and C-46 to
   C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49, C-50 and C-51 are fixed in the RTL and its bench, and
-  their gate-level and layout parts are open. The interface chapter with every rule that verification needs, each read
+  their gate-level and layout parts are open; C-52 (hold at the partitions' inputs behind late clock pins) has a flow
+  change that no finished top has yet. The interface chapter with every rule that verification needs, each read
   against the RTL.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
   the RTL of `6277f53`, and in the partition's whole sign-off with the gate-level BIST runs.
 - The partition: SIGNOFF PASS from two clean checkouts (`runs/closure_clean_rebuild.rst`,
-  `runs/closure_clean_signoff.rst`), as before with the input hold margin and with the buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
+  `runs/closure_clean_signoff.rst`) and again from an empty build folder at the current RTL
+  (`runs/closure_top_relayout.rst`), as before with the input hold margin and with the buffer chains removed (`runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`).
 - The top at the RTL of C-43: SIGNOFF PASS on `3b7d081` (`runs/closure_top_reset_race.rst`). That RTL has the hang
   of C-47, so the top of the current RTL replaces it.
 - Scan in mbist soon after a core reset (C-47): RTL, interface, and the `shift` sweep, which fails on the RTL before
@@ -91,11 +88,12 @@ Closed:
   and run in the second clean build.
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
 - CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a`, `b82a224`, `d4f79d5`, `4195340`,
-  `d68856e` and `3b7d081`.
+  `d68856e` and `3b7d081`, and at the current RTL on `c5d6ee7`, `3c83dca`, `456c3de`, `8487907` and `951b5a9`.
 
 Open:
-- The top at the current RTL: its eco (stopped in its first fast-corner hold check, `runs/closure_scan_exit.rst`),
-  finish, whole sign-off and own checks. Its eco restarts from the route stage's database.
+- The top at the current RTL: its eco (stopped in the second attempt of its first reroute, `runs/closure_top_relayout.rst`), finish, whole sign-off
+  and own checks. The eco restarts from the route stage's database of that run; about two hours for the eco and
+  fifteen minutes for the finish, then `make signoff-top SIGNOFF_JOBS=8` and `make -k -j 2 own-checks` side by side.
 - The APB side after a scan load on the final netlist (C-49): fixed in the RTL of `5607e65`, which a netlist of the
   scan stage showed; the sign-off's `gatesim` has not run on a final netlist of it.
 - A core reset during a table BIST (C-51): fixed in the RTL of `27da4b9` with its `mbist` bench trials; the top is
@@ -103,8 +101,11 @@ Open:
 - Slew at one input of the last top (`electrical`): `u_bist_control.part_result[36]`, 396.5 ps at SS against 320 ps,
   left by the eco's last reroute; each reroute of these 200 um spine result wires has left others slow (three after
   the first round of the hold check, one after the second). A third round is set and has not run.
-- Hold at the partitions' inputs on the new placement: the eco's first hold check left ten under its margin at FF,
-  four at -10.7 to -17.0 ps, where setup at SS could not pay for buffers.
+- Hold at the partitions' inputs (C-52): on the routed top of `runs/closure_top_relayout.rst`, 223 inputs of
+  partitions 1 and 2 at -11.7 ps and above at FF, behind clock pins 16 to 17 ps late in the wires from the forks to
+  their inner taps. The eco's low-Vt muxes and low-Vt hold buffers close them in one-corner trials on that database
+  (+4.6 ps of hold, +9.9 ps of setup at the worst); no finished top shows it. The tree stage still balances the pins
+  on placement estimates, which do not see those wires.
 - Flat timing (own check) on the top of `runs/closure_mbist_scan_hang.rst`: setup at SS -17.5 ps in func on 300
   endpoints and -17.7 ps in mbist on 310; hold passes. The worst paths run from the east `mc<k>_feed_ready` inputs
   into the partitions' `mc_feed_data` registers. Read on the databases of `runs/closure_top_reset_race.rst`, the
@@ -148,7 +149,7 @@ older record keep its figures.
 | bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of `27da4b9` with the bench of `3c83dca` (`make function-top`) | `runs/closure_part_input_hold.rst`, `runs/closure_scan_exit.rst` |
 | BIST at speed on the final netlists | pass | partition: pass; top: the own `bist-gatesim` passes (mbist and mbist_faults at 0.943 ns); the sign-off's `gatesim` fails on the `shift` run of the final netlist (C-49) | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: DRC, LVS and routing pass | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); partition again SIGNOFF PASS at the RTL of `5607e65`; top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at that RTL), none at the current RTL; the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst`, `runs/closure_scan_exit.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); partition again SIGNOFF PASS at the RTL of `5607e65`, and at the current RTL from an empty build folder (`runs/closure_top_relayout.rst`); top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at that RTL), none at the current RTL; the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst`, `runs/closure_scan_exit.rst` |
 
 ## Tools
 
@@ -206,6 +207,14 @@ cache folder.
 - The top's eco moves the cells named in `ECO_MOVE_CELLS` before its first reroute, because the router stopped on
   one flop's `SE` pin (DRT-1231) although the pin access check found its access point (C-42). The rule by which the
   router's clips take pins is unread, so another placement can stop on another pin, whose cell must then be named.
+  In the eco of `runs/closure_top_relayout.rst` the first attempt of the first reroute stopped after about half an
+  hour on `u_sequencer.queue_entry_q[1][42]`'s `SE` pin, and the round started again with those wires destroyed.
+- The tree stage balances the partition clock pins on placement estimates. On the routed top of
+  `runs/closure_top_relayout.rst` the wires from the forks to the inner taps made partitions 1 and 2 16 to 17 ps late
+  at FF (C-52). The eco's low-Vt mux takes back about 23 ps of the sum of the corners' arrivals, no more; a larger
+  difference falls back to delaying the other pins, which takes hold from every partition's inputs.
+- The top's fast-corner hold buffer (`BUFx2_ASAP7_75t_L`) has its hold per buffer and its setup cost measured at the
+  partitions' inputs alone (9 ps at FF, 19 ps at SS); on heavier nets a buffer costs more setup than the check counts.
 
 - Scan defines every register of the core side of the APB crossing (the APB side is reset after test mode). A scan
   load that leaves the core side in the state that performs an access makes that register write at the first core
