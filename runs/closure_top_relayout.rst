@@ -138,7 +138,24 @@ then stopped after about half an hour on another scan flop's pin, which the pin 
    [ERROR DRT-1231] Pin u_sequencer.queue_entry_q\[1\]\[42\]$_DFF_P_/SE does not have access point
    eco: round 1, attempt 1 stopped on pins without access point; wires of net7690 and of the round's 2448 nets destroyed
 
-The second attempt of that round was running when the session's time for runs ran out, and the eco was stopped
-there, so its fast-corner hold checks, which are to show C-52 closed on the rerouted wires and to take the slew of
-the last top, did not run. Not run at this RTL: the eco's later rounds, the finish, the top's sign-off, the own checks
-on its final netlist, ``make handoff`` and the release run. The eco restarts from the route stage's database.
+The second attempt routed the round in 47.7 minutes in all, with 14 violations left, and the two further rounds on
+the ten nets of those violations (14.5 and 14.2 minutes) left the same 14, so the stage stopped::
+
+   eco: round 1 routed in 47.7 min, 64 steps, 14 violations
+   eco: round 2 routed in 14.5 min, 64 steps, 14 violations
+   eco: round 3 routed in 14.2 min, 64 steps, 14 violations
+   Error: eco.tcl, 392 14 routing violations after round 3, see .../eco/eco_drc_3.rpt
+
+Thirteen of them lie in the top strip between x = 67.6 and 79.7 um and y = 807.7 and 816.0 um, on M2 (end-of-line
+spacing between ``_0227_`` and ``_3049_``) and M3 (shorts and spacing of ``_0156_``, ``_3040_``, ``_3725_``,
+``_3917_``, ``_3922_``, ``u_pattern_table.rdata_hi[63]`` and the eco's clock leaf net ``eco_register_leaf_18_net``
+against the VDD and VSS straps), where the route stage's database has 199 cells in 5 x 8 um. The fourteenth is on M3
+at (123.0, 196.6) um between ``net7566`` and VSS, beside the flop that the eco moved four rows (it stood at 122.5,
+195.5 um). The cause has not been read further: whether the eco's first pass put cells there, and why the same
+violations come back in each round.
+
+The eco's fast-corner hold checks, which are to show C-52 closed on the rerouted wires and to take the slew of the
+last top, therefore did not run. Not run at this RTL: the finish, the top's sign-off, the own checks on its final
+netlist, ``make handoff`` and the release run. The next step reads the violations on the database that the stage
+wrote at its stop (``build/top/eco/opb_top.violations.odb``, not kept) and restarts the eco from the route stage's
+database.

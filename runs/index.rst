@@ -739,7 +739,7 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
        and the partition clock pins at its inputs' hold (C-52)
      - de3f4e7 (partition), 456c3de (top to route), 8487907 and 951b5a9 (eco)
      - both
-     - partition: SIGNOFF PASS; top: route (0 violations), eco stopped in the second attempt of its first reroute
+     - partition: SIGNOFF PASS; top: route (0 violations), eco stopped with 14 routing violations after three reroute rounds
      - -5.0 (top, route stage, one endpoint)
      - -5.0 (top, route stage)
      - -11.7 (FF, top, route stage)

@@ -16,8 +16,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status
 
 The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL. The top has **no finished
-database and no sign-off at the current RTL**: its layout at this RTL (`runs/closure_top_relayout.rst`) routed cleanly
-and was stopped in its eco when the session's time ran out. The last finished top is that of
+database and no sign-off at the current RTL**: its layout at this RTL (`runs/closure_top_relayout.rst`) routed cleanly,
+and its eco stopped with 14 routing violations that three reroute rounds left. The last finished top is that of
 `runs/closure_mbist_scan_hang.rst` (RTL of `63ae5a3`, flow of `e57b5ef`), which has the faults of C-49, C-50 and C-51
 and failed `gatesim` and `electrical`; its own flat timing check fails on setup. Figures name their run, and the run
 table (`runs/index.rst`) gives each run's commit. This section describes the RTL of `27da4b9`, the bench of `3c83dca`
@@ -37,7 +37,8 @@ and the flow of `951b5a9`.
   partitions 0 and 3, and 223 of their inputs missed hold at FF, down to -11.7 ps, where setup at SS (43 ps) could not
   pay for delay buffers (C-52). The eco now gives a late partition's clock mux its low-Vt master before it delays the
   other pins (`8487907`); in one-corner trials on the routed database that left -4.6 ps, and one low-Vt buffer on the
-  pin +4.6 ps of hold with +9.9 ps of setup. The eco with that change was stopped before it finished; see Open.
+  pin +4.6 ps of hold with +9.9 ps of setup. The eco with that change stopped with 14 routing violations after three reroute rounds, before its hold
+  checks; see Open.
 - The slew pin of the last finished top (`u_bist_control.part_result[36]`, 396.5 ps against 320 ps) is to be taken by
   a third round of the eco's hold check (`ECO_FAST_HOLD_ROUNDS = 3`), which has not run yet.
 - `make handoff`, the release run and release 1.0 were not run at this RTL. The hand-off of
@@ -91,9 +92,11 @@ Closed:
   `d68856e` and `3b7d081`, and at the current RTL on `c5d6ee7`, `3c83dca`, `456c3de`, `8487907` and `951b5a9`.
 
 Open:
-- The top at the current RTL: its eco (stopped in the second attempt of its first reroute, `runs/closure_top_relayout.rst`), finish, whole sign-off
-  and own checks. The eco restarts from the route stage's database of that run; about two hours for the eco and
-  fifteen minutes for the finish, then `make signoff-top SIGNOFF_JOBS=8` and `make -k -j 2 own-checks` side by side.
+- The top at the current RTL: its eco, which stopped with 14 routing violations after three reroute rounds (13 of
+  them in one 5 x 8 um spot of the top strip, on M2 and M3 against the supply straps; `runs/closure_top_relayout.rst`),
+  then its finish, whole sign-off and own checks. The eco restarts from the route stage's database once the cause of
+  those violations is read; about two hours for the eco and fifteen minutes for the finish, then
+  `make signoff-top SIGNOFF_JOBS=8` and `make -k -j 2 own-checks` side by side.
 - The APB side after a scan load on the final netlist (C-49): fixed in the RTL of `5607e65`, which a netlist of the
   scan stage showed; the sign-off's `gatesim` has not run on a final netlist of it.
 - A core reset during a table BIST (C-51): fixed in the RTL of `27da4b9` with its `mbist` bench trials; the top is
@@ -204,6 +207,8 @@ cache folder.
 
 ## Known weaknesses
 
+- The top's eco at the current RTL stops with 14 routing violations that its three reroute rounds leave unchanged
+  (`runs/closure_top_relayout.rst`); their cause has not been read.
 - The top's eco moves the cells named in `ECO_MOVE_CELLS` before its first reroute, because the router stopped on
   one flop's `SE` pin (DRT-1231) although the pin access check found its access point (C-42). The rule by which the
   router's clips take pins is unread, so another placement can stop on another pin, whose cell must then be named.
