@@ -1,5 +1,5 @@
 The top laid out again at the current RTL, and the partition clock pins at its inputs' hold
-==========================================================================================
+===========================================================================================
 
 The top's RTL holds the fixes of C-49, C-50 (``5607e65``) and C-51 (``27da4b9``), which no finished database had. This
 run lays the top out again at that RTL, on a build folder that started empty: the machine's cache was empty, so the
