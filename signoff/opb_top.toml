@@ -45,6 +45,11 @@ lef = "$part_views/opb_part.lef"
 gds = "$part_gds"
 lib = { slow = "$part_views/opb_part_SS.lib", typical = "$part_views/opb_part_TT.lib", fast = "$part_views/opb_part_FF.lib" }
 
+# a BIST engine that keeps the first element's address order for all elements: the mbist_faults run's order test
+[[fault]]
+patch = "tests/cases/faults/bist_engine_order_kept.patch"
+fails = "bench:run/test=mbist_faults"
+
 # lockup latches where a chain crosses forward to the next shift phase
 [[allow]]
 what = "latch"

@@ -2284,6 +2284,9 @@ module opb_tb;
   task automatic run_mbist_faults();
     logic [95:0] checkerboard;
     logic [95:0] column_stripe;
+    logic [95:0] down_up;
+    logic [95:0] up_down;
+    bit orders [2] = '{1'b0, 1'b1};
     start_run();
     enter_mbist();
     fakeram_faults::clear_faults();
@@ -2363,6 +2366,29 @@ module opb_tb;
     bist_check(2, 0);
     bist_check(4, 0);
     bist_check(4, 1);
+
+    // Each element takes its own address order. The elements alternate their order, and a read element that fails at
+    // three or more addresses of a macro records the first two it reaches in its order. Partition 2's stage macro
+    // (stuck at 1 at 5, 20 and 63) fails in the up element of the first program and the table's second macro (stuck at
+    // 0 at 0, 64 and 127) in the down element of the second, so in both the model must give 5 and 20 for the one and 127
+    // and 64 for the other.
+    down_up = '0;
+    down_up[2:0] = 3'd2;
+    down_up[8 +: 11] = march_element(1'b1, 1, {6'h0, W0});
+    down_up[19 +: 11] = march_element(1'b0, 2, {4'h0, W1, R0});
+    down_up[30 +: 11] = march_element(1'b1, 1, {6'h0, R1});
+    up_down = '0;
+    up_down[2:0] = 3'd2;
+    up_down[8 +: 11] = march_element(1'b0, 1, {6'h0, W1});
+    up_down[19 +: 11] = march_element(1'b1, 2, {4'h0, W0, R1});
+    up_down[30 +: 11] = march_element(1'b0, 1, {6'h0, R0});
+    foreach (orders[i]) begin
+      bist_run(orders[i] ? up_down : down_up, 5'h1f);
+      if (bist_expected[2][4] != 32'h00071405 || bist_expected[4][1] != 32'h0007407f)
+        fail($sformatf("bench model: results %08h and %08h of the address order test, expected 00071405 and 0007407f",
+                       bist_expected[2][4], bist_expected[4][1]));
+      bist_check_all();
+    end
 
     leave_mbist();
     fakeram_faults::clear_faults();
