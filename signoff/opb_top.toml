@@ -123,9 +123,12 @@ modes = ["func", "mbist"]
 from = ["rst_core_n", "rst_apb_n"]
 reason = "asserted asynchronously and released through the two-flop reset synchronizers"
 
+# The apb side's reset register (the last stage of u_clocking.u_reset_sync_apb) takes the name of its output net. In
+# shift and capture rst_apb_n drives the apb reset and the register is held clear.
 [[crossing]]
 scheme = "reset"
-from = ["u_clocking.u_reset_sync_apb.stage2_q"]
+modes = ["func", "mbist"]
+from = ["u_clocking.rst_apb_stage_n"]
 reason = "the apb reset clears the core side's request synchronizer, whose input is low during that reset"
 
 
