@@ -12,9 +12,13 @@ FLOW_ARGS ?=
 # the partition from RTL to GDS and its views for the top
 all: views-part check-floorplan
 
-# the test command: function checks at both levels, own checks, the partition through placement, early sign-off
-ci: function-part function-top model-test four-state four-state-selftest scan-shift-selftest
-ci: check-floorplan check-floorplan-selftest early-part early-top handoff-selftest
+# the test command: function checks at both levels, own checks, the partition through placement, early sign-off,
+# crossings on the scan stages' netlists, and last the planted faults, since each copies the build folder
+CI_CHECKS = function-part function-top model-test four-state four-state-selftest scan-shift-selftest
+CI_CHECKS += check-floorplan check-floorplan-selftest early-part early-top crossings-part crossings-top
+CI_CHECKS += handoff-selftest
+ci: $(CI_CHECKS)
+	$(MAKE) faults-top
 
 # partition
 synth-part:

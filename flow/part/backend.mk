@@ -88,7 +88,8 @@ export VIEW_CLOCK_PORT = clk
 
 .PHONY: scan-part cts-part route-part eco-part finish-part views-part
 
-scan-part:
+# after place-part, so that targets run side by side (make -j) never run the placement twice at once
+scan-part: place-part
 	$(FLOW) part scan $(FLOW_ARGS)
 
 cts-part:

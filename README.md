@@ -168,8 +168,10 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks at both levels, the reference model's tests, the
-four-state reset check, the flow through placement of `opb_part` with the floorplan check, and `signoff run --early`
-on the partition's placed database and the top's synthesized netlist.
+four-state reset check, the flow through placement of `opb_part` with the floorplan check, `signoff run --early`
+on the partition's placed database and the top's synthesized netlist, the sign-off's crossings check on each level's
+scan-stage netlist (`make crossings-part crossings-top`; the top's in `build/flow/crossings`, on partition views
+written from the partition's scan stage), and last the planted faults of `signoff/opb_top.toml` (`make faults-top`).
 
 The sign-off, which takes hours and runs outside CI:
 
