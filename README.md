@@ -20,8 +20,8 @@ database and no sign-off at the current RTL**: its layout at this RTL (`runs/clo
 and its eco stopped with 14 routing violations that three reroute rounds left. The last finished top is that of
 `runs/closure_mbist_scan_hang.rst` (RTL of `63ae5a3`, flow of `e57b5ef`), which has the faults of C-49, C-50 and C-51
 and failed `gatesim` and `electrical`; its own flat timing check fails on setup. Figures name their run, and the run
-table (`runs/index.rst`) gives each run's commit. This section describes the RTL of `27da4b9`, the bench of `3c83dca`
-and the flow of `951b5a9`.
+table (`runs/index.rst`) gives each run's commit. This section describes the RTL of `27da4b9`, the bench of `db35ed1`,
+the sign-off configuration of `0764f9b` and the flow of `951b5a9`.
 
 - RTL: after a scan load the APB side is reset for two `clk_apb` edges after test mode (C-49); the run flag's copy is
   cleared in test mode and the run flag stays set until a core reset, so a core register write after a scan is either
@@ -39,6 +39,12 @@ and the flow of `951b5a9`.
   other pins (`8487907`); in one-corner trials on the routed database that left -4.6 ps, and one low-Vt buffer on the
   pin +4.6 ps of hold with +9.9 ps of setup. The eco with that change stopped with 14 routing violations after three reroute rounds, before its hold
   checks; see Open.
+- The top's `crossings` check on its scan-stage netlist (`runs/crossings_scan_stage.rst`): 15 of 15 items pass with
+  the APB reset's register named `u_clocking.rst_apb_stage_n`, the name synthesis gives it; the entry before
+  (`u_clocking.u_reset_sync_apb.stage2_q`) failed on three items. CI now runs the check at both levels on their scan
+  stages. It has not run on a final netlist of the current RTL, since none exists.
+- The `mbist_faults` run checks that each BIST element runs in its own address order; a planted fault that keeps the
+  first element's order fails that run (`signoff/opb_top.toml`, `[[fault]]`; `make faults-top` in CI).
 - The slew pin of the last finished top (`u_bist_control.part_result[36]`, 396.5 ps against 320 ps) is to be taken by
   a third round of the eco's hold check (`ECO_FAST_HOLD_ROUNDS = 3`), which has not run yet.
 - `make handoff`, the release run and release 1.0 were not run at this RTL. The hand-off of
@@ -87,9 +93,12 @@ Closed:
   levels (`use_flow`, `kit_estimates`, `open_top_stage`), the top's repair on legal positions and the clock gates'
   test enables of both scan stages (`enable_clock_gates`), checked byte for byte (`runs/closure_top_eco_split.rst`)
   and run in the second clean build.
+- The crossing entries of both levels against their scan-stage netlists, and the bench's check of each BIST element's
+  address order with its planted fault, both in CI (`runs/crossings_scan_stage.rst`).
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
 - CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a`, `b82a224`, `d4f79d5`, `4195340`,
-  `d68856e` and `3b7d081`, and at the current RTL on `c5d6ee7`, `3c83dca`, `456c3de`, `8487907` and `951b5a9`.
+  `d68856e` and `3b7d081`, and at the current RTL on `c5d6ee7`, `3c83dca`, `456c3de`, `8487907`, `951b5a9` and
+  `98ce3f2` (with the crossings and faults checks; 44 minutes beside a partition build at twelve threads).
 
 Open:
 - The top at the current RTL: its eco, which stopped with 14 routing violations after three reroute rounds (13 of
