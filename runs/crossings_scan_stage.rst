@@ -71,3 +71,13 @@ fault was caught::
 
 (partition 0's ``u_bank_q_lo``, stuck at 1 at 12 and 21, read in the mutant's down order). ``signoff run --only bench``
 on the new bench: 17 of 17 items, all twelve runs pass, 93 s at four jobs.
+
+Gate-level runs of the new bench
+--------------------------------
+
+``signoff run signoff/opb_top.toml --only gatesim`` on the same build (``-D top_final=scan``, so the scan stage's
+netlist stands in for the final one; the partitions are simulated from their RTL): all twelve runs pass on the
+synthesis netlist and on the scan-stage netlist, each from the three random starts and from all ones (24 of 24 items,
+258 s at four jobs). Among them are ``mbist_faults`` with the order test, and ``shift``, which hung on the final
+netlist of C-49 and whose assertion on table macro accesses in a core reset failed on the scan-stage netlist of C-51. The one failed item is the pending row ``opb_top:gatesim:final/test=shift``, under which nothing failed on this
+stand-in; the row stays, since no final netlist of the current RTL exists.

@@ -109,7 +109,9 @@ Open:
 - The APB side after a scan load on the final netlist (C-49): fixed in the RTL of `5607e65`, which a netlist of the
   scan stage showed; the sign-off's `gatesim` has not run on a final netlist of it.
 - A core reset during a table BIST (C-51): fixed in the RTL of `27da4b9` with its `mbist` bench trials; the top is
-  to be laid out at this RTL and its `gatesim` run on the final netlist.
+  to be laid out at this RTL and its `gatesim` run on the final netlist. For both, on the top's scan-stage netlist
+  of the current RTL (partitions as RTL) all twelve `gatesim` runs pass, from each of the four starts
+  (`runs/crossings_scan_stage.rst`).
 - Slew at one input of the last top (`electrical`): `u_bist_control.part_result[36]`, 396.5 ps at SS against 320 ps,
   left by the eco's last reroute; each reroute of these 200 um spine result wires has left others slow (three after
   the first round of the hold check, one after the second). A third round is set and has not run.
