@@ -81,3 +81,11 @@ synthesis netlist and on the scan-stage netlist, each from the three random star
 258 s at four jobs). Among them are ``mbist_faults`` with the order test, and ``shift``, which hung on the final
 netlist of C-49 and whose assertion on table macro accesses in a core reset failed on the scan-stage netlist of C-51. The one failed item is the pending row ``opb_top:gatesim:final/test=shift``, under which nothing failed on this
 stand-in; the row stays, since no final netlist of the current RTL exists.
+
+The partition with the new bench
+--------------------------------
+
+The build folder was empty at the start of this run, so the partition was built again from its RTL (``make
+views-part``, flow settings unchanged) and signed off whole with the bench of ``db35ed1``: ``signoff run
+signoff/opb_part.toml -j 8``, SIGNOFF PASS, 29 passed (``bench``, ``gatesim`` 24 of 24, ``mutants``, ``crossings`` among
+them), setup +14.7 ps at SS and hold +7.9 ps at FF, the figures of ``runs/signoff.csv`` (``record`` 18 of 18).

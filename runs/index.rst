@@ -747,11 +747,11 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 0 (top, route stage)
      -
      - :doc:`closure_top_relayout`
-   * - the top's crossings check on its scan-stage netlist, and the bench's BIST address order test with its planted
-       fault
+   * - the top's crossings check on its scan-stage netlist, the bench's BIST address order test with its planted fault,
+       and the partition built again and signed off with that bench
      - db35ed1 (bench), 0764f9b (crossing entry), 98ce3f2 (CI)
      - both
-     - scan (top and partition; the top's at four threads)
+     - scan (top, at four threads); partition: SIGNOFF PASS with the new bench
      -
      -
      -

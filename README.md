@@ -15,13 +15,14 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL. The top has **no finished
-database and no sign-off at the current RTL**: its layout at this RTL (`runs/closure_top_relayout.rst`) routed cleanly,
-and its eco stopped with 14 routing violations that three reroute rounds left. The last finished top is that of
-`runs/closure_mbist_scan_hang.rst` (RTL of `63ae5a3`, flow of `e57b5ef`), which has the faults of C-49, C-50 and C-51
-and failed `gatesim` and `electrical`; its own flat timing check fails on setup. Figures name their run, and the run
-table (`runs/index.rst`) gives each run's commit. This section describes the RTL of `27da4b9`, the bench of `db35ed1`,
-the sign-off configuration of `0764f9b` and the flow of `951b5a9`.
+The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL, with the bench of `db35ed1`
+(`runs/crossings_scan_stage.rst`). The top has **no finished database and no sign-off at the current RTL**: its layout
+at this RTL (`runs/closure_top_relayout.rst`) routed cleanly, and its eco stopped with 14 routing violations that
+three reroute rounds left. The last finished top is that of `runs/closure_mbist_scan_hang.rst` (RTL of `63ae5a3`, flow
+of `e57b5ef`), which has the faults of C-49, C-50 and C-51 and failed `gatesim` and `electrical`; its own flat timing
+check fails on setup. Figures name their run, and the run table (`runs/index.rst`) gives each run's commit. This
+section describes the RTL of `27da4b9`, the bench of `db35ed1`, the sign-off configuration of `0764f9b` and the flow
+of `951b5a9`.
 
 - RTL: after a scan load the APB side is reset for two `clk_apb` edges after test mode (C-49); the run flag's copy is
   cleared in test mode and the run flag stays set until a core reset, so a core register write after a scan is either
@@ -160,10 +161,10 @@ older record keep its figures.
 | scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 to 626 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` (scan-shift-final) |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,408 at synthesis, 6,165 logic cells in the sign-off's count | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
-| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's on the RTL of `27da4b9` with the bench of `3c83dca` (`make function-top`) | `runs/closure_part_input_hold.rst`, `runs/closure_scan_exit.rst` |
+| bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's and the partition's on the RTL of `27da4b9` with the bench of `db35ed1` (`make function-top`, `make function-part`, CI's dry run of `98ce3f2`) | `runs/closure_part_input_hold.rst`, `runs/closure_scan_exit.rst`, `runs/crossings_scan_stage.rst` |
 | BIST at speed on the final netlists | pass | partition: pass; top: the own `bist-gatesim` passes (mbist and mbist_faults at 0.943 ns); the sign-off's `gatesim` fails on the `shift` run of the final netlist (C-49) | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: DRC, LVS and routing pass | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); partition again SIGNOFF PASS at the RTL of `5607e65`, and at the current RTL from an empty build folder (`runs/closure_top_relayout.rst`); top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at that RTL), none at the current RTL; the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst`, `runs/closure_scan_exit.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); partition again SIGNOFF PASS at the RTL of `5607e65`, and at the current RTL from an empty build folder (`runs/closure_top_relayout.rst`), again with the bench of `db35ed1` (`runs/crossings_scan_stage.rst`); top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at that RTL), none at the current RTL; the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst`, `runs/closure_scan_exit.rst` |
 
 ## Tools
 
