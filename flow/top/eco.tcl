@@ -284,6 +284,10 @@ proc level_eco_edits {} {
 # runs/closure_top_relayout.rst the eco's first pass left no free place within three rows and 64 sites.
 proc check_pin_access { round } {
   set block [ord::get_db_block]
+  set last $::env(STAGE_DIR)/eco_drc_[expr { $round - 1 }].rpt
+  if { $round > 1 && [file exists $last] } {
+    move_violation_cells $last
+  }
   if { $round == 1 } {
     foreach name [split [string trim $::env(ECO_MOVE_CELLS)]] {
       if { $name eq "" } {
@@ -325,6 +329,64 @@ proc check_pin_access { round } {
       move_to_free_site [$block findInst $name] {0} 16
     }
   }
+}
+
+# Cells at the violations that a reroute left. On the top at the current RTL the eco's first reroute left 14 violations,
+# 13 of them in the mouth of the gap between the two table macros (x 67.6 to 79.7 um, y 807.7 to 816.0 um, between
+# two pairs of M7 straps 11.1 um apart), on M2 (end of line) and on M3 against the via stacks that join the M2 rails to
+# those straps, where placement packs the sites at up to 100%; two further rounds on the nets of those violations left
+# the same 14 (runs/closure_top_relayout.rst). The pins stay where they are in such a round, so the router meets the
+# same crowd again. So before a round that reroutes what the last round left, every movable core cell within
+# ECO_VIOLATION_REACH_UM of a violation moves to the nearest free place one to six rows away, up to 128 sites to
+# either side, and its nets lose their wires; a cell with no such place is named and stays.
+proc move_violation_cells { report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($::env(ECO_VIOLATION_REACH_UM) * $dbu) }]
+  set boxes {}
+  set markers 0
+  set handle [open $report]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^violation type:} $line] } {
+      incr markers
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> \
+                  x0 y0 x1 y1] } {
+      lappend boxes [list [expr { round($x0 * $dbu) - $reach }] [expr { round($y0 * $dbu) - $reach }] \
+        [expr { round($x1 * $dbu) + $reach }] [expr { round($y1 * $dbu) + $reach }]]
+    }
+  }
+  close $handle
+  if { [llength $boxes] != $markers } {
+    error "eco: $report holds $markers violations and [llength $boxes] boxes"
+  }
+  if { $markers == 0 } {
+    return 0
+  }
+  set moving {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker left bottom right top
+      if { [$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom } {
+        lappend moving $inst
+        break
+      }
+    }
+  }
+  set moved 0
+  foreach inst $moving {
+    if { [catch { move_to_free_site $inst {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} 128 } message] } {
+      puts "eco: [$inst getName] at a violation stays: $message"
+      continue
+    }
+    incr moved
+  }
+  puts "eco: $markers violations of the last round, $moved of [llength $moving] cells within\
+    $::env(ECO_VIOLATION_REACH_UM) um of them moved"
+  return $moved
 }
 
 # The nearest free place in the rows the given number of rows away (0: the cell's own row), tried in that order, up
