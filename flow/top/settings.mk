@@ -182,10 +182,8 @@ export ECO_ACCESS_RETRIES = 2
 export ECO_ACCESS_MOVES = 3
 export ECO_ACCESS_SCRIPT = flow/common/pin_access.tcl
 # cells that move one to six rows before the first reroute, named as the database holds them: the router stopped on
-# the first flop's SE pin in four top ecos although the pin access check found its access point (C-42,
-# flow/top/eco.tcl), and on the second's in the first attempt of the first reroute of runs/closure_top_relayout.rst,
-# half an hour in
-export ECO_MOVE_CELLS = part_bist_program\[94\]$_DFF_P_ u_sequencer.queue_entry_q\[1\]\[42\]$_DFF_P_
+# this flop's SE pin in four top ecos although the pin access check found its access point (C-42, flow/top/eco.tcl)
+export ECO_MOVE_CELLS = part_bist_program\[94\]$_DFF_P_
 # cells within this distance of a violation that a reroute left move before the next round (flow/top/eco.tcl)
 export ECO_VIOLATION_REACH_UM = 0.3
 # 1: a buffer halfway along each wire whose load is over the slew limit on the extracted wires, in the first pass
