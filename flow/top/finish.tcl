@@ -5,6 +5,12 @@ open_top_stage 1
 set reports $::env(STAGE_DIR)
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
+# The placement blockages under the strap pairs of the tables' gap (flow/top/place.tcl) have served every
+# legalization; the filler cells fill those sites too.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # fill every row and check the result
 fill_and_check $::env(FINISH_FILL_CELLS) $reports
 

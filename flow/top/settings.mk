@@ -65,6 +65,8 @@ export PDN_MACRO_M6_PITCH_UM = 5.4
 
 # placement
 export PLACE_DENSITY = 0.60
+# the blockage under each M7 strap pair between the table macros reaches this far beyond the pair (flow/top/place.tcl)
+export PLACE_GAP_STRAP_MARGIN_UM = 0.2
 export PLACE_TIMING_DRIVEN = 0
 # At 12 threads the first global placement bounced from 14 to 19% overflow and went back to a snapshot at 20%; at 7 it
 # reached 10% one iteration later. It now stops at 15%, which the legalization takes up.
