@@ -10,14 +10,15 @@ read_top_constraints
 # like every cell input
 top_estimates
 
-# No cell under the M7 strap pairs in the gap between the two table macros, from the partitions' north edge to the die's
-# top. Their via stacks join every M2 rail to M7 and cover M3 and M4 under each strap at every rail, so a cell there
-# reaches its pins by M2 alone, and every wire between the top strip's logic and the spine crosses the gap's mouth. On
-# the placement of the current RTL the mouth's bins were packed up to 100%, and the route stage's detailed routing
-# ended its three hours with 141 of its 143 violations at x = 67 to 68 um and 78 to 80 um in the mouth, under the
-# gap's two strap pairs (67.3 to 68.8 um and 78.4 to 79.9 um), as had the 13 violations of the eco of
-# runs/closure_top_relayout.rst. Each pair gets a placement blockage PLACE_GAP_STRAP_MARGIN_UM wider on either side;
-# the finish takes them out before the filler cells go in.
+# No cell under the M7 strap pairs of the top strip between the outer edges of the two table macros, from the
+# partitions' north edge to the die's top. Their via stacks join every M2 rail to M7 and cover M3 and M4 under each
+# strap at every rail, so a cell there reaches its pins by M2 alone, and every wire between the top strip's logic and
+# the spine passes the tables' gap and the strip below them. On the placement of the current RTL the bins of the
+# gap's mouth were packed up to 100%, and the route stage's detailed routing ended its three hours with 141 of its 143
+# violations at x = 67 to 68 um and 78 to 80 um there, under the gap's two strap pairs (67.3 to 68.8 um and 78.4 to
+# 79.9 um), as had the 13 violations of the eco of runs/closure_top_relayout.rst. With those two pairs alone blocked,
+# placement packed the bins beside the next pair east, below the east table, to 97%. Each pair gets a placement
+# blockage PLACE_GAP_STRAP_MARGIN_UM wider on either side; the finish takes them out before the filler cells go in.
 proc block_gap_straps {} {
   set block [ord::get_db_block]
   set margin [dbu $::env(PLACE_GAP_STRAP_MARGIN_UM)]
@@ -28,11 +29,11 @@ proc block_gap_straps {} {
     }
     $inst getBBox
   }]
-  set gap_low [tcl::mathfunc::min {*}[lmap box $tables { $box xMax }]]
-  set gap_high [tcl::mathfunc::max {*}[lmap box $tables { $box xMin }]]
+  set gap_low [tcl::mathfunc::min {*}[lmap box $tables { $box xMin }]]
+  set gap_high [tcl::mathfunc::max {*}[lmap box $tables { $box xMax }]]
   set bottom [[[$block findInst u_part0] getBBox] yMax]
   set top [[$block getDieArea] yMax]
-  # the straps' x spans within the gap, each tall enough to cross the strip
+  # the straps' x spans across the tables, each tall enough to cross the strip
   set spans {}
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
@@ -40,7 +41,7 @@ proc block_gap_straps {} {
         if { [$wire isVia] || [[$wire getTechLayer] getName] ne "M7" || [$wire yMax] < $top - 1000 || [$wire yMin] > $bottom } {
           continue
         }
-        if { [$wire xMin] >= $gap_low && [$wire xMax] <= $gap_high } {
+        if { [$wire xMax] > $gap_low && [$wire xMin] < $gap_high } {
           dict set spans [list [$wire xMin] [$wire xMax]] 1
         }
       }
@@ -57,12 +58,12 @@ proc block_gap_straps {} {
     }
   }
   if { [llength $pairs] == 0 } {
-    error "place: no M7 strap between the table macros ([microns $gap_low] to [microns $gap_high] um)"
+    error "place: no M7 strap across the table macros ([microns $gap_low] to [microns $gap_high] um)"
   }
   foreach pair $pairs {
     lassign $pair low high
     set blockage [odb::dbBlockage_create $block [expr { $low - $margin }] $bottom [expr { $high + $margin }] $top]
-    puts [format "place: no cell under the strap pair at x %.3f to %.3f um in the tables' gap" [microns $low] \
+    puts [format "place: no cell under the strap pair at x %.3f to %.3f um across the tables" [microns $low] \
       [microns $high]]
   }
   return [llength $pairs]
