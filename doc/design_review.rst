@@ -960,3 +960,28 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        FF (from 223), the worst -4.6 ps with 26 ps of setup; with one low-Vt buffer on the pin as well, +4.6 ps of hold
        and +9.9 ps of setup (runs/closure_top_relayout.rst). The eco's own session put the pins 3.9 ps apart at SS and
        12.4 ps at FF. The finished top's sign-off judges it.
+   * - C-53
+     - high
+     - The top's M7 straps reach the M2 rails through via stacks whose landing pads cover M3 and M4 under each strap at
+       every rail. In the gap between the table macros and the strip below them, which every wire between the top
+       strip's logic and the spine passes, placement packed the bins over the two strap pairs of the gap to 94 and
+       101%. The eco of runs/closure_top_relayout.rst stopped with 13 routing violations between those pairs that
+       three reroute rounds left, and the route stage of the next placement ran into its three-hour time-out with 141
+       of its last 143 violations under them.
+     - The top's placement puts a placement blockage, 0.2 um wider on either side, under each M7 strap pair between
+       the tables' outer edges, from the partitions' north edge to the die's top, and every later legalization keeps
+       them; the finish takes them out before the fill. Before a reroute round on what the last round left, the eco
+       also moves every cell within 0.3 um of a violation to a free place one to six rows away.
+     - Placement with the blockages: no cell overlaps them, func setup +2.4 ps at SS (runs/closure_top_gap_straps.rst).
+       No route stage, eco or sign-off of a top with them has ended yet.
+   * - C-54
+     - high
+     - The port budgets start at the register that the sign-off's SDC helper chooses as nearest the mean clock
+       arrival, and it chooses when the SDC is read. The flow's sessions read the SDC before they estimate or extract
+       the wires, so the choice is made on timing without wires; the sign-off reads its SPEF first. On the top with the
+       strap blockages the flow chose ``u_pattern_table.pending_index_q[0]``, a gated register whose late arrival with
+       the wires is 763.4 ps at SS against a mean of 650.8 ps, and its tree stage read -49.4 ps of setup at the
+       partitions' west inputs, its route stage -102.7 ps after resizing 2,409 cells for it.
+     - None yet. Every session that times the ports is to read or estimate its wires before it reads the SDC.
+     - A session on the tree stage's database at SS with the wires estimated first chose ``part_op_pattern[4]`` and read
+       +19.3 ps at ``u_part1/simd_wb_grant`` and +9.5 ps worst in func (runs/closure_top_gap_straps.rst).

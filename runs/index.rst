@@ -759,3 +759,17 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      -
      -
      - :doc:`crossings_scan_stage`
+   * - the top laid out twice more at the current RTL: the route stage's time-out with its violations under the strap
+       pairs of the tables' gap (C-53), and a layout with placement blockages there, whose flow timing of the port
+       budgets chose its reference before the wires (C-54)
+     - dfb4e3c (first layout), 4267460 (second)
+     - top
+     - first: route stage timed out in detailed routing (143 violations after iteration 8); second: route stage's
+       detailed routing (4,818 violations after iteration 0 against 6,739), stopped for the session's end
+     - -102.7 (second, global route after repair, flow's own session; C-54)
+     - -5,167 (second, same)
+     - +5.0 (FF, both, global route after repair)
+     - 0 (both)
+     - 143 (first, iteration 8)
+     -
+     - :doc:`closure_top_gap_straps`

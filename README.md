@@ -17,12 +17,14 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL, with the bench of `db35ed1`
 (`runs/crossings_scan_stage.rst`). The top has **no finished database and no sign-off at the current RTL**: its layout
-at this RTL (`runs/closure_top_relayout.rst`) routed cleanly, and its eco stopped with 14 routing violations that
-three reroute rounds left. The last finished top is that of `runs/closure_mbist_scan_hang.rst` (RTL of `63ae5a3`, flow
-of `e57b5ef`), which has the faults of C-49, C-50 and C-51 and failed `gatesim` and `electrical`; its own flat timing
-check fails on setup. Figures name their run, and the run table (`runs/index.rst`) gives each run's commit. This
-section describes the RTL of `27da4b9`, the bench of `db35ed1`, the sign-off configuration of `0764f9b` and the flow
-of `951b5a9`.
+at this RTL (`runs/closure_top_relayout.rst`) routed cleanly, and its eco stopped with 14 routing violations that three
+reroute rounds left; the next layout's route stage ran into its three-hour time-out with its last violations in the same
+place, under the M7 strap pairs in the gap between the table macros (C-53, `runs/closure_top_gap_straps.rst`). A layout
+with the mend of C-53 reached its route stage, where the flow's own timing of the port budgets misled its repair (C-54).
+The last finished top is that of `runs/closure_mbist_scan_hang.rst` (RTL of `63ae5a3`, flow of `e57b5ef`), which has the
+faults of C-49, C-50 and C-51 and failed `gatesim` and `electrical`; its own flat timing check fails on setup. Figures
+name their run, and the run table (`runs/index.rst`) gives each run's commit. This section describes the RTL of
+`27da4b9`, the bench of `db35ed1`, the sign-off configuration of `0764f9b` and the flow of `4267460`.
 
 - RTL: after a scan load the APB side is reset for two `clk_apb` edges after test mode (C-49); the run flag's copy is
   cleared in test mode and the run flag stays set until a core reset, so a core register write after a scan is either
@@ -40,6 +42,19 @@ of `951b5a9`.
   other pins (`8487907`); in one-corner trials on the routed database that left -4.6 ps, and one low-Vt buffer on the
   pin +4.6 ps of hold with +9.9 ps of setup. The eco with that change stopped with 14 routing violations after three reroute rounds, before its hold
   checks; see Open.
+- The cause of the eco's routing violations (C-53): the top's M7 straps reach the M2 rails through via stacks that
+  cover M3 and M4 under each strap at every rail, and placement packed the tables' gap over its two strap pairs to
+  94 and 101% in 2.5 um bins. The route stage of the next placement ran into its time-out of 10,800 s in its ninth
+  detailed routing iteration, with 141 of the 143 violations of its eighth under those two pairs. The placement now
+  puts a blockage under each strap pair across both tables, which every later legalization keeps and the finish
+  removes before the fill (`9660fb0`, `4267460`); with it no cell stands under a pair, and func setup at placement is
+  +2.4 ps at SS. Before a reroute round on what the last round left, the eco also moves every cell within 0.3 um of
+  a violation one to six rows away (`7e9ee2c`); that has not run in an eco.
+- The flow's sessions choose the port budgets' reference register before they have wires (C-54): they read the SDC
+  first, and the sign-off's helper picks the register then, where the sign-off reads its SPEF first. On the top with
+  the strap blockages that register was a gated one 113 ps late at SS, so the tree stage read -49.4 ps of setup at
+  the partitions' west inputs and the route stage -102.7 ps after resizing 2,409 cells for it; a session on the same
+  tree database with the wires estimated first read +9.5 ps (`runs/closure_top_gap_straps.rst`). Not yet changed.
 - The top's `crossings` check on its scan-stage netlist (`runs/crossings_scan_stage.rst`): 15 of 15 items pass with
   the APB reset's register named `u_clocking.rst_apb_stage_n`, the name synthesis gives it; the entry before
   (`u_clocking.u_reset_sync_apb.stage2_q`) failed on three items. CI now runs the check at both levels on their scan
@@ -63,8 +78,9 @@ Closed:
   findings C-1 to C-48, C-37 to C-45 shown in the finished top of `runs/closure_top_reset_race.rst` (C-42 for that
   placement only: the router's rule for such pins is unread, so the moved cell is named in a setting), and C-46 to
   C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49, C-50 and C-51 are fixed in the RTL and its bench, and
-  their gate-level and layout parts are open; C-52 (hold at the partitions' inputs behind late clock pins) has a flow
-  change that no finished top has yet. The interface chapter with every rule that verification needs, each read
+  their gate-level and layout parts are open; C-52 (hold at the partitions' inputs behind late clock pins) and C-53
+  (routing under the strap pairs across the tables) have flow changes that no finished top has yet, and C-54 (the
+  port budgets' reference chosen before the wires) has none yet. The interface chapter with every rule that verification needs, each read
   against the RTL.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
@@ -99,14 +115,18 @@ Closed:
 - The hand-off build (`make handoff`, with a self-test in CI) and the integration notes (`doc/integration.rst`).
 - CI: `.ci/run` on a clean clone with an empty HOME passed on `7c91862`, `f316b4a`, `b82a224`, `d4f79d5`, `4195340`,
   `d68856e` and `3b7d081`, and at the current RTL on `c5d6ee7`, `3c83dca`, `456c3de`, `8487907`, `951b5a9` and
-  `98ce3f2` (with the crossings and faults checks; 44 minutes beside a partition build at twelve threads).
+  `98ce3f2` (with the crossings and faults checks; 44 minutes beside a partition build at twelve threads), and on
+  `7e9ee2c`, `dfb4e3c` and `4267460` (about 45 minutes each, beside the top's tree and detailed routing, which they
+  slowed).
 
 Open:
-- The top at the current RTL: its eco, which stopped with 14 routing violations after three reroute rounds (13 of
-  them in one 5 x 8 um spot of the top strip, on M2 and M3 against the supply straps; `runs/closure_top_relayout.rst`),
-  then its finish, whole sign-off and own checks. The eco restarts from the route stage's database once the cause of
-  those violations is read; about two hours for the eco and fifteen minutes for the finish, then
-  `make signoff-top SIGNOFF_JOBS=8` and `make -k -j 2 own-checks` side by side.
+- The flow's sessions that time the ports read or estimate their wires before the SDC (C-54), then the top at the
+  current RTL: a layout with the strap blockages of C-53 through route, eco and finish, then its whole sign-off and
+  own checks (`runs/closure_top_gap_straps.rst`). The eco of `runs/closure_top_relayout.rst` stopped
+  with 14 routing violations, and the next layout's route stage ran into its time-out with 143; the mend of both is
+  judged at placement only. On an idle machine: placement to tree about 20 minutes, route 1.5 to 3 hours (its
+  time-out is 3 hours), eco about 1.5 hours and the finish fifteen minutes, then `make signoff-top SIGNOFF_JOBS=8`
+  and `make -k -j 2 own-checks` side by side. A CI dry run beside the route stage slows its first iterations.
 - The APB side after a scan load on the final netlist (C-49): fixed in the RTL of `5607e65`, which a netlist of the
   scan stage showed; the sign-off's `gatesim` has not run on a final netlist of it.
 - A core reset during a table BIST (C-51): fixed in the RTL of `27da4b9` with its `mbist` bench trials; the top is
@@ -221,8 +241,10 @@ cache folder.
 
 ## Known weaknesses
 
-- The top's eco at the current RTL stops with 14 routing violations that its three reroute rounds leave unchanged
-  (`runs/closure_top_relayout.rst`); their cause has not been read.
+- The strap blockages of C-53 are judged at placement only. They move the crowd beside them (a bin 1.5 um east of
+  one at 104%), and the placement's second global placement, without its density-driven iterations, still packs some
+  bins of the top strip to 90% and more. The eco's moves of cells at the violations that a reroute leaves have not
+  run in an eco.
 - The top's eco moves the cells named in `ECO_MOVE_CELLS` before its first reroute, because the router stopped on
   one flop's `SE` pin (DRT-1231) although the pin access check found its access point (C-42). The rule by which the
   router's clips take pins is unread, so another placement can stop on another pin, whose cell must then be named.
