@@ -151,7 +151,8 @@ The route stage's detailed routing then ran on the machine alone, until the sess
      (the first layout: 775, 2,459, 3,470 and 5,599)
 
 The router writes its first violation report after iteration 1, so where iteration 0's violations lie was not read.
-The stage was stopped in iteration 1 for the session's end, and no database of it was written.
+The stage was stopped at 40% of iteration 1's walk for the session's end (3,227 violations there, against 4,968 at the
+same point of the first layout), and no database of it was written.
 
 Not run
 -------
