@@ -43,13 +43,47 @@ proc open_top_corners {} {
   read_db $::env(UPSTREAM)
 }
 
-# The stages from the scan stage on open the top with each corner's partition view and read the constraints; after
-# the tree (tree_built 1) the port budgets count from the propagated clock arrivals.
-proc open_top_stage { { tree_built 0 } } {
+# The stages from the scan stage to the tree open the top with each corner's partition view and read the constraints
+# before the tree, where the port budgets count from the clocks' edges.
+proc open_top_stage {} {
   open_top_corners
-  if { $tree_built } {
-    set ::clock_tree_built 1
+  read_top_constraints
+}
+
+# Once the tree is built, the SDCs' port budgets count from the register nearest the mean clock arrival, which the
+# sign-off's at_mean_arrival chooses when an SDC is read, on the timing that the session has then; the sign-off reads
+# its SPEF first. A session on estimated wires therefore reads its constraints (the command read) once as before the
+# tree, which defines the clocks, so that the estimate (the command estimate) gives the clock nets the clock layers,
+# and reads them again with the tree. The first reading sets no reference pin, so the helper lets the second set them.
+proc read_constraints_on_estimates { read estimate } {
+  set ::clock_tree_built 0
+  {*}$read
+  {*}$estimate
+  set ::clock_tree_built 1
+  {*}$read
+}
+
+# The routed top after the tree with its wires extracted and read for every corner ahead of the constraints, as the
+# sign-off reads them. Extraction rewrites the wires it reads, so it runs on the saved database in a session of its
+# own, which writes the SPEF.
+proc open_routed_top { database spef } {
+  open_top_corners
+  set script [file rootname $spef]_extract.tcl
+  set handle [open $script w]
+  puts $handle "source $::env(FLOW_ROOT)/flow/common/corners.tcl"
+  puts $handle "read_db $database"
+  puts $handle "extract_routed $spef"
+  close $handle
+  set log [file rootname $spef]_extract.log
+  file delete $spef
+  if { [catch { exec openroad -exit -no_init -no_splash -threads $::env(THREADS) -log $log $script >& /dev/null }] \
+         || ![file exists $spef] } {
+    error "extraction of $database failed, see $log"
   }
+  foreach corner $::env(CTS_CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
   read_top_constraints
 }
 
@@ -189,12 +223,19 @@ proc time_top_mode { corner mode database wires tree_built prefix } {
     read_spef $spef
     file delete $spef
   }
-  set ::clock_tree_built $tree_built
-  read_sdc $::env(FLOW_ROOT)/[file dirname $::env(SDC)]/$mode.sdc
+  set sdc $::env(FLOW_ROOT)/[file dirname $::env(SDC)]/$mode.sdc
+  if { $tree_built } {
+    set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
+  }
+  if { $tree_built && $wires ne "extracted" } {
+    read_constraints_on_estimates [list read_sdc $sdc] {estimate_parasitics -placement}
+  } else {
+    set ::clock_tree_built $tree_built
+    read_sdc $sdc
+  }
   set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
   if { $tree_built } {
     set_propagated_clock [all_clocks]
-    set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
   }
   if { $wires ne "extracted" } {
     estimate_parasitics -placement
@@ -261,6 +302,12 @@ proc time_top_mode { corner mode database wires tree_built prefix } {
     close $handle
   }
 
+  # the port budgets' reference registers, by clock
+  set chosen [lsort [array names ::clock_arrival::chosen]]
+  if { [llength $chosen] > 0 } {
+    append line ", port budget references [join [lmap key $chosen { string map {, " at "} $key }] {, }]"
+  }
+
   set handle [open $prefix.txt.part w]
   puts $handle $line
   close $handle
@@ -301,8 +348,8 @@ proc hold_session { corner mode from to margin result { guard "" } } {
   kit_estimates
   set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS)
   set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_ROOT)/[file dirname $::env(SDC)]/$mode.sdc
+  read_constraints_on_estimates [list read_sdc $::env(FLOW_ROOT)/[file dirname $::env(SDC)]/$mode.sdc] \
+    {estimate_parasitics -placement}
   set_propagated_clock [all_clocks]
   set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
   if { !$::env(CTS_PARTITION_HOLD) } {

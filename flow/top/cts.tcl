@@ -237,10 +237,11 @@ report_channels balanced
 foreach mux [concat $::env(SCAN_GROUP_MUXES) $part_muxes] {
   [$block findInst $mux] setPlacementStatus PLACED
 }
-estimate_parasitics -placement
 detailed_placement
 
-# port budgets now count from the tree's mean arrival
+# port budgets now count from the tree's mean arrival, on the estimated wires (read_constraints_on_estimates); the
+# constraints read before the tree have defined the clocks
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_top_constraints
 

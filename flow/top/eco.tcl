@@ -1,8 +1,8 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 use_flow top/common top/balance common/top_scan top/mode_setup
 
-# the top with each corner's partition view; the eco itself is the partition's
-open_top_stage 1
+# the top with each corner's partition view and the routed wires; the eco itself is the partition's
+open_routed_top $::env(UPSTREAM) $::env(STAGE_DIR)/routed_constraints.spef
 set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 set residents [strip_cells]
 set eco_views [list [partition_view [lindex $::env(CTS_CORNERS) end]]]

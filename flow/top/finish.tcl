@@ -1,7 +1,8 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 use_flow common/checks common/scan_stitch common/top_scan top/common common/finish
 
-open_top_stage 1
+# the constraints are read once the wires are extracted, below
+open_top_corners
 set reports $::env(STAGE_DIR)
 set stem [file rootname $::env(STAGE_OUTPUT)]
 
@@ -67,6 +68,8 @@ foreach corner $::env(CTS_CORNERS) {
 foreach corner $::env(CTS_CORNERS) {
   read_spef -corner $corner $stem.$corner.spef
 }
+set ::clock_tree_built 1
+read_top_constraints
 report_corners $reports 10
 top_summary finish
 

@@ -1,9 +1,10 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 use_flow common/checks top/common
 
-open_top_stage 1
+# The constraints are read as before the tree, and again with the tree once the global route gives the wires
+# (read_constraints_on_estimates).
+open_top_stage
 kit_estimates
-set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 set reports $::env(STAGE_DIR)
 set residents [strip_cells]
 
@@ -37,6 +38,9 @@ proc routed { label args } {
 routed "global route" -allow_congestion -congestion_iterations $::env(ROUTE_GLOBAL_ITERATIONS) \
   -congestion_report_file $reports/congestion_global.rpt
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_top_constraints
+set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 top_summary "route: global route before repair"
 
 # Repair on the routed wires, the moved and new cells routed again each time. The test pins' case analysis is lifted

@@ -22,6 +22,16 @@ if { [info exists ::env(VIEWS_TOP_CORNER)] } {
   read_liberty [partition_view $corner]
   read_db $::env(UPSTREAM)
 
+  # The finish stage writes one SPEF a corner of its timing; the kit has one set of extraction rules, so they differ
+  # only in name, and a corner with none of its own (TT) reads the first. They are read ahead of the
+  # constraints, as the sign-off reads them, so that the port budgets' reference register is chosen on them.
+  set spef $final.$corner.spef
+  if { ![file exists $spef] } {
+    set spef $final.[lindex $::env(CTS_CORNERS) 0].spef
+  }
+  puts "views_top: $corner reads [file tail $spef]"
+  read_spef $spef
+
   # write_timing_model counts a clock port's driving cell into every arc, so the clock ports, the sources of the
   # constraints' own clocks, are read without one; every other input keeps its driver
   rename set_driving_cell set_driving_cell_of_sdc
@@ -55,15 +65,6 @@ if { [info exists ::env(VIEWS_TOP_CORNER)] } {
     error "no clock port was read without its driving cell"
   }
   puts "views_top: clock ports read without a driving cell: $::views_clock_ports"
-
-  # The finish stage writes one SPEF a corner of its timing; the kit has one set of extraction rules, so they differ
-  # only in name, and a corner with none of its own (TT) reads the first.
-  set spef $final.$corner.spef
-  if { ![file exists $spef] } {
-    set spef $final.[lindex $::env(CTS_CORNERS) 0].spef
-  }
-  puts "views_top: $corner reads [file tail $spef]"
-  read_spef $spef
   write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
     $output_dir/$::env(DESIGN)_$corner.lib
   exit
