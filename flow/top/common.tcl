@@ -53,11 +53,13 @@ proc open_top_stage {} {
 # Once the tree is built, the SDCs' port budgets count from the register nearest the mean clock arrival, which the
 # sign-off's at_mean_arrival chooses when an SDC is read, on the timing that the session has then; the sign-off reads
 # its SPEF first. A session on estimated wires therefore reads its constraints (the command read) once as before the
-# tree, which defines the clocks, so that the estimate (the command estimate) gives the clock nets the clock layers,
-# and reads them again with the tree. The first reading sets no reference pin, so the helper lets the second set them.
+# tree, which defines the clocks, propagates them, since the estimate leaves an ideal clock's nets without wires, runs
+# the estimate (the command estimate), and reads the constraints again with the tree. The first reading sets no
+# reference pin, so the helper lets the second set them.
 proc read_constraints_on_estimates { read estimate } {
   set ::clock_tree_built 0
   {*}$read
+  set_propagated_clock [all_clocks]
   {*}$estimate
   set ::clock_tree_built 1
   {*}$read

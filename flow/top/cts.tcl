@@ -240,7 +240,7 @@ foreach mux [concat $::env(SCAN_GROUP_MUXES) $part_muxes] {
 detailed_placement
 
 # port budgets now count from the tree's mean arrival, on the estimated wires (read_constraints_on_estimates); the
-# constraints read before the tree have defined the clocks
+# constraints read before the tree have defined the clocks, and they are propagated since the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_top_constraints

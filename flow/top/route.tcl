@@ -1,9 +1,8 @@
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 use_flow common/checks top/common
 
-# The constraints are read as before the tree, and again with the tree once the global route gives the wires
-# (read_constraints_on_estimates).
-open_top_stage
+# the constraints are read once the global route gives the wires (read_constraints_on_estimates)
+open_top_corners
 kit_estimates
 set reports $::env(STAGE_DIR)
 set residents [strip_cells]
@@ -37,9 +36,7 @@ proc routed { label args } {
 # routing starts only when the last leaves none.
 routed "global route" -allow_congestion -congestion_iterations $::env(ROUTE_GLOBAL_ITERATIONS) \
   -congestion_report_file $reports/congestion_global.rpt
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_top_constraints
+read_constraints_on_estimates read_top_constraints {estimate_parasitics -global_routing}
 set_max_transition $::env(PLACE_MAX_SLEW_PS) [current_design]
 top_summary "route: global route before repair"
 
