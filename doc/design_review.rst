@@ -915,7 +915,9 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        after the scan and the request high, then both sides held one state each, with the request still high, for the 40
        APB cycles of the access (same record). With the fix, a Verilator build of the bench on the scan stage's
        netlist of the next top (chains stitched) hung in none of the 14 trials (runs/closure_scan_exit.rst); the final
-       netlist of that RTL has not been built, so the sign-off's ``gatesim`` has not judged it.
+       netlist of that RTL has not been built, so the sign-off's ``gatesim`` has not judged it. On the final netlist
+       of runs/closure_top_port_reference.rst the sign-off's ``gatesim`` passes all 24 items, ``shift`` included, and
+       ``crossings`` passes 15 of 15 items with ``u_clocking.rst_apb_stage_n``.
    * - C-50
      - high
      - A core register write could be performed and still end with ``apb_pslverr`` after a scan in mbist that ended
@@ -930,6 +932,8 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        6 to 8 shift cycles, ``rst_apb_n`` released 0 to 10.9 ns into the first APB cycle, a BIST_PROGRAM0 write in the
        first APB cycle after that reset); 6 of 48 trials fail on the RTL before the change, each a write refused yet
        performed, all with the release at the clocks' first edge, and none after it (runs/closure_scan_exit.rst).
+       The sign-off's ``gatesim`` passes the ``shift`` run on the final netlist of
+       runs/closure_top_port_reference.rst.
    * - C-51
      - medium
      - A core reset asserted while the table's BIST engine runs leaves both table macros enabled at the second
@@ -942,8 +946,8 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        of an engine that runs on from a scan-loaded state after test mode.
      - ``mbist`` (``core_reset_table_bist_sweep``: the table engine started alone, 300 cycles, then ``rst_core_n``
        asserted 0.02 to 0.92 ns after a core edge); on the RTL before the change all five trials fail with two macro
-       accesses at the second edge, and none after it, with all twelve runs passing (runs/closure_scan_exit.rst). Not
-       yet run on a netlist.
+       accesses at the second edge, and none after it, with all twelve runs passing (runs/closure_scan_exit.rst). On
+       the final netlist of runs/closure_top_port_reference.rst the sign-off's ``gatesim`` passes, ``mbist`` included.
    * - C-52
      - high
      - On the routed top, partitions 1 and 2 took their clock 16 to 17 ps later at FF and 19 ps later at SS than
@@ -959,7 +963,8 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
      - One-corner sessions on the route stage's database and wires: with the low-Vt muxes, 47 endpoints under 5 ps at
        FF (from 223), the worst -4.6 ps with 26 ps of setup; with one low-Vt buffer on the pin as well, +4.6 ps of hold
        and +9.9 ps of setup (runs/closure_top_relayout.rst). The eco's own session put the pins 3.9 ps apart at SS and
-       12.4 ps at FF. The finished top's sign-off judges it.
+       12.4 ps at FF. On the finished top of runs/closure_top_port_reference.rst the sign-off's ``slack`` check passes,
+       hold at the partitions' inputs at FF included.
    * - C-53
      - high
      - The top's M7 straps reach the M2 rails through via stacks whose landing pads cover M3 and M4 under each strap at
@@ -973,7 +978,8 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        them; the finish takes them out before the fill. Before a reroute round on what the last round left, the eco
        also moves every cell within 0.3 um of a violation to a free place one to six rows away.
      - Placement with the blockages: no cell overlaps them, func setup +2.4 ps at SS (runs/closure_top_gap_straps.rst).
-       No route stage, eco or sign-off of a top with them has ended yet.
+       The route stage of the layout of runs/closure_top_port_reference.rst, with them: detailed routing ended with
+       0 violations after 14 iterations (5,517 after the first), the stage in 2,903 s.
    * - C-54
      - high
      - The port budgets start at the register that the sign-off's SDC helper chooses as nearest the mean clock
@@ -982,6 +988,28 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        strap blockages the flow chose ``u_pattern_table.pending_index_q[0]``, a gated register whose late arrival with
        the wires is 763.4 ps at SS against a mean of 650.8 ps, and its tree stage read -49.4 ps of setup at the
        partitions' west inputs, its route stage -102.7 ps after resizing 2,409 cells for it.
-     - None yet. Every session that times the ports is to read or estimate its wires before it reads the SDC.
+     - Every top session that times the ports after the tree has its wires before the helper chooses: a session on
+       placement or global-route estimates reads its constraints as before the tree, propagates the clocks (the
+       estimate gives an ideal clock's nets no wires), estimates, and reads them again with the tree; the eco, the
+       finish, the routed mode sessions and the top's views read the extracted wires ahead of the constraints. The
+       mode reports name the reference registers. The partition's own flow still reads its SDC before its estimates;
+       the partition was left as it is, and its sign-off passes.
      - A session on the tree stage's database at SS with the wires estimated first chose ``part_op_pattern[4]`` and read
-       +19.3 ps at ``u_part1/simd_wb_grant`` and +9.5 ps worst in func (runs/closure_top_gap_straps.rst).
+       +19.3 ps at ``u_part1/simd_wb_grant`` and +9.5 ps worst in func (runs/closure_top_gap_straps.rst). With the
+       change (runs/closure_top_port_reference.rst), on the same placement: with the clocks left ideal for the
+       estimate the clk_core mean was 311.0 ps at SS and the tree stage read func setup -59.6 ps; with them
+       propagated the mean is 641.5 ps, the reference ``part_bist_program[218]``, and the tree stage read +10.2 ps
+       in func and +8.2 ps in mbist.
+       On the finished top the sign-off's ``slack`` check passes in every mode and corner.
+   * - C-55
+     - high
+     - On the finished top of runs/closure_top_port_reference.rst the sign-off's ``clocks`` check fails: 107 clock
+       pins of the top strip's register group over the 60 ps slew limit at TT (97.5 ps at
+       ``u_sequencer.descriptor_q[2][10]``), and the port skew at SS 48.6 ps against 47.15 ps at
+       ``u_sequencer.input_valid_q``, one of 48 port registers. Two leaf buffers of that group's tree
+       (``clkbuf_leaf_1_clk_group0_regs`` and ``clkbuf_leaf_2_clk_group0_regs``) stand at x = 2.9 um, the die's west
+       edge, already in the tree stage's database, with their registers at x = 19 to 29 um; another
+       (``clkbuf_leaf_22_clk_group0_regs``) stood at the die's top, 48 um above and 24 um beside a register it clocks.
+       Why the tree's legalization put them there was not read.
+     - None yet. The pending list holds both items with these figures.
+     - The sign-off's ``clocks`` check on that top (runs/closure_top_port_reference.rst).

@@ -773,3 +773,15 @@ One row for each run that decided something. Timing is at SS (setup) unless stat
      - 143 (first, iteration 8)
      -
      - :doc:`closure_top_gap_straps`
+   * - the top laid out at the current RTL with the port budgets' reference chosen on wires (C-54) and the strap
+       blockages (C-53): route and eco clean, finished and signed off with one failing check, clocks (C-55)
+     - c941ef7 (flow), 450e8f5 (pending list)
+     - top
+     - sign-off: SIGNOFF FAIL on clocks alone (29 passed)
+     - +12.3 (sign-off); flat -21.9 (func), -22.6 (mbist)
+     - 0 (sign-off); flat -1,871.3 (func)
+     - +5.0 (sign-off); flat +1.9 (FF)
+     - 0
+     - 0 (route and every eco round); sign-off drc passes
+     - 2,265.6 (the top's own cells, sign-off)
+     - :doc:`closure_top_port_reference`

@@ -19,17 +19,17 @@ opb_top,bench_cycles,4251
 opb_top,bench_feed_rate_pct,100
 opb_top,bench_result_rate_pct,100
 opb_top,bench_tile_latency_cycles,7
-opb_top,cell_area_um2,2238.83
+opb_top,cell_area_um2,2265.62
 opb_top,core_area_um2,126040
 opb_top,die_area_um2,126040
 opb_top,excepted_endpoints,972
 opb_top,exceptions,22
-opb_top,hold_slack_ns,0.003141
+opb_top,hold_slack_ns,0.004989
 opb_top,max_delays_ns,0.9
 opb_top,multicycles,8
 opb_top,period_ns,0.943
-opb_top,power_mw,144.145
-opb_top,setup_slack_ns,0.009462
-opb_top,synth_cells,6408
-opb_top,timed_endpoints,55020
-opb_top,wire_length_um,325698
+opb_top,power_mw,144.252
+opb_top,setup_slack_ns,0.012306
+opb_top,synth_cells,6429
+opb_top,timed_endpoints,55049
+opb_top,wire_length_um,320155

@@ -8,65 +8,50 @@ order, staged, and written back whenever the register file grants a write port. 
 copies of the hardened partition `opb_part` (one per SIMD, six `fakeram7_64x256` each), the wave-op sequencer, a
 128-entry pattern table in two `fakeram7_128x64` loaded over APB, memory BIST at speed, and staggered-clock scan.
 
-<img src="runs/closure_mbist_scan_hang.png" alt="The finished top level (runs/closure_mbist_scan_hang.rst): the top strip with the two table macros above the four partitions" width="110">
+<img src="runs/closure_top_port_reference.png" alt="The finished top level at the current RTL (runs/closure_top_port_reference.rst): the top strip with the two table macros above the four partitions" width="110">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The partition gets **SIGNOFF PASS** at the current RTL, with the bench of `db35ed1`
-(`runs/crossings_scan_stage.rst`). The top has **no finished database and no sign-off at the current RTL**: its layout
-at this RTL (`runs/closure_top_relayout.rst`) routed cleanly, and its eco stopped with 14 routing violations that three
-reroute rounds left; the next layout's route stage ran into its three-hour time-out with its last violations in the same
-place, under the M7 strap pairs in the gap between the table macros (C-53, `runs/closure_top_gap_straps.rst`). A layout
-with the mend of C-53 reached its route stage, where the flow's own timing of the port budgets misled its repair (C-54).
-The last finished top is that of `runs/closure_mbist_scan_hang.rst` (RTL of `63ae5a3`, flow of `e57b5ef`), which has the
-faults of C-49, C-50 and C-51 and failed `gatesim` and `electrical`; its own flat timing check fails on setup. Figures
-name their run, and the run table (`runs/index.rst`) gives each run's commit. This section describes the RTL of
-`27da4b9`, the bench of `db35ed1`, the sign-off configuration of `0764f9b` and the flow of `4267460`.
+The top at the current RTL is laid out and finished: placement, scan, tree, route, eco and finish with the flow of
+`c941ef7` (`runs/closure_top_port_reference.rst`), and its whole sign-off gives
+**SIGNOFF FAIL** on one check, `clocks` (29 checks pass, DRC, LVS, `gatesim`, `crossings`, `slack` and
+`electrical` among them): 107 clock pins of the top strip's register group over the 60 ps slew limit at TT, and one
+port register's skew at SS 48.6 ps against 47.15 ps (C-55). Both now stand in the pending list. The partition gets
+**SIGNOFF PASS** at the current RTL (28 checks, rebuilt from an empty build folder on this machine, figures
+unchanged). The design is **not signed off**: besides C-55, the project's own flat timing check fails on setup at SS (-21.9 ps
+in func, -22.6 ps in mbist) and its targets check on the flat port skew at SS (-59.5 ps against 47.2 ps); see Open. Figures name their run, and the run table (`runs/index.rst`) gives each run's commit. This section
+describes the RTL of `27da4b9`, the bench of `db35ed1` and the flow of `c941ef7`.
 
 - RTL: after a scan load the APB side is reset for two `clk_apb` edges after test mode (C-49); the run flag's copy is
   cleared in test mode and the run flag stays set until a core reset, so a core register write after a scan is either
   refused with `apb_pslverr` or performed, never both (C-50); the table's BIST engine reaches its macros only while
-  the run flag is high, so a core reset during a table BIST enables no macro after its first edge (C-51). The
-  `shift` run's 48-trial sweep of C-50 and the `mbist` run's five core resets of C-51 fail on the RTL before each
-  change and pass after it; all twelve bench runs pass. None of the three has been judged on a final netlist.
-- The build folder started empty in `runs/closure_top_relayout.rst`, so the partition was built again from its RTL:
-  its whole sign-off gave SIGNOFF PASS (28 checks) with the same figures as before, setup +14.7 ps at SS and hold
-  +7.9 ps at FF.
-- The top at the current RTL: placement (1,021 repeaters), scan, tree and route ran (route 5,921 s, global route
-  overflow 0, 0 violations). On the routed wires partitions 1 and 2 took their clock 16 to 17 ps later at FF than
-  partitions 0 and 3, and 223 of their inputs missed hold at FF, down to -11.7 ps, where setup at SS (43 ps) could not
-  pay for delay buffers (C-52). The eco now gives a late partition's clock mux its low-Vt master before it delays the
-  other pins (`8487907`); in one-corner trials on the routed database that left -4.6 ps, and one low-Vt buffer on the
-  pin +4.6 ps of hold with +9.9 ps of setup. The eco with that change stopped with 14 routing violations after three reroute rounds, before its hold
-  checks; see Open.
-- The cause of the eco's routing violations (C-53): the top's M7 straps reach the M2 rails through via stacks that
-  cover M3 and M4 under each strap at every rail, and placement packed the tables' gap over its two strap pairs to
-  94 and 101% in 2.5 um bins. The route stage of the next placement ran into its time-out of 10,800 s in its ninth
-  detailed routing iteration, with 141 of the 143 violations of its eighth under those two pairs. The placement now
-  puts a blockage under each strap pair across both tables, which every later legalization keeps and the finish
-  removes before the fill (`9660fb0`, `4267460`); with it no cell stands under a pair, and func setup at placement is
-  +2.4 ps at SS. Before a reroute round on what the last round left, the eco also moves every cell within 0.3 um of
-  a violation one to six rows away (`7e9ee2c`); that has not run in an eco.
-- The flow's sessions choose the port budgets' reference register before they have wires (C-54): they read the SDC
-  first, and the sign-off's helper picks the register then, where the sign-off reads its SPEF first. On the top with
-  the strap blockages that register was a gated one 113 ps late at SS, so the tree stage read -49.4 ps of setup at
-  the partitions' west inputs and the route stage -102.7 ps after resizing 2,409 cells for it; a session on the same
-  tree database with the wires estimated first read +9.5 ps (`runs/closure_top_gap_straps.rst`). Not yet changed.
-- The top's `crossings` check on its scan-stage netlist (`runs/crossings_scan_stage.rst`): 15 of 15 items pass with
-  the APB reset's register named `u_clocking.rst_apb_stage_n`, the name synthesis gives it; the entry before
-  (`u_clocking.u_reset_sync_apb.stage2_q`) failed on three items. CI now runs the check at both levels on their scan
-  stages. It has not run on a final netlist of the current RTL, since none exists.
-- The `mbist_faults` run checks that each BIST element runs in its own address order; a planted fault that keeps the
+  the run flag is high, so a core reset during a table BIST enables no macro after its first edge (C-51). On the
+  final netlist the sign-off's `gatesim` passes all 24 items, the `shift` run with its C-47 and C-50 sweeps and the
+  `mbist` run with its C-51 resets among them, and `crossings` passes 15 of 15 items.
+- Routing under the M7 strap pairs across the table macros (C-53): placement blockages under each pair. The route
+  stage's detailed routing ended with 0 violations after 16 iterations (43 minutes), and each of the eco's three
+  reroute rounds ended with 0.
+- The port budgets' reference register (C-54): every top session that times the ports after the tree has its wires
+  before the sign-off's helper chooses the register, with the clocks propagated for an estimate. The finish stage's
+  one-corner mode sessions read setup +12.3 ps at SS in func and +13.4 ps in mbist, hold +5.0 ps at FF, and no pin
+  over the slew limit.
+- Hold at the partitions' inputs (C-52): the eco gave partitions 1 and 2 the low-Vt masters of their clock muxes and
+  its fast-corner hold check buffered the inputs still under its margin; the sign-off's `slack` check passes.
+- Slew: the sign-off's `electrical` check passes on every pin.
+- Own checks on the final databases (`make -k -j 2 own-checks`): `scan-shift-final`, `four-state-final`,
+  `bist-gatesim` and `ir-levels` pass (workload drop 1.257% VDD summed over the levels); `flat-timing` and `targets`
+  fail as above. The `targets` self-test stops on the design's own port skew, so `scripts/targets.py` was run alone
+  for its table.
+- The mbist_faults run checks that each BIST element runs in its own address order; a planted fault that keeps the
   first element's order fails that run (`signoff/opb_top.toml`, `[[fault]]`; `make faults-top` in CI).
-- The slew pin of the last finished top (`u_bist_control.part_result[36]`, 396.5 ps against 320 ps) is to be taken by
-  a third round of the eco's hold check (`ECO_FAST_HOLD_ROUNDS = 3`), which has not run yet.
 - `make handoff`, the release run and release 1.0 were not run at this RTL. The hand-off of
-  `runs/closure_top_reset_race.rst` describes the top at the RTL of C-43, which has the hangs of C-47 and C-49.
+  `runs/closure_top_reset_race.rst` describes the top at the RTL of C-43.
 - No eco script or metal patch outside the flow exists for this RTL; the top's eco is the flow's stage
-  (`flow/top/eco.tcl`).
+  (`flow/top/eco.tcl`). Its moves of cells beside violations before a reroute round (`7e9ee2c`) ran in no round,
+  since every round ended clean.
 
 RTL freeze was declared at `8b2fe9f`. The closure RTL changes (`bd3778a`, `67a2627`) each name their finding. The
 outline is a goal in the locked limits (27,400 um2 for the partition, 126,100 um2 for the top), and the IR shares are
@@ -77,10 +62,10 @@ Closed:
   the changes after the first pass, one of the closure RTL changes and one of the table's reset change; the closure
   findings C-1 to C-48, C-37 to C-45 shown in the finished top of `runs/closure_top_reset_race.rst` (C-42 for that
   placement only: the router's rule for such pins is unread, so the moved cell is named in a setting), and C-46 to
-  C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49, C-50 and C-51 are fixed in the RTL and its bench, and
-  their gate-level and layout parts are open; C-52 (hold at the partitions' inputs behind late clock pins) and C-53
-  (routing under the strap pairs across the tables) have flow changes that no finished top has yet, and C-54 (the
-  port budgets' reference chosen before the wires) has none yet. The interface chapter with every rule that verification needs, each read
+  C-48 in the top of `runs/closure_mbist_scan_hang.rst`. C-49 to C-54 in the top of
+  `runs/closure_top_port_reference.rst`: C-49, C-50 and C-51 in the RTL, its bench and the sign-off's `gatesim` on
+  the final netlist, C-52 (hold at the partitions' inputs), C-53 (routing under the strap pairs across the tables)
+  and C-54 (the port budgets' reference chosen on wires) in the flow and that top's sign-off. The interface chapter with every rule that verification needs, each read
   against the RTL.
 - Full-size RTL at both levels with `LANE_WINDOW` = 8 and the closure changes (`runs/closure_rtl.rst`).
 - The self-checking testbench with a check for each closure change; bench, coverage and mutants pass at both levels on
@@ -117,36 +102,25 @@ Closed:
   `d68856e` and `3b7d081`, and at the current RTL on `c5d6ee7`, `3c83dca`, `456c3de`, `8487907`, `951b5a9` and
   `98ce3f2` (with the crossings and faults checks; 44 minutes beside a partition build at twelve threads), and on
   `7e9ee2c`, `dfb4e3c` and `4267460` (about 45 minutes each, beside the top's tree and detailed routing, which they
-  slowed).
+  slowed), and on `7e1cfd5`, `c941ef7` and `450e8f5` (25 to 30 minutes, beside the partition's build, the top's eco
+  and the top's sign-off).
 
 Open:
-- The flow's sessions that time the ports read or estimate their wires before the SDC (C-54), then the top at the
-  current RTL: a layout with the strap blockages of C-53 through route, eco and finish, then its whole sign-off and
-  own checks (`runs/closure_top_gap_straps.rst`). The eco of `runs/closure_top_relayout.rst` stopped
-  with 14 routing violations, and the next layout's route stage ran into its time-out with 143; the mend of both is
-  judged at placement only. On an idle machine: placement to tree about 20 minutes, route 1.5 to 3 hours (its
-  time-out is 3 hours), eco about 1.5 hours and the finish fifteen minutes, then `make signoff-top SIGNOFF_JOBS=8`
-  and `make -k -j 2 own-checks` side by side. A CI dry run beside the route stage slows its first iterations.
-- The APB side after a scan load on the final netlist (C-49): fixed in the RTL of `5607e65`, which a netlist of the
-  scan stage showed; the sign-off's `gatesim` has not run on a final netlist of it.
-- A core reset during a table BIST (C-51): fixed in the RTL of `27da4b9` with its `mbist` bench trials; the top is
-  to be laid out at this RTL and its `gatesim` run on the final netlist. For both, on the top's scan-stage netlist
-  of the current RTL (partitions as RTL) all twelve `gatesim` runs pass, from each of the four starts
-  (`runs/crossings_scan_stage.rst`).
-- Slew at one input of the last top (`electrical`): `u_bist_control.part_result[36]`, 396.5 ps at SS against 320 ps,
-  left by the eco's last reroute; each reroute of these 200 um spine result wires has left others slow (three after
-  the first round of the hold check, one after the second). A third round is set and has not run.
-- Hold at the partitions' inputs (C-52): on the routed top of `runs/closure_top_relayout.rst`, 223 inputs of
-  partitions 1 and 2 at -11.7 ps and above at FF, behind clock pins 16 to 17 ps late in the wires from the forks to
-  their inner taps. The eco's low-Vt muxes and low-Vt hold buffers close them in one-corner trials on that database
-  (+4.6 ps of hold, +9.9 ps of setup at the worst); no finished top shows it. The tree stage still balances the pins
-  on placement estimates, which do not see those wires.
-- Flat timing (own check) on the top of `runs/closure_mbist_scan_hang.rst`: setup at SS -17.5 ps in func on 300
-  endpoints and -17.7 ps in mbist on 310; hold passes. The worst paths run from the east `mc<k>_feed_ready` inputs
-  into the partitions' `mc_feed_data` registers. Read on the databases of `runs/closure_top_reset_race.rst`, the
-  port's 330 ps budget starts at the mean clock arrival of the port registers, 726.9 ps at SS in the flat design
-  where the partitions' registers count, against 664.4 ps on the views, the capturing register's clock comes at
-  610.9 ps, and the input carries a 30 ps hold buffer from the top's hold repair on the views.
+- The top's clocks (C-55, sign-off `clocks`): on the finished top of `runs/closure_top_port_reference.rst`, clock pin
+  slew at TT up to 97.5 ps against 60 ps on 107 pins of the top strip's register group (`clk_group0_regs`), and port
+  skew at SS in func 48.6 ps against 47.15 ps at `u_sequencer.input_valid_q`. Two of that group's leaf buffers stand
+  at the die's west edge, 19 to 29 um from their registers, from the tree stage on; why the tree placed them there
+  was not read. Mending it means the tree stage again, and so route, eco, finish and sign-off (about two and a half
+  hours on an idle machine in that run).
+- Flat timing (own check) on the top of `runs/closure_top_port_reference.rst`: setup at SS -21.9 ps in func on 446
+  endpoints and -22.6 ps in mbist on 516; hold passes in every mode (+1.9 ps at FF in func and mbist, +5.2 ps in
+  shift and capture). The sign-off on the partition's views meets setup. Both figures are within those listed before
+  the first closure round (-28.7 ps and -26.8 ps) and worse than the last finished top's (-17.5 and -17.7 ps); the
+  failing paths of this run were not read.
+- Flat port skew (own check `targets`) at SS in func: -59.5 to +44.5 ps about the port registers' mean of 755.7 ps,
+  against 47.2 ps; at FF -37.5 to +45.6 ps, which passes. This is worse than the -45.5 ps listed before the first
+  closure round; which registers come 59.5 ps early was not read. The `targets` self-test stops on it, since its
+  planted fault cannot be told from the design's own miss.
 - `make handoff`, `signoff run --release` and release 1.0 on the current databases. No single `make -k signoff` from a
   clean checkout has run through both levels at this RTL.
 - Known weaknesses are listed at the end of this file.
@@ -156,16 +130,14 @@ Open:
 Partition figures are from the whole sign-off of the partition with the input hold margin, SIGNOFF PASS
 (`runs/closure_part_input_hold.rst`, flow and sign-off of `f7e0b95`), with the unchained partition's in brackets
 (`runs/closure_part_unchain.rst`, `b13ab74`; the clean rebuild of `runs/closure_clean_rebuild.rst` gave the same
-databases and the same figures within 0.1 ps, SIGNOFF PASS); top and flat figures from the whole sign-off of the top
-at the RTL of C-47, SIGNOFF FAIL on `gatesim` and `electrical`, and the own checks on its databases and the
-partition's (`runs/closure_mbist_scan_hang.rst`, flow of `e57b5ef`, RTL of `63ae5a3`, before the RTL of C-49 and
-C-50). No top of the current RTL has been finished, so no top figure below is of the current RTL. Rows that name an
-older record keep its figures.
+databases and the same figures within 0.1 ps, SIGNOFF PASS); top and flat figures, where a row names it, from the whole sign-off of the top at the current RTL, SIGNOFF FAIL
+on `clocks` alone, and the own checks on its databases and the partition's (`runs/closure_top_port_reference.rst`,
+flow of `c941ef7`, RTL of `27da4b9`). Rows that name an older record keep its figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition: +2.3 ps in func and mbist (+15.5 and +14.7 ps); top: +9.5 ps in func and mbist, shift and capture met; flat: -17.5 ps in func, -17.7 ps in mbist | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst` |
-| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition: +13.9 ps at SS, +7.5 ps at FF (+12.0, +7.9 ps); top: +11.3 ps at SS, +8.6 ps at TT, +3.1 ps at FF; flat: +5.0 ps at FF in shift and capture, met in every mode | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS >= 0 in every mode | partition: +2.3 ps in func and mbist (+15.5 and +14.7 ps); top: +12.3 ps (the sign-off's figure; +12.3 ps in func and +13.4 ps in mbist in the finish stage's sessions), shift and capture met; flat: -21.9 ps in func, -22.6 ps in mbist | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_port_reference.rst` |
+| hold at SS and FF, 8 ps uncertainty | WNS >= 0 in every mode | partition: +13.9 ps at SS, +7.5 ps at FF (+12.0, +7.9 ps); top: +5.0 ps (the sign-off's figure), the partitions' inputs included; flat: +1.9 ps at FF in func and mbist, +5.2 ps in shift and capture, met in every mode | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_top_port_reference.rst` |
 | port budgets | west in 400 / out 380 ps, east 330 / 330 ps, APB 5 ns, scan_en 1.5 ns, test ports 2.5 ns | in the constraints of every mode; the sdc check passes at both levels | `runs/closure_part_input_hold.rst`, `runs/closure_top_reset_race.rst` |
 | tile latency, uncontended | at most 10 cycles | 7 cycles | bench run latency (`make function-top`) |
 | sustained feed rate | 100% | 100% (lowest partition) | bench run workload |
@@ -175,16 +147,16 @@ older record keep its figures.
 | partition outline | goal at most 27,400 um2, edge ratio 1.4 | 139.374 x 194.400 um, 27,094 um2; edge ratio 1.401 | `runs/closure_part_input_hold.rst`, `make check-floorplan` |
 | top outline | goal at most 126,100 um2 | 126,040 um2 (the sign-off's die area) | `runs/closure_top_reset_race.rst` |
 | channels between partitions | at most 10 um | 4.32 um | `runs/closure_top_reset_race.rst` (targets) |
-| skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 21.2 ps at SS, 17.0 ps at TT, 15.9 ps at FF (the sign-off's bar 47.15 ps); flat: -37.8 to +45.2 ps at SS, -37.2 to +42.6 ps at FF | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
-| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: 1.04% (limit 1.4%); own check: partition 0.380%, top 0.839%, sum 1.219% VDD (VSS 1.168%) | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
-| static IR, scan shift with random fill | as above | own check: partition 0.056%, top 0.310%, sum 0.366% VDD | `runs/closure_mbist_scan_hang.rst` |
+| skew at port registers | 5% of the period (47.2 ps) about the mean | partition: 38.9 ps at SS, 34.9 ps at TT, 36.2 ps at FF; top: 48.6 ps at SS in func against the sign-off's bar of 47.15 ps (C-55); flat: -59.5 to +44.5 ps at SS (fails), -37.5 to +45.6 ps at FF | `runs/closure_part_input_hold.rst`, `runs/closure_top_port_reference.rst` |
+| static IR, workload | 3% at 1.25 x power: 1.4% top, 1.0% partition at 1 x | partition, sign-off: 0.33% VDD, 0.31% VSS; top, sign-off: `ir` passes; own check: partition 0.380%, top 0.877%, sum 1.257% VDD (VSS 1.162%) | `runs/closure_part_input_hold.rst`, `runs/closure_top_port_reference.rst` |
+| static IR, scan shift with random fill | as above | own check: partition 0.056%, top 0.441%, sum 0.497% VDD | `runs/closure_top_port_reference.rst` |
 | scan chains | 8 balanced per partition, 4 in the top | partition 8 chains of 591 to 592 flops; top 4 chains of 625 to 626 flops with 12 lockup latches; all 36 shifted on the final netlists | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` (scan-shift-final) |
 | cells | partition about 26,000 (limit 52,000), top's own about 14,000 (limit 28,000) | partition 22,892 at synthesis, 21,045 standard cells in the sign-off's count; top's own 6,408 at synthesis, 6,165 logic cells in the sign-off's count | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
 | macros | 26 | 26: six `fakeram7_64x256` in each partition, two `fakeram7_128x64` in the top | |
 | bench, coverage, mutants | pass | pass at both levels (the sign-offs' bench, coverage and mutants checks); the top's and the partition's on the RTL of `27da4b9` with the bench of `db35ed1` (`make function-top`, `make function-part`, CI's dry run of `98ce3f2`) | `runs/closure_part_input_hold.rst`, `runs/closure_scan_exit.rst`, `runs/crossings_scan_stage.rst` |
-| BIST at speed on the final netlists | pass | partition: pass; top: the own `bist-gatesim` passes (mbist and mbist_faults at 0.943 ns); the sign-off's `gatesim` fails on the `shift` run of the final netlist (C-49) | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
-| DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: DRC, LVS and routing pass | `runs/closure_part_input_hold.rst`, `runs/closure_mbist_scan_hang.rst` |
-| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`); partition again SIGNOFF PASS at the RTL of `5607e65`, and at the current RTL from an empty build folder (`runs/closure_top_relayout.rst`), again with the bench of `db35ed1` (`runs/crossings_scan_stage.rst`); top: SIGNOFF FAIL at the RTL of C-47 (26 passed; `gatesim` and `electrical` failed, and `levels` until the partition's sign-off ran at that RTL), none at the current RTL; the own flat-timing check fails on setup | `runs/closure_part_input_hold.rst`, `runs/closure_part_unchain.rst`, `runs/closure_mbist_scan_hang.rst`, `runs/closure_scan_exit.rst` |
+| BIST at speed on the final netlists | pass | partition: pass; top: the own `bist-gatesim` passes (mbist and mbist_faults at 0.943 ns), and the sign-off's `gatesim` passes all 24 items on the final netlist | `runs/closure_part_input_hold.rst`, `runs/closure_top_port_reference.rst` |
+| DRC, LVS, routing | clean | partition: pass (56 windows drawn); top: DRC (258 windows drawn), LVS and routing pass | `runs/closure_part_input_hold.rst`, `runs/closure_top_port_reference.rst` |
+| whole sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (four builds, the last on a replaced machine, `runs/closure_top_reset_race.rst`), again at the current RTL from empty build folders (`runs/closure_top_relayout.rst`, `runs/closure_top_port_reference.rst`); top at the current RTL: SIGNOFF FAIL on `clocks` alone (29 passed; C-55, now in the pending list); the own flat-timing and targets checks fail | `runs/closure_top_port_reference.rst` |
 
 ## Tools
 
@@ -241,10 +213,14 @@ cache folder.
 
 ## Known weaknesses
 
-- The strap blockages of C-53 are judged at placement only. They move the crowd beside them (a bin 1.5 um east of
-  one at 104%), and the placement's second global placement, without its density-driven iterations, still packs some
-  bins of the top strip to 90% and more. The eco's moves of cells at the violations that a reroute leaves have not
-  run in an eco.
+- The strap blockages of C-53 move the crowd beside them (a bin 1.5 um east of one at 104% in
+  `runs/closure_top_gap_straps.rst`); one route and one eco with them ended clean. The eco's moves of cells at the
+  violations that a reroute leaves have not run in an eco, since no round has left any.
+- The partition's own flow still reads its SDC before its estimates, so its stage reports and repairs after the tree
+  choose the port budgets' reference on timing without wires (C-54); the partition was left as it is, and its
+  sign-off, which reads its SPEF first, passes.
+- The top's main sessions (route, eco) hold both corners, so the reference register is chosen for both at once; the
+  eco's session read setup -15.4 ps at SS where the finish's one-corner sessions and the sign-off read +12.3 ps.
 - The top's eco moves the cells named in `ECO_MOVE_CELLS` before its first reroute, because the router stopped on
   one flop's `SE` pin (DRT-1231) although the pin access check found its access point (C-42). The rule by which the
   router's clips take pins is unread, so another placement can stop on another pin, whose cell must then be named.
