@@ -1010,6 +1010,11 @@ run that shows the fix; ``runs/index.rst`` has the figures before and after.
        (``clkbuf_leaf_1_clk_group0_regs`` and ``clkbuf_leaf_2_clk_group0_regs``) stand at x = 2.9 um, the die's west
        edge, already in the tree stage's database, with their registers at x = 19 to 29 um; another
        (``clkbuf_leaf_22_clk_group0_regs``) stood at the die's top, 48 um above and 24 um beside a register it clocks.
-       Why the tree's legalization put them there was not read.
+       On the tree stage's database nearly every buffer of that tree stands on the strip's outer edges: 9 of its 30
+       leaf buffers at x = 2.9 um, 11 at x = 143.3 to 144.7 um, 9 and its root in the die's top row (y = 850.5 to
+       851.0 um); one leaf spans x = 2.7 to 71.9 um, another y = 791.9 to 850.2 um, against a cluster diameter of
+       30 um. So the strip's interior had no free site for them where the builder put them. The strip also holds
+       the six blockages of C-53 (about 11 um of its width); the last finished top, without them, met the check. That
+       the blockages took the room is a guess, not yet tried.
      - None yet. The pending list holds both items with these figures.
      - The sign-off's ``clocks`` check on that top (runs/closure_top_port_reference.rst).

@@ -140,8 +140,20 @@ the tree stage's and the finish's databases: ``clkbuf_leaf_1_clk_group0_regs`` (
 ``clkbuf_leaf_2_clk_group0_regs`` (17) stand at x = 2.9 um, the die's west edge, while their registers lie at
 x = 19 to 29 um; ``clkbuf_leaf_22_clk_group0_regs`` stood at (66.1, 850.8) um, the die's top edge, with
 ``u_sequencer.taken[1]`` at (42.4, 803.3) um among its 32 sinks, which the eco moved to a buffer of its own
-(``eco_clock_far_56``). Why the tree stage placed them so was not read; the tree stage's own report gave the clock
-pin slew up to 100.5 ps at SS, and the route stage's 156.0 ps at SS.
+(``eco_clock_far_56``). The tree stage's own report gave the clock pin slew up to 100.5 ps at SS, and the route stage's 156.0 ps at SS.
+
+The whole tree of that group on the tree stage's database (each buffer's place and its sinks' extent)::
+
+   root clkbuf_0 at (73.8, 850.5) um; its four branch buffers at y = 850.8 to 851.0 um
+   9 of 30 leaf buffers at x = 2.9 um (the die's west edge), sinks from x = 0.1 to 71.9 um
+   11 leaf buffers at x = 143.3 to 144.7 um (the east edge), sinks from x = 81.4 to 146.5 um
+   9 leaf buffers in the die's top row (y = 850.5 to 851.0 um), sinks down to y = 791.6 um
+   clkbuf_leaf_1: 28 sinks over x = 2.7 to 71.9 um; clkbuf_leaf_22: 31 sinks over y = 791.9 to 850.2 um
+     (the cluster diameter is 30 um)
+
+So the legalization found no free site for the tree's buffers inside the strip and pushed them to its edges. The
+strip also holds the six blockages of C-53, about 11 um of its width, and the last finished top, without them,
+passed ``clocks``; that the blockages took the room is a guess that no run has tried.
 
 Own checks (``make -k -j 2 own-checks``)
 ----------------------------------------

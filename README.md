@@ -108,9 +108,10 @@ Closed:
 Open:
 - The top's clocks (C-55, sign-off `clocks`): on the finished top of `runs/closure_top_port_reference.rst`, clock pin
   slew at TT up to 97.5 ps against 60 ps on 107 pins of the top strip's register group (`clk_group0_regs`), and port
-  skew at SS in func 48.6 ps against 47.15 ps at `u_sequencer.input_valid_q`. Two of that group's leaf buffers stand
-  at the die's west edge, 19 to 29 um from their registers, from the tree stage on; why the tree placed them there
-  was not read. Mending it means the tree stage again, and so route, eco, finish and sign-off (about two and a half
+  skew at SS in func 48.6 ps against 47.15 ps at `u_sequencer.input_valid_q`. From the tree stage on, nearly every
+  buffer of that group's tree stands on the strip's edges (9 leaf buffers at the die's west edge, 11 at the east
+  edge, 9 and the root in the top row), with leaves spanning up to 69 um against a cluster diameter of 30 um: the
+  strip's interior gave them no free site. That the strap blockages of C-53 took that room is a guess, not yet tried. Mending it means the tree stage again, and so route, eco, finish and sign-off (about two and a half
   hours on an idle machine in that run).
 - Flat timing (own check) on the top of `runs/closure_top_port_reference.rst`: setup at SS -21.9 ps in func on 446
   endpoints and -22.6 ps in mbist on 516; hold passes in every mode (+1.9 ps at FF in func and mbist, +5.2 ps in
