@@ -171,4 +171,5 @@ Not run
 -------
 
 ``make handoff``, ``signoff run --release`` and release 1.0; a full sign-off run with the rows of C-55 in the pending
-list (the ``clocks`` check alone was run with them, below).
+list. The ``clocks`` check alone was run with them (``signoff run signoff/opb_top.toml --only clocks``): SIGNOFF
+PARTIAL with ``clocks`` open, so both rows match its failures.

@@ -19,7 +19,8 @@ The top at the current RTL is laid out and finished: placement, scan, tree, rout
 `c941ef7` (`runs/closure_top_port_reference.rst`), and its whole sign-off gives
 **SIGNOFF FAIL** on one check, `clocks` (29 checks pass, DRC, LVS, `gatesim`, `crossings`, `slack` and
 `electrical` among them): 107 clock pins of the top strip's register group over the 60 ps slew limit at TT, and one
-port register's skew at SS 48.6 ps against 47.15 ps (C-55). Both now stand in the pending list. The partition gets
+port register's skew at SS 48.6 ps against 47.15 ps (C-55). Both now stand in the pending list, and the `clocks`
+check run alone with them reads open. The partition gets
 **SIGNOFF PASS** at the current RTL (28 checks, rebuilt from an empty build folder on this machine, figures
 unchanged). The design is **not signed off**: besides C-55, the project's own flat timing check fails on setup at SS (-21.9 ps
 in func, -22.6 ps in mbist) and its targets check on the flat port skew at SS (-59.5 ps against 47.2 ps); see Open. Figures name their run, and the run table (`runs/index.rst`) gives each run's commit. This section
@@ -103,7 +104,7 @@ Closed:
   `98ce3f2` (with the crossings and faults checks; 44 minutes beside a partition build at twelve threads), and on
   `7e9ee2c`, `dfb4e3c` and `4267460` (about 45 minutes each, beside the top's tree and detailed routing, which they
   slowed), and on `7e1cfd5`, `c941ef7` and `450e8f5` (25 to 30 minutes, beside the partition's build, the top's eco
-  and the top's sign-off).
+  and the top's sign-off), and on `22cb10d` (the pending list with C-55).
 
 Open:
 - The top's clocks (C-55, sign-off `clocks`): on the finished top of `runs/closure_top_port_reference.rst`, clock pin
